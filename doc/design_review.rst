@@ -1,0 +1,123 @@
+..
+   ---------------------------------------------------------------------------
+   design_review.rst  Review findings of the plan and their cover
+   ---------------------------------------------------------------------------
+
+=============================
+Deinterleaver: Design Review
+=============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it. Each finding below gives the failing case, its
+severity, the fix now in the specification and the test or run that covers it.
+Bench runs are named by their plusargs. A cover marked open has not been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - DR-1
+     - Bank half taken from the group parity alone: N = 8,192 from S = 0 puts
+       the eight reads of a cycle in one half for 16 cycles at a time, 4.4 LLRs
+       a cycle at queue depth 4.
+     - high
+     - Bank is ``p[5:3] XOR h`` with h from the row bits of the top three
+       position bits (specification 4.1). Queue and reorder depths from the
+       model's worst excess.
+     - Model bank report; bench runs at N = 4,104, 5,000, 6,152 and 8,192.
+   * - DR-2
+     - Ports kept by their slice: four 8,192 blocks then 128-length blocks
+       starve the blocks in slices 4 and 5.
+     - high
+     - Grants strictly by age, no port kept by a slice (specification 4.4).
+     - Bench run with long then short blocks, asserting start order.
+   * - DR-3
+     - Six slices and whole-block ports miss 32 LLRs a cycle on one 8,192
+       block in eight with the rest 512.
+     - medium
+     - Distributor places a block where its reads end first. The rate of each
+       mix is stated.
+     - Model rate table; workload run FIGURE lines; harsh mix run.
+   * - DR-4
+     - Order-free saturating sum cannot be stored in 8 bits: +100, +100, -100
+       gives +100 instead of +27, and -128 stays -128.
+     - medium
+     - Step-by-step saturation in ascending k, first soft bit clipped
+       (specification 3.2).
+     - Directed bench case with these values and a -128 input.
+   * - DR-5
+     - A stream bubble during read-add-write makes a read and a write-back meet
+       in one bank (N = 1,024, E = 2,048).
+     - high
+     - Interlock holds an operation whose half is written back in that cycle
+       (specification 4.2).
+     - Bench run with random bubbles during repetition.
+   * - DR-6
+     - Lengths below 128 refused, and the pipeline broke there (N = 96 re-reads
+       a group in write-back, N = 8 repeats one word in a beat).
+     - medium
+     - N from 8 to 8,192. The interlock also holds a group in write-back, beats
+       with repeated words are split, the read window works modulo M.
+     - Bench runs and model cases at N = 8 to 128 with E = N and E > 4N.
+   * - DR-7
+     - Synchronous reset does not reach flops behind a closed clock gate, so a
+       stalled read pipeline keeps stale queue entries after reset.
+     - medium
+     - Clock gates forced on in reset, minimum reset length 32 ``clk`` cycles
+       (interface 5.1).
+     - Core reset run with the decoder ports held not ready.
+   * - DR-8
+     - Core events sampled on the half-rate clock are lost or halved, and a
+       clear from ``axil_clk`` is seen twice.
+     - medium
+     - Counters and sticky bits in the ``clk`` domain, read as values, clear
+       as one event (interface 3.3).
+     - Register run checking counters against counted events, odd-length
+       stalls included.
+   * - DR-9
+     - A port completes a transfer in the cycle in which reset arrives.
+     - medium
+     - Ready and valid outputs gated by the synchronized reset, which asserts at
+       once (specification 5).
+     - Reset runs asserting reset between edges with valid and ready high.
+   * - DR-10
+     - Separate ``axil_clk`` tree against a 0.7 ns ``clk`` insertion breaks
+       the one-period crossings, and chains that change clock need lock-up
+       latches.
+     - high
+     - Insertion budget 0.8 ns, ``axil_clk`` balanced to ``clk`` at the register
+       block within 50 ps, no chain mixes clocks.
+     - Flat timing run with inter-clock skew at both corners (open until the
+       clock trees are built).
+   * - DR-11
+     - One-cycle paths from the west end to far slices need about 860 ps.
+     - medium
+     - Control, status and reset go through the band's register stages.
+     - Placed timing of the top at SS.
+   * - DR-12
+     - The SRAM view charges about 3 mW per clocked SRAM, idle or not.
+     - medium
+     - Each SRAM clock gated by its access enable. The grid is designed for the
+       higher of the view's power and 1.5 mW per active SRAM.
+     - Sign-off power and IR on the workload (open until routing).
+   * - DR-13
+     - ``NUM_SLICES`` = 8 breaks the 7:1 strip and the 96 macros.
+     - medium
+     - A choice of 8 would derive a second slice outline. The first synthesis
+       decides.
+     - Floorplan record of the sizing decision.
+   * - DR-14
+     - SRAM pins lie on one long edge, so outer columns' nets cross the inner
+       column on M6.
+     - medium
+     - Two facing pairs with a channel of about 15 um between pin edges.
+     - Slice global-route congestion report and layout picture.

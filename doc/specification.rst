@@ -1,0 +1,259 @@
+..
+   ---------------------------------------------------------------------------
+   specification.rst  Function, architecture, floorplan and clocking of deint
+   ---------------------------------------------------------------------------
+
+=====================================================
+Deinterleaver and Rate Dematcher: Specification
+=====================================================
+
+1 Design
+========
+
+``deint`` is the uplink soft-bit deinterleaver and rate dematcher of a
+base-station baseband. It takes 8-bit LLRs from the demapper at 32 a cycle,
+collects each code block in one of ``NUM_SLICES`` identical slices, combines
+repeated soft bits, and returns each block in deinterleaved order to the LDPC
+decoder cluster over four 64-bit ports. The core clock is 1.06 GHz (943 ps) at
+SS, 0.63 V, 100 C with the end-of-life derate. Registers sit on AXI4-Lite at half
+that rate. The ports and registers are specified in the interface document.
+
+The design has two levels. The slice (``deint_slice``) is hardened once and
+placed ``NUM_SLICES`` times by the top (``deint``). The top holds the input
+distributor, the output crossbar with its allocator, the register block, the
+reset synchronizers and the scan routing.
+
+============= ===================================== ============ ================ ==================
+Level         Instances                             Macros       Routing layers   Clock trunk layers
+============= ===================================== ============ ================ ==================
+deint_slice   ``u_slice_0`` to ``u_slice_5``        16 SRAMs     M1 to M6         M5, M6
+deint         1                                     6 slices     M1 to M7         M6, M7
+============= ===================================== ============ ================ ==================
+
+2 Parameters
+============
+
+The parameters of the design are listed below. Only ``NUM_SLICES`` is set at the
+top, and the slice is built with its defaults.
+
+================ ======= ==========================================================
+Parameter        Value   Meaning
+================ ======= ==========================================================
+NUM_SLICES       6       slices, 16 SRAMs each
+WR_CREDITS       16      beats of the slice's input queue, credited to the top
+RD_CREDITS       8       beats of the top's buffer for each slice, credited to it
+QUEUE_DEPTH      8       requests held for each bank on the read side
+REORDER_GROUPS   16      groups of eight LLRs in the reorder buffer
+================ ======= ==========================================================
+
+3 Function
+==========
+
+3.1 Blocks and positions
+------------------------
+
+A block has length N (8 to 8,192, a multiple of 8) and count E (8 to 65,528, a
+multiple of 8). The mother size is M = 2^n, the smallest power of two not below
+N, so n runs from 3 to 13. Received soft bit k (0 to E-1) belongs to position
+p = k mod N. Soft bits with k below N form the first pass, and every later group
+of N soft bits is one more pass.
+
+3.2 Output function
+-------------------
+
+The output of a block is N LLRs for the output indices x = S, S+1, ..., N-1, 0,
+..., S-1. Output index x reads position pi(x) = BR_n(x + alpha(x)), where BR_n
+reverses the n low bits and alpha(x) is the number of pruned linear addresses
+(linear addresses y with BR_n(y) >= N) below the x-th valid one (Mansour, A
+Parallel Pruned Bit-Reversal Interleaver, Sections II to IV).
+
+The value of output index x is:
+
+1. +127 when F <= x < F + L (a filler position);
+2. otherwise 0 when pi(x) >= E (a position that was not transmitted);
+3. otherwise the stored value of position pi(x).
+
+The stored value of a position is built step by step in ascending k. The first
+soft bit of the position is clipped to [-127, +127]. Each later soft bit is
+added and the sum is clipped to [-127, +127] again. The order matters: +100,
++100, -100 gives +27, and a single -128 gives -127.
+
+3.3 Rates
+---------
+
+The stream carries at most one beat a cycle. The slices keep that rate in the
+cases below, and the reference model gives the rate of each case.
+
+.. the table of rates is filled from the model's report in section 8
+
+4 Architecture
+==============
+
+4.1 Slice storage
+-----------------
+
+Each slice holds two blocks, one on each side of a ping-pong buffer. While one
+side is written the other can be read. A side is eight banks, each one 128 x 64
+SRAM holding 1,024 LLRs, eight to a word. Word w = p / 8 holds eight consecutive
+positions, LLR ``p mod 8`` in bits ``8 (p mod 8) + 7 : 8 (p mod 8)``. Its row is
+``p[12:6]`` and its bank is
+
+    bank(p) = p[5:3] XOR h
+
+where h is a 3-bit function of the block's top position bits. Writing t(d)
+for bit ``p[n-1-d]`` when its index is 6 or more, and 0 otherwise,
+
+    h[2] = t(0) XOR t(1) XOR t(2)
+
+    h[1] = t(1) XOR t(4) XOR t(5)
+
+    h[0] = t(0) XOR t(3) XOR t(5) XOR t(6)
+
+Because h depends on the row alone, the map from (row, bank) to a word is
+one-to-one. A write group (four aligned words, 32 positions) has one row, so
+its words fall in four distinct banks, and its half (bank bit 2) is
+``p[5] XOR h[2]``. The half alternates from group to group while h[2] is
+constant. On the read side the top position bits follow the low bits of the
+linear address, so the eight reads of a cycle spread over all banks. The terms
+were chosen by the reference model's search (section 8): over every legal N and
+a spread of starts, no bank exceeds its share of reads by more than 10, against
+25 for h taken from the top three bits alone.
+
+4.2 Write side
+--------------
+
+Beats enter the slice's input queue, which holds ``WR_CREDITS`` beats. The top
+sends a beat only against a credit, and the slice returns one credit for every
+beat that leaves the queue. The write engine takes a free side at the first
+beat of a block and turns each beat into operations, one for each piece of the
+beat that falls in one write group and one pass. A beat gives one operation
+when N is a multiple of 32, two when a pass boundary or a misaligned start
+splits it over two groups, and up to four when N is below 32 and the beat
+holds one word several times.
+
+The engine issues at most one operation a cycle.
+
+- A first-pass operation writes its words in the cycle of issue, clipped to
+  [-127, +127].
+- A later-pass operation reads its group in cycle t and writes the sums back in
+  cycle t+3. The data are registered in t+1 and added in t+2.
+
+An operation is held for a cycle when its half is the half written back in that
+cycle, or when a write-back of its own group is still in flight. Each hold costs
+one cycle of the write engine. Words at or above E are never written, and no
+memory is cleared between blocks. Each SRAM's clock is gated by its own access
+enable, so an idle SRAM only leaks.
+
+The block is committed at its last beat once its write-backs have drained. A
+block that ends with an abort beat frees its side without being read.
+
+4.3 Read side
+-------------
+
+The read engine reads one block at a time in the pipeline below.
+
+====== ================================================================= =======================
+Stage  Work                                                              Cycle after issue
+====== ================================================================= =======================
+R0     pointer, validity of 16 linear addresses, first eight valid       0
+R1     bit reversal, bank map, arbitration, SRAM address pins            1
+R2     SRAM read, lane select, register                                  2
+R3     reorder buffer write                                              3
+R4     in-order retire to the slice output register                      4
+T1     top capture buffer                                                5
+T2     crossbar bus                                                      6
+T3     decoder port register                                             7
+====== ================================================================= =======================
+
+R0 looks at the 16 linear addresses from the pointer, modulo M, marks those
+with BR_n(y) < N, and takes the first eight. At least eight are valid in any 16
+consecutive addresses, because every even y maps below M/2. The pointer then
+moves past the eighth valid address, so R0 closes in one cycle.
+
+R1 passes the eight addresses through bank arbitration. A request that finds its
+bank busy waits in that bank's queue, which holds ``QUEUE_DEPTH`` requests, and
+the oldest waiting request of each bank goes first. Filler lanes and lanes of
+positions at or above E bypass the SRAMs. The reorder buffer holds
+``REORDER_GROUPS`` groups and retires them in order. A group that met no busy
+bank reaches the decoder port register 7 cycles after issue, within the limit of
+10. A group that waited is later by its wait.
+
+The start pointer, x = S, is found by the iteration of the parallel count
+(Mansour, Section III), one step a cycle and at most 12 steps, while the block
+is written or the previous block is read.
+
+4.4 Top
+-------
+
+The distributor registers the stream at the pins and sends it east and west
+along the north band to the slices. It checks the descriptor on the first beat
+and picks the slice for the block among those with a free side and a set
+``SLICE_MASK`` bit: the one whose queued reads end first. ``s_axis_tready``
+falls only when the chosen slice has no credit left, when no slice has a free
+side, or when ``ENABLE`` is 0 at a block boundary.
+
+The allocator gives a decoder port to a whole block, strictly by age. A port is
+free when the beats left of its current block are fewer than the grant lead
+(the cycles from grant to the first beat at the port), so that a ready block
+follows without a gap. A free port goes to the oldest block that is ready,
+lowest port first. Each port has a pipelined AND-OR bus along the south band.
+
+4.5 Slice interface
+-------------------
+
+Every slice port is registered in the slice, and the top drives and captures
+each from a register, so the band's register stages can be added freely.
+Transfers on ``wr_`` and ``rd_`` are credited, which makes them independent of
+the latency between the levels. The ports are listed below.
+
+============== ==== ====== ===============================================================
+Port           Dir  Width  Description
+============== ==== ====== ===============================================================
+clk            in   1      core clock
+rst_n          in   1      synchronous reset, active low, from the top's reset stages
+test_mode      in   1      scan test
+scan_en        in   1      scan shift enable
+scan_in        in   4      scan chain inputs
+scan_out       out  4      scan chain outputs
+wr_valid       in   1      beat for this slice, sent against a credit
+wr_first       in   1      first beat of a block, with ``wr_desc``
+wr_last        in   1      last beat of a block, which commits it
+wr_abort       in   1      last beat of a block to be discarded, data ignored
+wr_data        in   256    32 LLRs
+wr_desc        in   78     descriptor bits 77:0, valid with ``wr_first``
+wr_credit      out  1      one beat left the input queue
+blk_ready      out  1      pulse: the next held block can be granted
+blk_grant      in   1      pulse: read the block announced by ``blk_ready``
+blk_done       out  1      pulse: the reads of a block have ended and its side is free
+rd_valid       out  1      output beat, sent against a credit
+rd_data        out  64     8 LLRs in lane order
+rd_tag         out  8      block tag
+rd_last        out  1      last beat of a block
+rd_credit      in   1      one beat left the top's buffer for this slice
+sts_conflict   out  1      a read waited for a busy bank in this cycle
+sts_busy       out  1      the slice holds or reads a block
+============== ==== ====== ===============================================================
+
+The top starts with ``WR_CREDITS`` credits for each slice and the slice with
+``RD_CREDITS``. Each ``blk_ready`` pulse is followed by exactly one
+``blk_grant`` pulse, at any later time, before the next ``blk_ready`` of that
+slice. ``wr_abort`` and ``wr_last`` are never 1 on one beat.
+
+5 Clocks and resets
+===================
+
+``clk`` is the core clock. ``axil_clk`` enters on its own port at half the
+rate, with its rising edges on every second rising edge of ``clk``, and is timed
+against ``clk`` as a synchronous clock. Every path between the two is timed at
+one core period, without exceptions.
+
+Each domain has an active-low reset with asynchronous assertion and a two-stage
+synchronizer for release. Flops behind the synchronizers use synchronous reset,
+so every flop but the synchronizers can be a scan flop. Clock gates are forced
+on while their domain is in reset, so gated flops reset too. The ready and valid
+outputs of every port are gated by the synchronizer's output, which asserts at
+once.
+
+The core reset reaches the slices through the band's register stages.
+Counters and sticky bits are in the ``clk`` domain but are reset by the
+AXI4-Lite reset, through a synchronizer of their own in the ``clk`` domain.
