@@ -1,0 +1,501 @@
+// ----------------------------------------------------------------------------
+// deint_distributor.sv  Stream input, descriptor check and slice choice
+// ----------------------------------------------------------------------------
+
+module deint_distributor
+  import deint_pkg::*;
+#(
+  parameter int NUM_SLICES  = 6,
+  parameter int WR_CREDITS  = 16,
+  parameter int HOLD_CYCLES = 10
+) (
+  input  logic                                     clk,
+  input  logic                                     rst_n,
+  input  logic                                     stream_rst_n,
+  input  logic                                     scan_en,
+
+  input  logic [BEAT_LLRS*LLR_W-1:0]               s_axis_tdata,
+  input  logic [DESC_W-1:0]                        s_axis_tuser,
+  input  logic                                     s_axis_tvalid,
+  input  logic                                     s_axis_tlast,
+  output logic                                     s_axis_tready,
+
+  input  logic                                     enable,
+  input  logic [NUM_SLICES-1:0]                    slice_mask,
+
+  input  logic [NUM_SLICES-1:0]                    credit_return,
+  input  logic [NUM_SLICES-1:0]                    block_done,
+  input  logic [NUM_SLICES-1:0]                    beat_read,
+
+  output logic [NUM_SLICES-1:0]                    wr_valid,
+  output logic [NUM_SLICES-1:0]                    wr_first,
+  output logic [NUM_SLICES-1:0]                    wr_last,
+  output logic [NUM_SLICES-1:0]                    wr_abort,
+  output logic [NUM_SLICES-1:0][BEAT_LLRS*LLR_W-1:0] wr_data,
+  output logic [NUM_SLICES-1:0][DESC_W-1:0]        wr_desc,
+
+  output logic                                     assign_valid,
+  output logic                                     abort_valid,
+  output logic [2:0]                               event_slice,
+  output logic [LENGTH_W-4:0]                      event_beats,
+
+  output logic                                     event_block_in,
+  output logic                                     event_block_dropped,
+  output logic                                     event_descriptor,
+  output logic                                     event_beat_count,
+  output logic                                     event_stall
+);
+
+  localparam int DATA_W    = BEAT_LLRS * LLR_W;
+  localparam int NUM_PAIRS = (NUM_SLICES + 1) / 2;
+  localparam int CREDIT_W  = $clog2(WR_CREDITS + 1);
+  localparam int HOLD_W    = $clog2(HOLD_CYCLES + 1);
+  localparam int BEATS_W   = LENGTH_W - 3;
+  localparam int QUEUED_W  = BEATS_W + 1;
+  localparam int EXPECT_W  = COUNT_W - 4;
+
+  // ==========================================================================
+  // Stream input register
+  // ==========================================================================
+
+  logic              tready_q;
+  logic              accept;
+  logic              open_block;
+  logic              first_at_pins;
+  logic [2:0]        pin_slice;
+  logic [2:0]        next_slice;
+  logic [2:0]        charge_slice;
+
+  logic              s0_valid;
+  logic              s0_first;
+  logic              s0_last;
+  logic [2:0]        s0_target;
+  logic [DATA_W-1:0] s0_data;
+  logic [DESC_W-1:0] s0_desc;
+
+  assign s_axis_tready = tready_q & stream_rst_n;
+  assign accept        = s_axis_tvalid & s_axis_tready;
+  assign first_at_pins = !open_block;
+  assign charge_slice  = first_at_pins ? next_slice : pin_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid   <= 1'b0;
+      s0_first   <= 1'b0;
+      s0_last    <= 1'b0;
+      s0_target  <= 3'd0;
+      open_block <= 1'b0;
+      pin_slice  <= 3'd0;
+    end else begin
+      s0_valid <= accept;
+      if (accept) begin
+        s0_first   <= first_at_pins;
+        s0_last    <= s_axis_tlast;
+        s0_target  <= charge_slice;
+        open_block <= !s_axis_tlast;
+      end
+      if (accept && first_at_pins) begin
+        pin_slice <= next_slice;
+      end
+    end
+  end
+
+  deint_data_register #(.WIDTH(DATA_W)) u_s0_data (
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .scan_en  (scan_en),
+    .enable   (accept),
+    .data_in  (s_axis_tdata),
+    .data_out (s0_data)
+  );
+
+  deint_data_register #(.WIDTH(DESC_W)) u_s0_desc (
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .scan_en  (scan_en),
+    .enable   (accept && first_at_pins),
+    .data_in  (s_axis_tuser),
+    .data_out (s0_desc)
+  );
+
+  // ==========================================================================
+  // Descriptor check
+  // ==========================================================================
+
+  logic [LENGTH_W-1:0]       length;
+  logic [COUNT_W-1:0]        count;
+  logic [START_W-1:0]        start;
+  logic [FILLER_START_W-1:0] filler_start;
+  logic [FILLER_COUNT_W-1:0] filler_count;
+  logic [FILLER_COUNT_W:0]   filler_end;
+  logic [EXPECT_W-1:0]       expected_beats;
+  logic [BEATS_W-1:0]        read_beats;
+  logic                      descriptor_error;
+
+  assign length         = s0_desc[LENGTH_LSB +: LENGTH_W];
+  assign count          = s0_desc[COUNT_LSB +: COUNT_W];
+  assign start          = s0_desc[START_LSB +: START_W];
+  assign filler_start   = s0_desc[FILLER_START_LSB +: FILLER_START_W];
+  assign filler_count   = s0_desc[FILLER_COUNT_LSB +: FILLER_COUNT_W];
+  assign filler_end     = {1'b0, filler_count} + (FILLER_COUNT_W + 1)'(filler_start);
+  assign expected_beats = EXPECT_W'(({1'b0, count} + (COUNT_W + 1)'(BEAT_LLRS - 1)) >> 5);
+  assign read_beats     = BEATS_W'(length >> 3);
+
+  assign descriptor_error = (length[2:0] != 3'd0)
+                          || (length == '0)
+                          || (length > LENGTH_W'(MAX_LENGTH))
+                          || (count[2:0] != 3'd0)
+                          || (count == '0)
+                          || (LENGTH_W'(start) >= length)
+                          || (LENGTH_W'(filler_start) > length)
+                          || (filler_end > (FILLER_COUNT_W + 1)'(length));
+
+  // ==========================================================================
+  // Beat count and forwarding
+  // ==========================================================================
+
+  logic                forwarding;
+  logic                counting;
+  logic                block_error;
+  logic [EXPECT_W-1:0] beats_left;
+  logic [BEATS_W-1:0]  block_beats;
+
+  logic [EXPECT_W-1:0] left_before;
+  logic                checking;
+  logic                final_beat;
+  logic                mismatch;
+  logic                descriptor_bad;
+  logic                block_bad;
+  logic                passing;
+  logic                send;
+  logic                send_last;
+  logic                send_abort;
+  logic                start_block;
+
+  assign left_before    = s0_first ? expected_beats : beats_left;
+  assign checking       = s0_first || counting;
+  assign final_beat     = checking && (left_before == EXPECT_W'(1));
+  assign mismatch       = checking && (s0_last != final_beat);
+  assign descriptor_bad = s0_first && descriptor_error;
+  assign block_bad      = s0_first ? (descriptor_bad || mismatch) : (block_error || mismatch);
+
+  // A block whose first beat already breaks the beat count never reaches a slice
+  assign passing     = s0_first ? !(descriptor_error || mismatch) : forwarding;
+  assign send        = s0_valid && passing;
+  assign send_last   = send && s0_last && !mismatch;
+  assign send_abort  = send && mismatch;
+  assign start_block = send && s0_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      forwarding  <= 1'b0;
+      counting    <= 1'b0;
+      block_error <= 1'b0;
+      beats_left  <= '0;
+      block_beats <= '0;
+    end else if (s0_valid) begin
+      forwarding  <= passing && !mismatch && !s0_last;
+      counting    <= checking && !mismatch && !s0_last;
+      block_error <= block_bad && !s0_last;
+      beats_left  <= left_before - EXPECT_W'(1);
+      if (s0_first) begin
+        block_beats <= read_beats;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slice state
+  // ==========================================================================
+
+  // Assignments, aborts and refunds are applied from the decision stage
+  // registers, one cycle after the decision
+  logic                                refund_valid;
+  logic [QUEUED_W-1:0]                 event_change;
+  logic [NUM_SLICES-1:0][1:0]          held;
+  logic [NUM_SLICES-1:0][QUEUED_W-1:0] queued;
+  logic [NUM_SLICES-1:0]               assigned;
+  logic [NUM_SLICES-1:0]               aborted;
+  logic [NUM_SLICES-1:0]               refunded;
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice_state
+    assign assigned[s] = assign_valid && (event_slice == 3'(s));
+    assign aborted[s]  = abort_valid && (event_slice == 3'(s));
+    assign refunded[s] = refund_valid && (event_slice == 3'(s));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held[s]   <= 2'd0;
+        queued[s] <= '0;
+      end else begin
+        held[s]   <= held[s] + 2'(assigned[s]) - 2'(aborted[s]) - 2'(block_done[s]);
+        queued[s] <= queued[s]
+                   + ((assigned[s] || aborted[s]) ? event_change : '0)
+                   - QUEUED_W'(beat_read[s]);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slice choice
+  // ==========================================================================
+
+  // The slice whose queued reads end first, lowest index on a tie, among those
+  // with a free side. Reads are compared a cycle ahead, so the choice itself
+  // is a one-hot pick. Slices with a block in the decision stage or in the
+  // register after it are left out, as held does not count those blocks yet.
+  logic [NUM_SLICES-1:0][NUM_SLICES-1:0] ahead;
+  logic [NUM_SLICES-1:0]                 eligible;
+  logic [NUM_SLICES-1:0]                 choice;
+  logic                                  choice_valid;
+  logic [2:0]                            choice_slice;
+
+  for (genvar i = 0; i < NUM_SLICES; i++) begin : g_ahead
+    for (genvar j = 0; j < NUM_SLICES; j++) begin : g_pair
+      if (i < j) begin : g_lower
+        always_ff @(posedge clk) begin
+          ahead[i][j] <= (queued[i] <= queued[j]);
+        end
+      end else if (i > j) begin : g_higher
+        always_ff @(posedge clk) begin
+          ahead[i][j] <= !(queued[j] <= queued[i]);
+        end
+      end else begin : g_self
+        assign ahead[i][j] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      eligible[s] = slice_mask[s]
+                 && (held[s] != 2'd2)
+                 && !(s0_valid && s0_first && (s0_target == 3'(s)))
+                 && !(assign_valid && (event_slice == 3'(s)));
+    end
+    for (int i = 0; i < NUM_SLICES; i++) begin
+      choice[i] = eligible[i] && ((eligible & ~ahead[i]) == '0);
+    end
+    choice_valid = |eligible;
+    choice_slice = 3'd0;
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      if (choice[s]) begin
+        choice_slice = choice_slice | 3'(s);
+      end
+    end
+  end
+
+  // Registered with the tready that was checked for it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slice <= 3'd0;
+    end else begin
+      next_slice <= choice_slice;
+    end
+  end
+
+  // ==========================================================================
+  // Credits and tready
+  // ==========================================================================
+
+  logic [NUM_SLICES-1:0][CREDIT_W-1:0] credits;
+  logic [NUM_SLICES-1:0]               one_credit;
+  logic [NUM_SLICES-1:0]               two_credits;
+  logic [NUM_SLICES-1:0]               charge_onehot;
+  logic [HOLD_W-1:0]                   hold_count;
+  logic                                hold_done;
+  logic                                boundary_ready;
+  logic                                ready_if_idle;
+  logic                                ready_if_middle;
+  logic                                ready_if_end;
+
+  // Beats are charged when taken at the pins and refunded if discarded
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_credits
+    logic [CREDIT_W-1:0] credits_kept;
+    logic [CREDIT_W-1:0] credits_charged;
+
+    assign charge_onehot[s] = (charge_slice == 3'(s));
+    assign one_credit[s]    = (credits[s] != '0);
+    assign two_credits[s]   = (credits[s] > CREDIT_W'(1));
+
+    // The charge comes from the stream pins and selects late
+    assign credits_kept    = credits[s] + CREDIT_W'(credit_return[s]) + CREDIT_W'(refunded[s]);
+    assign credits_charged = credits_kept - CREDIT_W'(1);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credits[s] <= CREDIT_W'(WR_CREDITS);
+      end else if (accept && charge_onehot[s]) begin
+        credits[s] <= credits_charged;
+      end else begin
+        credits[s] <= credits_kept;
+      end
+    end
+  end
+
+  assign hold_done      = (hold_count == HOLD_W'(HOLD_CYCLES));
+  assign boundary_ready = hold_done && enable && choice_valid;
+
+  // Credits returned in this cycle are not counted, to keep the path short
+  assign ready_if_idle   = open_block ? one_credit[pin_slice] : (boundary_ready && (|(choice & one_credit)));
+  assign ready_if_middle = two_credits[charge_slice];
+  assign ready_if_end    = !first_at_pins
+                        && boundary_ready
+                        && (|(choice & ((charge_onehot & two_credits) | (~charge_onehot & one_credit))));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+      tready_q   <= 1'b0;
+    end else begin
+      if (!hold_done) begin
+        hold_count <= hold_count + HOLD_W'(1);
+      end
+      // A one-beat block leaves one idle cycle before the next first beat
+      if (!accept) begin
+        tready_q <= ready_if_idle;
+      end else if (s_axis_tlast) begin
+        tready_q <= ready_if_end;
+      end else begin
+        tready_q <= ready_if_middle;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Decision stage
+  // ==========================================================================
+
+  logic [NUM_SLICES-1:0] s1_valid;
+  logic                  s1_first;
+  logic                  s1_last;
+  logic                  s1_abort;
+  logic [DATA_W-1:0]     s1_data;
+  logic [DESC_W-1:0]     s1_desc;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid            <= '0;
+      s1_first            <= 1'b0;
+      s1_last             <= 1'b0;
+      s1_abort            <= 1'b0;
+      assign_valid        <= 1'b0;
+      abort_valid         <= 1'b0;
+      refund_valid        <= 1'b0;
+      event_slice         <= 3'd0;
+      event_beats         <= '0;
+      event_change        <= '0;
+      event_block_in      <= 1'b0;
+      event_block_dropped <= 1'b0;
+      event_descriptor    <= 1'b0;
+      event_beat_count    <= 1'b0;
+    end else begin
+      for (int s = 0; s < NUM_SLICES; s++) begin
+        s1_valid[s] <= send && (s0_target == 3'(s));
+      end
+      s1_first            <= s0_first;
+      s1_last             <= send_last;
+      s1_abort            <= send_abort;
+      assign_valid        <= start_block;
+      abort_valid         <= send_abort;
+      refund_valid        <= s0_valid && !passing;
+      event_slice         <= s0_target;
+      event_beats         <= s0_first ? read_beats : block_beats;
+      event_change        <= s0_first ? QUEUED_W'(read_beats) : -QUEUED_W'(block_beats);
+      event_block_in      <= s0_valid && s0_last && !block_bad;
+      event_block_dropped <= s0_valid && s0_last && block_bad;
+      event_descriptor    <= s0_valid && descriptor_bad;
+      event_beat_count    <= s0_valid && mismatch;
+    end
+  end
+
+  // Stall cycles count from the release of the pin synchronizer
+  always_ff @(posedge clk) begin
+    event_stall <= s_axis_tvalid && !s_axis_tready && stream_rst_n;
+  end
+
+  deint_data_register #(.WIDTH(DATA_W)) u_s1_data (
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .scan_en  (scan_en),
+    .enable   (send),
+    .data_in  (s0_data),
+    .data_out (s1_data)
+  );
+
+  deint_data_register #(.WIDTH(DESC_W)) u_s1_desc (
+    .clk      (clk),
+    .in_reset (!rst_n),
+    .scan_en  (scan_en),
+    .enable   (start_block),
+    .data_in  (s0_desc),
+    .data_out (s1_desc)
+  );
+
+  // ==========================================================================
+  // Broadcast stage, one per pair of slices
+  // ==========================================================================
+
+  for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
+    localparam int FIRST_SLICE = 2 * p;
+    localparam int PAIR_SIZE   = (NUM_SLICES - FIRST_SLICE >= 2) ? 2 : 1;
+
+    logic [PAIR_SIZE-1:0] pair_valid;
+    logic                 pair_first;
+    logic                 pair_last;
+    logic                 pair_abort;
+    logic [DATA_W-1:0]    pair_data;
+    logic [DESC_W-1:0]    pair_desc;
+    logic                 pair_load;
+
+    assign pair_load = |s1_valid[FIRST_SLICE +: PAIR_SIZE];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        pair_valid <= '0;
+        pair_first <= 1'b0;
+        pair_last  <= 1'b0;
+        pair_abort <= 1'b0;
+      end else begin
+        pair_valid <= s1_valid[FIRST_SLICE +: PAIR_SIZE];
+        pair_first <= s1_first;
+        pair_last  <= s1_last;
+        pair_abort <= s1_abort;
+      end
+    end
+
+    deint_data_register #(.WIDTH(DATA_W + DESC_W)) u_pair_payload (
+      .clk      (clk),
+      .in_reset (!rst_n),
+      .scan_en  (scan_en),
+      .enable   (pair_load),
+      .data_in  ({s1_desc, s1_data}),
+      .data_out ({pair_desc, pair_data})
+    );
+
+    for (genvar member = 0; member < PAIR_SIZE; member++) begin : g_member
+      assign wr_valid[FIRST_SLICE + member] = pair_valid[member];
+      assign wr_first[FIRST_SLICE + member] = pair_first;
+      assign wr_last[FIRST_SLICE + member]  = pair_last;
+      assign wr_abort[FIRST_SLICE + member] = pair_abort;
+      assign wr_data[FIRST_SLICE + member]  = pair_data;
+      assign wr_desc[FIRST_SLICE + member]  = pair_desc;
+    end
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n) credits[s] <= CREDIT_W'(WR_CREDITS))
+      else $error("write credits of slice %0d above %0d", s, WR_CREDITS);
+    assert property (@(posedge clk) disable iff (!rst_n) !(accept && charge_onehot[s] && !one_credit[s]))
+      else $error("beat taken for slice %0d without a credit", s);
+    assert property (@(posedge clk) disable iff (!rst_n) !(assigned[s] && (held[s] == 2'd2)))
+      else $error("block sent to slice %0d without a free side", s);
+    assert property (@(posedge clk) disable iff (!rst_n) !((aborted[s] || block_done[s]) && (held[s] == 2'd0)))
+      else $error("side of slice %0d freed twice", s);
+  end
+
+endmodule

@@ -1,0 +1,1625 @@
+// ----------------------------------------------------------------------------
+// deint_tb.sv  Self-checking top-level testbench of deint
+// ----------------------------------------------------------------------------
+
+`timescale 1ns / 1ps
+
+module deint_tb;
+
+  import deint_tb_pkg::*;
+
+  localparam int SLICES      = 6;
+  localparam int PORTS       = 4;
+  localparam int SCAN_CHAINS = 4 * SLICES + 4;
+
+  localparam logic [11:0] ADDR_ID             = 12'h000;
+  localparam logic [11:0] ADDR_VERSION        = 12'h004;
+  localparam logic [11:0] ADDR_CONFIG         = 12'h008;
+  localparam logic [11:0] ADDR_CTRL           = 12'h010;
+  localparam logic [11:0] ADDR_STATUS         = 12'h014;
+  localparam logic [11:0] ADDR_ERROR          = 12'h018;
+  localparam logic [11:0] ADDR_CLEAR          = 12'h01C;
+  localparam logic [11:0] ADDR_BLOCKS_IN      = 12'h020;
+  localparam logic [11:0] ADDR_BLOCKS_OUT     = 12'h024;
+  localparam logic [11:0] ADDR_STALL_CYCLES   = 12'h028;
+  localparam logic [11:0] ADDR_BLOCKS_DROPPED = 12'h02C;
+  localparam logic [11:0] ADDR_CONFLICT       = 12'h040;
+
+  localparam logic [31:0] ID_VALUE      = 32'h4449_4E54;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] CONFIG_VALUE  = {16'd8192, 8'd0, 4'd4, 4'(SLICES)};
+  localparam logic [7:0]  ALL_SLICES    = 8'((1 << SLICES) - 1);
+  localparam logic [31:0] CTRL_RESET    = {16'd0, ALL_SLICES, 8'd1};
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // Reset lengths above the minimum of 32 clk and 16 axil_clk cycles
+  localparam int CORE_RESET_CYCLES = 48;
+  localparam int AXIL_RESET_CYCLES = 20;
+
+  // s_axis_tready stays 0 up to this edge after the core reset ends
+  localparam int READY_QUIET_EDGES = 16;
+
+  // Counter events this close to a reset edge may or may not be counted
+  localparam int COUNTER_SETTLE_EDGES = 6;
+
+  // ==========================================================================
+  // Clocks, resets and the design
+  // ==========================================================================
+
+  logic clk        = 1'b0;
+  logic axil_clk   = 1'b0;
+  logic rst_n      = 1'b1;
+  logic axil_rst_n = 1'b1;
+
+  logic [255:0]           s_axis_tdata  = '0;
+  logic [79:0]            s_axis_tuser  = '0;
+  logic                   s_axis_tvalid = 1'b0;
+  logic                   s_axis_tlast  = 1'b0;
+  wire                    s_axis_tready;
+
+  wire  [63:0]            dec_data  [PORTS];
+  wire  [7:0]             dec_tag   [PORTS];
+  wire                    dec_valid [PORTS];
+  wire                    dec_last  [PORTS];
+  logic                   dec_ready [PORTS] = '{default: 1'b0};
+
+  logic [11:0]            s_axil_awaddr  = '0;
+  logic                   s_axil_awvalid = 1'b0;
+  wire                    s_axil_awready;
+  logic [31:0]            s_axil_wdata   = '0;
+  logic [3:0]             s_axil_wstrb   = '0;
+  logic                   s_axil_wvalid  = 1'b0;
+  wire                    s_axil_wready;
+  wire  [1:0]             s_axil_bresp;
+  wire                    s_axil_bvalid;
+  logic                   s_axil_bready  = 1'b0;
+  logic [11:0]            s_axil_araddr  = '0;
+  logic                   s_axil_arvalid = 1'b0;
+  wire                    s_axil_arready;
+  wire  [31:0]            s_axil_rdata;
+  wire  [1:0]             s_axil_rresp;
+  wire                    s_axil_rvalid;
+  logic                   s_axil_rready  = 1'b0;
+
+  logic                   test_mode = 1'b0;
+  logic                   scan_en   = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in   = '0;
+  wire  [SCAN_CHAINS-1:0] scan_out;
+
+  deint dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axil_clk       (axil_clk),
+    .axil_rst_n     (axil_rst_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tready  (s_axis_tready),
+    .dec0_data      (dec_data[0]),
+    .dec0_tag       (dec_tag[0]),
+    .dec0_valid     (dec_valid[0]),
+    .dec0_last      (dec_last[0]),
+    .dec0_ready     (dec_ready[0]),
+    .dec1_data      (dec_data[1]),
+    .dec1_tag       (dec_tag[1]),
+    .dec1_valid     (dec_valid[1]),
+    .dec1_last      (dec_last[1]),
+    .dec1_ready     (dec_ready[1]),
+    .dec2_data      (dec_data[2]),
+    .dec2_tag       (dec_tag[2]),
+    .dec2_valid     (dec_valid[2]),
+    .dec2_last      (dec_last[2]),
+    .dec2_ready     (dec_ready[2]),
+    .dec3_data      (dec_data[3]),
+    .dec3_tag       (dec_tag[3]),
+    .dec3_valid     (dec_valid[3]),
+    .dec3_last      (dec_last[3]),
+    .dec3_ready     (dec_ready[3]),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready)
+  );
+
+  // ==========================================================================
+  // Cycle timing
+  // ==========================================================================
+
+  // Inputs change at 20% of the clk period and outputs are sampled at 90%, so
+  // the bench also runs on a netlist of zero-delay cells. axil_clk rises on
+  // every second rising edge of clk.
+  real    period_ns = 0.943;
+  longint cycle     = 0;
+  bit     axil_edge = 1'b0;
+
+  event drive_event;
+  event sample_event;
+  event axil_drive_event;
+  event axil_sample_event;
+
+  initial begin : clock_generator
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns);
+    forever begin
+      clk = 1'b1;
+      axil_clk = ~axil_clk;
+      axil_edge = axil_clk;
+      cycle++;
+      #(0.2 * period_ns);
+      ->drive_event;
+      if (axil_edge)
+        ->axil_drive_event;
+      #(0.3 * period_ns);
+      clk = 1'b0;
+      #(0.4 * period_ns);
+      ->sample_event;
+      if (!axil_edge)
+        ->axil_sample_event;
+      #(0.1 * period_ns);
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(drive_event);
+  endtask
+
+  task automatic wait_axil_cycles(int count);
+    repeat (count) @(axil_drive_event);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  string  test_name   = "workload";
+  bit     trace       = 1'b0;
+  int     seed        = 1;
+  int     failures    = 0;
+  longint cycle_limit = 60000;
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40)
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    if (failures == 40)
+      $display("later failures are counted but not printed");
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d failures", failures);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Reset and counter bookkeeping
+  // ==========================================================================
+
+  bit     checks_on          = 1'b0;
+  longint core_release_cycle = -1;
+  longint core_quiet_until   = -1;
+
+  // Counter events seen by the bench since the counters were last cleared
+  int tally_in      = 0;
+  int tally_out     = 0;
+  int tally_dropped = 0;
+  int tally_stall   = 0;
+
+  // Events that fell near a reset edge, where counting is not defined
+  int     unsure_in      = 0;
+  int     unsure_out     = 0;
+  int     unsure_dropped = 0;
+  int     unsure_stall   = 0;
+  longint unsure_until   = -1;
+
+  function automatic void clear_tallies();
+    tally_in = 0;
+    tally_out = 0;
+    tally_dropped = 0;
+    tally_stall = 0;
+    unsure_in = 0;
+    unsure_out = 0;
+    unsure_dropped = 0;
+    unsure_stall = 0;
+  endfunction
+
+  // ==========================================================================
+  // Stream driver
+  // ==========================================================================
+
+  code_block stream_queue[$];
+  code_block stream_block   = null;
+  int        stream_beat    = 0;
+  bit        stream_taken   = 1'b0;
+  int        bubble_percent = 0;
+  int        next_serial    = 0;
+  int        blocks_started = 0;
+
+  function automatic void drive_idle_stream();
+    s_axis_tvalid = 1'b0;
+    for (int word = 0; word < 8; word++)
+      s_axis_tdata[32*word +: 32] = $urandom;
+    s_axis_tuser = {16'($urandom), $urandom, $urandom};
+    s_axis_tlast = 1'($urandom);
+  endfunction
+
+  function automatic void drive_beat(code_block block, int beat);
+    s_axis_tdata = block.beat_data(beat);
+    s_axis_tuser = beat == 0 ? block.descriptor() : {16'($urandom), $urandom, $urandom};
+    s_axis_tlast = beat == block.beats_sent - 1;
+    s_axis_tvalid = 1'b1;
+  endfunction
+
+  // The core reset is released here, at a drive point, so that a beat can be
+  // offered in the first cycle after it
+  initial begin : stream_driver
+    forever begin
+      @(drive_event);
+      if (cycle == core_release_cycle)
+        rst_n = 1'b1;
+      if (stream_taken) begin
+        stream_taken = 1'b0;
+        stream_beat++;
+        s_axis_tvalid = 1'b0;
+        if (stream_beat == stream_block.beats_sent)
+          stream_block = null;
+      end
+      if (!rst_n) begin
+        stream_block = null;
+        drive_idle_stream();
+      end else if (!s_axis_tvalid) begin
+        if (stream_block == null && stream_queue.size() > 0) begin
+          stream_block = stream_queue.pop_front();
+          stream_beat = 0;
+        end
+        if (stream_block == null || (bubble_percent > 0 && $urandom_range(99) < bubble_percent))
+          drive_idle_stream();
+        else
+          drive_beat(stream_block, stream_beat);
+      end
+    end
+  end
+
+  function automatic code_block new_block(int length, int count, int start, int filler_start, int filler_count,
+                                          soft_kind_e kind = SOFT_UNIFORM);
+    code_block block = new(next_serial, length, count, start, filler_start, filler_count);
+    next_serial++;
+    block.reserved = $urandom_range(3);
+    fill_soft(block, kind);
+    if (!block.descriptor_error)
+      block.compute_expected();
+    return block;
+  endfunction
+
+  // Random start and a filler range of one of the usual shapes
+  function automatic code_block random_block(int length, int count, soft_kind_e kind = SOFT_UNIFORM);
+    int start = $urandom_range(length - 1);
+    int filler_start;
+    int filler_count;
+    case ($urandom_range(4))
+      0: begin
+        filler_start = $urandom_range(length);
+        filler_count = 0;
+      end
+      1: begin
+        filler_count = $urandom_range(length / 4);
+        filler_start = length - filler_count;
+      end
+      2: begin
+        filler_start = 0;
+        filler_count = $urandom_range(length / 4);
+      end
+      default: begin
+        filler_start = $urandom_range(length);
+        filler_count = $urandom_range(length - filler_start);
+      end
+    endcase
+    return new_block(length, count, start, filler_start, filler_count, kind);
+  endfunction
+
+  function automatic int random_length(int low, int high);
+    return 8 * $urandom_range(high / 8, low / 8);
+  endfunction
+
+  function automatic void send(code_block block);
+    stream_queue.push_back(block);
+  endfunction
+
+  // ==========================================================================
+  // Decoder port readiness
+  // ==========================================================================
+
+  int ready_percent[PORTS] = '{default: 100};
+  bit ports_held           = 1'b0;
+
+  initial begin : ready_driver
+    forever begin
+      @(drive_event);
+      for (int port = 0; port < PORTS; port++)
+        dec_ready[port] = !ports_held && (ready_percent[port] >= 100 || $urandom_range(99) < ready_percent[port]);
+    end
+  end
+
+  function automatic void set_ready_percent(int low, int high);
+    for (int port = 0; port < PORTS; port++)
+      ready_percent[port] = $urandom_range(high, low);
+  endfunction
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  code_block expected_queue[$];
+  code_block port_block[PORTS]   = '{default: null};
+  int        port_beat[PORTS]    = '{default: 0};
+  bit        port_stray[PORTS]   = '{default: 1'b0};
+  bit        port_waiting[PORTS] = '{default: 1'b0};
+  logic [72:0] port_held[PORTS]  = '{default: '0};
+  int        delivered           = 0;
+  int        stream_beats        = 0;
+  int        port_beats          = 0;
+  longint    last_progress       = -1;
+  int        dropped_by_reset    = 0;
+
+  // Throughput window, in clk edges
+  longint first_beat_edge = -1;
+  longint window_skip     = -1;
+  longint window_length   = 0;
+  longint window_first    = -1;
+  longint window_in       = 0;
+  longint window_out      = 0;
+
+  // Stall bursts, for the odd-length check
+  int stall_run    = 0;
+  int stall_bursts[$];
+
+  function automatic bit in_window(longint clock_edge);
+    return window_first >= 0 && clock_edge >= window_first && clock_edge < window_first + window_length;
+  endfunction
+
+  function automatic void count_event(ref int tally, ref int unsure, input longint clock_edge);
+    tally++;
+    if (clock_edge <= unsure_until)
+      unsure++;
+  endfunction
+
+  function automatic void monitor_stream(longint clock_edge);
+    bit quiet = !rst_n || clock_edge <= core_quiet_until;
+    code_block block;
+
+    if (quiet && s_axis_tready)
+      fail("s_axis_tready is 1 while the core is in reset or just after it");
+
+    if (rst_n && s_axis_tvalid && !s_axis_tready) begin
+      count_event(tally_stall, unsure_stall, clock_edge);
+      stall_run++;
+    end else if (stall_run > 0) begin
+      stall_bursts.push_back(stall_run);
+      stall_run = 0;
+    end
+
+    if (!(rst_n && s_axis_tvalid && s_axis_tready))
+      return;
+
+    block = stream_block;
+    stream_taken = 1'b1;
+    stream_beats++;
+    last_progress = cycle;
+    if (stream_beat == 0) begin
+      block.accepted = 1'b1;
+      blocks_started++;
+      if (block.good())
+        expected_queue.push_back(block);
+      if (first_beat_edge < 0) begin
+        first_beat_edge = clock_edge;
+        if (window_skip >= 0)
+          window_first = clock_edge + window_skip;
+      end
+    end
+    if (in_window(clock_edge))
+      window_in += block.beat_llrs(stream_beat);
+    if (stream_beat == block.beats_sent - 1) begin
+      if (trace)
+        note($sformatf("stream ends %s", block.describe()));
+      if (block.good())
+        count_event(tally_in, unsure_in, clock_edge);
+      else
+        count_event(tally_dropped, unsure_dropped, clock_edge);
+    end
+  endfunction
+
+  function automatic code_block claim_block(int port, int tag);
+    code_block block;
+    if (expected_queue.size() == 0) begin
+      fail($sformatf("port %0d starts a block with tag %02h, but no block is due", port, tag));
+      return null;
+    end
+    if (expected_queue[0].tag == tag)
+      return expected_queue.pop_front();
+    foreach (expected_queue[i]) begin
+      if (expected_queue[i].tag == tag) begin
+        block = expected_queue[i];
+        fail($sformatf("port %0d starts %s ahead of the older %s", port, block.describe(),
+                       expected_queue[0].describe()));
+        expected_queue.delete(i);
+        return block;
+      end
+    end
+    fail($sformatf("port %0d starts a block with tag %02h, but %s is due", port, tag, expected_queue[0].describe()));
+    return null;
+  endfunction
+
+  // Only the first wrong beat of a block is described
+  function automatic void compare_beat(int port, code_block block, int beat);
+    logic [63:0] want = block.port_beat(beat);
+    bit last = beat == block.length / PORT_LLRS - 1;
+    int lane = 0;
+    int x;
+    int position;
+
+    if (dec_tag[port] == 8'(block.tag) && dec_last[port] == last && dec_data[port] === want)
+      return;
+    block.mismatches++;
+    if (block.mismatches > 1) begin
+      failures++;
+      return;
+    end
+    if (dec_tag[port] != 8'(block.tag))
+      fail($sformatf("port %0d beat %0d of %s: tag %02h", port, beat, block.describe(), dec_tag[port]));
+    if (dec_last[port] != last)
+      fail($sformatf("port %0d beat %0d of %s: last is %0d", port, beat, block.describe(), dec_last[port]));
+    if (dec_data[port] === want)
+      return;
+    while (dec_data[port][8*lane +: 8] === want[8*lane +: 8])
+      lane++;
+    x = (block.start + beat * PORT_LLRS + lane) % block.length;
+    position = permutation_of(block.length).position[x];
+    fail($sformatf("port %0d beat %0d lane %0d of %s: output index %0d (position %0d, soft bits%s) is %0d, expected %0d",
+                   port, beat, lane, block.describe(), x, position, block.soft_bits_of(position),
+                   $signed(dec_data[port][8*lane +: 8]), $signed(want[8*lane +: 8])));
+    note($sformatf("positions that hold %0d:%s", $signed(dec_data[port][8*lane +: 8]),
+                   block.positions_holding($signed(dec_data[port][8*lane +: 8]))));
+  endfunction
+
+  function automatic void monitor_port(int port, longint clock_edge);
+    logic [72:0] shown = {dec_last[port], dec_tag[port], dec_data[port]};
+    bit taken = dec_valid[port] && dec_ready[port];
+    code_block block;
+
+    if (!rst_n) begin
+      if (dec_valid[port])
+        fail($sformatf("dec%0d_valid is 1 while the core is in reset", port));
+      return;
+    end
+
+    if (port_waiting[port]) begin
+      if (!dec_valid[port])
+        fail($sformatf("dec%0d_valid fell before its beat was taken", port));
+      else if (shown != port_held[port])
+        fail($sformatf("dec%0d changed its beat before it was taken", port));
+    end
+    port_waiting[port] = dec_valid[port] && !dec_ready[port];
+    port_held[port] = shown;
+    if (!dec_valid[port])
+      return;
+
+    if (port_stray[port]) begin
+      if (taken && dec_last[port])
+        port_stray[port] = 1'b0;
+      return;
+    end
+
+    if (port_block[port] == null) begin
+      block = claim_block(port, dec_tag[port]);
+      if (block == null) begin
+        port_stray[port] = !(taken && dec_last[port]);
+        return;
+      end
+      port_block[port] = block;
+      port_beat[port] = 0;
+      if (trace)
+        note($sformatf("port %0d starts %s", port, block.describe()));
+    end
+
+    block = port_block[port];
+    compare_beat(port, block, port_beat[port]);
+    if (!taken)
+      return;
+    last_progress = cycle;
+    port_beats++;
+    if (in_window(clock_edge))
+      window_out += PORT_LLRS;
+    port_beat[port]++;
+    if (port_beat[port] == block.length / PORT_LLRS) begin
+      if (block.mismatches > 1)
+        note($sformatf("%0d wrong beats in %s", block.mismatches, block.describe()));
+      block.finished = 1'b1;
+      delivered++;
+      count_event(tally_out, unsure_out, clock_edge);
+      port_block[port] = null;
+    end
+  endfunction
+
+  initial begin : monitor
+    forever begin
+      @(sample_event);
+      if (checks_on) begin
+        monitor_stream(cycle + 1);
+        for (int port = 0; port < PORTS; port++)
+          monitor_port(port, cycle + 1);
+      end
+    end
+  end
+
+  function automatic bit ports_busy();
+    for (int port = 0; port < PORTS; port++)
+      if (port_block[port] != null || port_stray[port])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit stream_busy();
+    return stream_queue.size() > 0 || stream_block != null;
+  endfunction
+
+  function automatic void report_progress();
+    note($sformatf("%0d blocks delivered, %0d due, %0d waiting to be sent", delivered, expected_queue.size(),
+                   stream_queue.size()));
+    if (expected_queue.size() > 0)
+      note($sformatf("oldest block due: %s", expected_queue[0].describe()));
+    for (int port = 0; port < PORTS; port++)
+      if (port_block[port] != null)
+        note($sformatf("port %0d is at beat %0d of %s", port, port_beat[port], port_block[port].describe()));
+    if (stream_block != null)
+      note($sformatf("stream is at beat %0d of %s", stream_beat, stream_block.describe()));
+  endfunction
+
+  task automatic wait_stream_sent(int timeout = 20000);
+    longint give_up = cycle + timeout;
+    while (stream_busy() && cycle < give_up)
+      @(sample_event);
+    if (stream_busy())
+      fail($sformatf("the stream is still not sent after %0d cycles (%0d blocks waiting)", timeout,
+                     stream_queue.size()));
+  endtask
+
+  // Every block sent without error must have left on a port
+  task automatic wait_drained(int timeout = 20000);
+    longint give_up;
+    wait_stream_sent(timeout);
+    give_up = cycle + timeout;
+    while ((expected_queue.size() > 0 || ports_busy()) && cycle < give_up)
+      @(sample_event);
+    if (expected_queue.size() > 0 || ports_busy()) begin
+      fail($sformatf("%0d blocks still undelivered after %0d cycles", expected_queue.size(), timeout));
+      report_progress();
+    end
+    wait_cycles(20);
+  endtask
+
+  initial begin : watchdog
+    #1;
+    #(real'(cycle_limit) * period_ns);
+    fail($sformatf("watchdog: the run did not end within %0d cycles", cycle_limit));
+    report_progress();
+    finish_run();
+  end
+
+  // A design that stops moving ends the run early
+  localparam int PROGRESS_LIMIT = 5000;
+
+  initial begin : progress_watchdog
+    forever begin
+      @(sample_event);
+      if (!(stream_busy() || expected_queue.size() > 0 || ports_busy()) || last_progress < 0)
+        last_progress = cycle;
+      else if (cycle > last_progress + PROGRESS_LIMIT) begin
+        fail($sformatf("no transfer on the stream or a decoder port for %0d cycles", PROGRESS_LIMIT));
+        report_progress();
+        finish_run();
+      end
+    end
+  end
+
+  // Everything in flight is dropped by a core reset
+  function automatic void forget_in_flight();
+    dropped_by_reset += expected_queue.size();
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_block[port] != null)
+        dropped_by_reset++;
+      port_block[port] = null;
+      port_stray[port] = 1'b0;
+      port_waiting[port] = 1'b0;
+    end
+    expected_queue.delete();
+    stream_taken = 1'b0;
+    stream_block = null;
+  endfunction
+
+  // ==========================================================================
+  // AXI4-Lite master
+  // ==========================================================================
+
+  localparam int AXIL_TIMEOUT = 200;
+
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    int          order;
+    int          response_delay;
+  } axil_request_t;
+
+  axil_request_t axil_request;
+  bit            axil_pending   = 1'b0;
+  logic [31:0]   axil_read_data = '0;
+  logic [1:0]    axil_response  = '0;
+
+  // Order 1 offers the write data two cycles after the address is taken,
+  // order 2 the address two cycles after the data
+  task automatic serve_write();
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit done = 1'b0;
+    int address_wait = 0;
+    int data_wait = 0;
+    int response_wait = 0;
+    int spent = 0;
+
+    axil_response = 2'bxx;
+    s_axil_awaddr = axil_request.address;
+    s_axil_wdata = axil_request.data;
+    s_axil_wstrb = axil_request.strobe;
+    s_axil_awvalid = axil_request.order != 2;
+    s_axil_wvalid = axil_request.order != 1;
+    s_axil_bready = axil_request.response_delay == 0;
+    while (!done && spent < AXIL_TIMEOUT) begin
+      @(axil_sample_event);
+      if (s_axil_bvalid && !(address_done && data_done))
+        fail("s_axil_bvalid rose before the write address and data were both taken");
+      if (s_axil_bvalid && response_wait > 0 && s_axil_bresp != axil_response)
+        fail("the write response changed before it was taken");
+      if (s_axil_awvalid && s_axil_awready)
+        address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready)
+        data_done = 1'b1;
+      if (s_axil_bvalid) begin
+        response_wait++;
+        axil_response = s_axil_bresp;
+        done = s_axil_bready;
+      end
+      if (address_done)
+        address_wait++;
+      if (data_done)
+        data_wait++;
+      spent++;
+      @(axil_drive_event);
+      if (address_done)
+        s_axil_awvalid = 1'b0;
+      if (data_done)
+        s_axil_wvalid = 1'b0;
+      if (axil_request.order == 1 && address_wait == 2 && !data_done)
+        s_axil_wvalid = 1'b1;
+      if (axil_request.order == 2 && data_wait == 2 && !address_done)
+        s_axil_awvalid = 1'b1;
+      s_axil_bready = !done && response_wait >= axil_request.response_delay;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    if (!done)
+      fail($sformatf("write to %03h got no response", axil_request.address));
+  endtask
+
+  task automatic serve_read();
+    bit address_done = 1'b0;
+    bit done = 1'b0;
+    int response_wait = 0;
+    int spent = 0;
+
+    axil_read_data = 'x;
+    axil_response = 2'bxx;
+    s_axil_araddr = axil_request.address;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = axil_request.response_delay == 0;
+    while (!done && spent < AXIL_TIMEOUT) begin
+      @(axil_sample_event);
+      if (s_axil_rvalid && !address_done)
+        fail("s_axil_rvalid rose before the read address was taken");
+      if (s_axil_rvalid && response_wait > 0 && {s_axil_rresp, s_axil_rdata} != {axil_response, axil_read_data})
+        fail("the read response changed before it was taken");
+      if (s_axil_arvalid && s_axil_arready)
+        address_done = 1'b1;
+      if (s_axil_rvalid) begin
+        response_wait++;
+        axil_read_data = s_axil_rdata;
+        axil_response = s_axil_rresp;
+        done = s_axil_rready;
+      end
+      spent++;
+      @(axil_drive_event);
+      if (address_done)
+        s_axil_arvalid = 1'b0;
+      s_axil_rready = !done && response_wait >= axil_request.response_delay;
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    if (!done)
+      fail($sformatf("read of %03h got no response", axil_request.address));
+  endtask
+
+  // One process serves every access, which keeps the compiled bench small
+  initial begin : axil_master
+    forever begin
+      @(axil_drive_event);
+      if (axil_pending) begin
+        if (axil_request.write)
+          serve_write();
+        else
+          serve_read();
+        axil_pending = 1'b0;
+      end
+    end
+  end
+
+  task automatic axil_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                            output logic [1:0] response, input int order = 0, input int response_delay = 0);
+    axil_request = '{1'b1, address, data, strobe, order, response_delay};
+    axil_pending = 1'b1;
+    wait (!axil_pending);
+    response = axil_response;
+  endtask
+
+  task automatic axil_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                           input int response_delay = 0);
+    axil_request = '{1'b0, address, 32'h0, 4'h0, 0, response_delay};
+    axil_pending = 1'b1;
+    wait (!axil_pending);
+    data = axil_read_data;
+    response = axil_response;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF,
+                                logic [1:0] want = OKAY, int order = 0, int response_delay = 0);
+    logic [1:0] response;
+    axil_write(address, data, strobe, response, order, response_delay);
+    if (response !== want)
+      fail($sformatf("write of %08h to %03h: response %0d, expected %0d", data, address, response, want));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY,
+                               input int response_delay = 0);
+    logic [1:0] response;
+    axil_read(address, data, response, response_delay);
+    if (response !== want)
+      fail($sformatf("read of %03h: response %0d, expected %0d", address, response, want));
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] want, string name, logic [1:0] response = OKAY,
+                                 int response_delay = 0);
+    logic [31:0] data;
+    read_register(address, data, response, response_delay);
+    if (data !== want)
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, data, want));
+  endtask
+
+  task automatic expect_counter(logic [11:0] address, string name, int tally, int unsure);
+    logic [31:0] data;
+    read_register(address, data);
+    if (int'(data) > tally || int'(data) < tally - unsure)
+      fail($sformatf("%s reads %0d, expected %0d", name, data,
+                     unsure == 0 ? tally : tally - unsure));
+  endtask
+
+  // Needs a quiet stream and quiet ports
+  task automatic check_counters(string when);
+    note($sformatf("counters %s: in %0d, out %0d, dropped %0d, stall cycles %0d", when, tally_in, tally_out,
+                   tally_dropped, tally_stall));
+    expect_counter(ADDR_BLOCKS_IN, "BLOCKS_IN", tally_in, unsure_in);
+    expect_counter(ADDR_BLOCKS_OUT, "BLOCKS_OUT", tally_out, unsure_out);
+    expect_counter(ADDR_BLOCKS_DROPPED, "BLOCKS_DROPPED", tally_dropped, unsure_dropped);
+    expect_counter(ADDR_STALL_CYCLES, "STALL_CYCLES", tally_stall, unsure_stall);
+  endtask
+
+  task automatic clear_counters();
+    write_register(ADDR_CLEAR, 32'h1);
+    wait_cycles(8);
+    clear_tallies();
+  endtask
+
+  task automatic set_ctrl(logic enable, logic [7:0] mask);
+    write_register(ADDR_CTRL, {16'd0, mask, 7'd0, enable});
+    // CTRL applies to blocks that start 8 cycles after the response
+    wait_cycles(10);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_release_after(int cycles);
+    core_release_cycle = cycle + cycles;
+    core_quiet_until = core_release_cycle + READY_QUIET_EDGES;
+    unsure_until = core_release_cycle + COUNTER_SETTLE_EDGES;
+    while (cycle < core_release_cycle)
+      @(drive_event);
+    // Let the stream driver release the reset first
+    #(0.1 * period_ns);
+  endtask
+
+  task automatic initial_reset();
+    @(drive_event);
+    #(0.2 * period_ns);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    @(sample_event);
+    checks_on = 1'b1;
+    wait_axil_cycles(AXIL_RESET_CYCLES);
+    axil_rst_n = 1'b1;
+    core_reset_release_after(CORE_RESET_CYCLES - 2 * AXIL_RESET_CYCLES);
+    // Traffic waits until the stream port is ready
+    wait_cycles(READY_QUIET_EDGES + 8);
+  endtask
+
+  // ==========================================================================
+  // Run: sustained workload
+  // ==========================================================================
+
+  // Transport blocks A, B and C share sum E = sum N, 3,328 beats a round
+  localparam int WORKLOAD_ROUNDS       = 4;
+  localparam int WORKLOAD_ROUND_CYCLES = 3328;
+
+  task automatic report_window(string prefix);
+    longint in_rate = (window_in * 1000 + window_length / 2) / window_length;
+    longint out_rate = (window_out * 1000 + window_length / 2) / window_length;
+    note($sformatf("%s window: first cycle %0d, length %0d cycles, %0d LLRs in, %0d LLRs out", prefix,
+                   window_first, window_length, window_in, window_out));
+    $display("FIGURE %sin_llr_per_kcycle %0d", prefix, in_rate);
+    $display("FIGURE %sout_llr_per_kcycle %0d", prefix, out_rate);
+  endtask
+
+  task automatic run_workload();
+    for (int round = 0; round < WORKLOAD_ROUNDS; round++) begin
+      repeat (6) send(random_block(8192, 7168));
+      repeat (8) send(random_block(4096, 4864));
+      repeat (4) send(random_block(6144, 6144));
+    end
+    window_skip = WORKLOAD_ROUND_CYCLES;
+    window_length = 2 * WORKLOAD_ROUND_CYCLES;
+    wait_drained();
+    report_window("");
+    $display("FIGURE window_first_cycle %0d", window_first);
+    $display("FIGURE window_cycles %0d", window_length);
+    $display("FIGURE window_start_ns %0.3f", real'(window_first) * period_ns);
+    $display("FIGURE window_end_ns %0.3f", real'(window_first + window_length) * period_ns);
+    check_counters("after the workload");
+  endtask
+
+  // ==========================================================================
+  // Run: harsh mix
+  // ==========================================================================
+
+  localparam int HARSH_ROUNDS       = 10;
+  localparam int HARSH_ROUND_CYCLES = (8192 + 7 * 512) / 32;
+
+  task automatic run_harsh();
+    for (int round = 0; round < HARSH_ROUNDS; round++) begin
+      send(random_block(8192, 8192));
+      repeat (7) send(random_block(512, 512));
+    end
+    window_skip = 2 * HARSH_ROUND_CYCLES;
+    window_length = 6 * HARSH_ROUND_CYCLES;
+    wait_drained();
+    report_window("harsh_");
+    check_counters("after the harsh mix");
+  endtask
+
+  // ==========================================================================
+  // Run: lengths at the limits
+  // ==========================================================================
+
+  task automatic run_limits();
+    int lengths[$] = '{8, 16, 24, 32, 96, 120, 128, 4104, 5000, 6152, 8192};
+    set_ready_percent(70, 100);
+    foreach (lengths[i]) begin
+      int length = lengths[i];
+      int repeated = 4 * length + 8 * $urandom_range(1, 1 + length / 64);
+      int filler = $urandom_range(1, length);
+      if (repeated > MAX_COUNT)
+        repeated = MAX_COUNT;
+      send(new_block(length, length, 0, 0, 0));
+      send(new_block(length, length, length - 1, length - filler, filler));
+      send(new_block(length, repeated, length - 8, 0, $urandom_range(length)));
+      send(new_block(length, length == 5000 ? MAX_COUNT : repeated, $urandom_range(length - 1), length, 0, SOFT_STRONG));
+      send(new_block(length, 8 * $urandom_range(length / 8, 1), $urandom_range(length - 1), 0, length));
+    end
+    wait_drained(40000);
+    check_counters("after the limits");
+  endtask
+
+  // ==========================================================================
+  // Run: repetition and puncturing
+  // ==========================================================================
+
+  // Position p gets soft bits p, p + 200 and p + 400
+  task automatic send_saturation_cases();
+    code_block block = new_block(200, 600, 0, 0, 0, SOFT_STRONG);
+    int sequences[5][3] = '{'{100, 100, -100}, '{-128, -128, 5}, '{127, 127, -1}, '{-100, -100, 100}, '{-128, 127, 0}};
+    int sums[5] = '{27, -122, 126, -27, 0};
+    foreach (sequences[p])
+      for (int pass = 0; pass < 3; pass++)
+        block.soft_bits[p + 200 * pass] = 8'(sequences[p][pass]);
+    block.compute_expected();
+    foreach (sums[p]) begin
+      int x = 0;
+      while (permutation_of(200).position[x] != p)
+        x++;
+      if (block.expected[x] != sums[p])
+        fail($sformatf("model: position %0d of the N = 200 case is %0d, expected %0d", p, block.expected[x], sums[p]));
+    end
+    send(block);
+
+    // Lone soft bits of -128 read as -127
+    block = new_block(200, 200, 0, 0, 0);
+    foreach (block.soft_bits[k])
+      block.soft_bits[k] = k % 2 == 0 ? -8'sd128 : 8'($urandom);
+    block.compute_expected();
+    send(block);
+
+    block = new_block(200, 160, 37, 0, 0);
+    foreach (block.soft_bits[k])
+      block.soft_bits[k] = -8'sd128;
+    block.compute_expected();
+    send(block);
+  endtask
+
+  function automatic int random_count(int length);
+    case ($urandom_range(5))
+      0: return 8 * $urandom_range(length / 8, 1);
+      1: return length;
+      2: return 8 * $urandom_range(2 * length / 8, length / 8 + 1);
+      3: return 32 * $urandom_range((length + 31) / 32 * 4, 1);
+      default: begin
+        int top = 8 * length > MAX_COUNT ? MAX_COUNT : 8 * length;
+        return 8 * $urandom_range(top / 8, length / 8);
+      end
+    endcase
+  endfunction
+
+  task automatic send_random_repetition(int blocks, int max_length);
+    int lengths[$] = '{8, 16, 24, 40, 96, 200, 1024, 4104};
+    for (int i = 0; i < blocks; i++) begin
+      int length = i % 3 == 0 ? lengths[$urandom_range(lengths.size() - 1)] : random_length(8, max_length);
+      send(random_block(length, random_count(length), SOFT_STRONG));
+    end
+  endtask
+
+  task automatic run_repetition();
+    send_saturation_cases();
+    send_random_repetition(40, 2048);
+    send(random_block(8192, 8192 * 3 + 24, SOFT_STRONG));
+    wait_drained(40000);
+    check_counters("after repetition");
+  endtask
+
+  // ==========================================================================
+  // Run: stream bubbles and port backpressure
+  // ==========================================================================
+
+  task automatic run_bubbles();
+    bubble_percent = 30;
+    set_ready_percent(30, 90);
+    // Read-add-write across a bubble
+    send(random_block(1024, 2048, SOFT_STRONG));
+    send(random_block(96, 96 * 5, SOFT_STRONG));
+    send(random_block(8, 8 * 9, SOFT_STRONG));
+    send_random_repetition(36, 2048);
+    wait_drained(40000);
+    check_counters("after bubbles");
+  endtask
+
+  // ==========================================================================
+  // Run: long blocks, then short ones
+  // ==========================================================================
+
+  task automatic run_order();
+    code_block long_blocks[4];
+    foreach (long_blocks[i]) begin
+      long_blocks[i] = random_block(8192, 8192);
+      send(long_blocks[i]);
+    end
+    repeat (64) send(random_block(128, 128));
+    // A free port goes to the oldest block, lowest port first
+    for (int port = 0; port < PORTS; port++) begin
+      longint give_up = cycle + 2000;
+      while (port_block[port] != long_blocks[port] && !long_blocks[port].finished && cycle < give_up)
+        @(sample_event);
+      if (port_block[port] != long_blocks[port])
+        fail($sformatf("%s did not start on port %0d", long_blocks[port].describe(), port));
+    end
+    wait_drained();
+    check_counters("after long and short blocks");
+  endtask
+
+  // ==========================================================================
+  // Run: core reset alone
+  // ==========================================================================
+
+  task automatic expect_status(logic in_reset, string when);
+    logic [31:0] data;
+    read_register(ADDR_STATUS, data);
+    if (data[0] !== in_reset)
+      fail($sformatf("STATUS bit 0 is %0d %s", data[0], when));
+  endtask
+
+  task automatic expect_registers_kept(logic [31:0] ctrl, logic [31:0] error, string when);
+    expect_register(ADDR_CTRL, ctrl, $sformatf("CTRL %s", when));
+    expect_register(ADDR_ERROR, error, $sformatf("ERROR %s", when));
+    check_counters(when);
+  endtask
+
+  task automatic run_core_reset();
+    localparam logic [7:0] MASK = 8'h1F;
+    logic [31:0] ctrl = {16'd0, MASK, 8'd1};
+    code_block first_after;
+    code_block bad;
+    bit port_was_valid = 1'b0;
+    longint held_since;
+
+    // Registers away from their reset values
+    set_ctrl(1'b1, MASK);
+    bad = new_block(64, 64, 64, 0, 0);
+    send(bad);
+    repeat (8) send(random_block(random_length(8, 2048), 8 * $urandom_range(256, 1)));
+    wait_drained();
+    expect_registers_kept(ctrl, 32'h1, "before the core reset");
+
+    // Decoder ports stalled, stream busy in a long block
+    set_ready_percent(60, 100);
+    repeat (3) send(random_block(2048, 2048));
+    send(random_block(8192, 8192));
+    send(random_block(4096, 4096));
+    while (!(stream_block != null && stream_block.length == 8192 && stream_beat >= 12))
+      @(sample_event);
+    ports_held = 1'b1;
+    held_since = cycle;
+    while (cycle < held_since + 24)
+      @(sample_event);
+
+    // rst_n falls between edges while tvalid and tready are 1
+    do begin
+      @(drive_event);
+      #(0.2 * period_ns);
+    end while (!(s_axis_tvalid && s_axis_tready));
+    for (int port = 0; port < PORTS; port++)
+      port_was_valid |= dec_valid[port];
+    rst_n = 1'b0;
+    forget_in_flight();
+    stream_queue.delete();
+    note($sformatf("core reset falls with the stream in a transfer, a decoder port valid: %0d", port_was_valid));
+    if (!port_was_valid)
+      fail("no decoder port was valid when the core reset fell, so the case is not covered");
+
+    // Registers stay, AXI4-Lite keeps working
+    expect_status(1'b1, "during the core reset");
+    expect_registers_kept(ctrl, 32'h1, "during the core reset");
+
+    // A beat is offered in the first cycle after the reset ends
+    first_after = random_block(1024, 3072, SOFT_STRONG);
+    send(first_after);
+    repeat (6) send(random_block(random_length(8, 4096), 8 * $urandom_range(800, 1)));
+    core_reset_release_after(CORE_RESET_CYCLES);
+    ports_held = 1'b0;
+    if (!(s_axis_tvalid && stream_block == first_after && stream_beat == 0))
+      fail("the first beat after the core reset was not offered in cycle 1");
+    while (!first_after.accepted && cycle < core_release_cycle + 200)
+      @(sample_event);
+    if (!first_after.accepted)
+      fail("the first block after the core reset was never taken");
+    else
+      note($sformatf("first beat after the core reset taken %0d cycles after the release",
+                     cycle + 1 - core_release_cycle));
+    wait_drained();
+    if (!first_after.finished)
+      fail("the first block after the core reset was not delivered");
+    expect_status(1'b0, "after the core reset");
+    expect_registers_kept(ctrl, 32'h1, "after the core reset");
+    note($sformatf("%0d blocks dropped by the core reset", dropped_by_reset));
+  endtask
+
+  // ==========================================================================
+  // Run: AXI4-Lite reset alone
+  // ==========================================================================
+
+  function automatic bit axil_outputs_quiet();
+    return !s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid;
+  endfunction
+
+  task automatic run_axil_reset();
+    localparam logic [7:0] MASK = 8'h0F;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit read_done = 1'b0;
+    bit read_taken = 1'b0;
+    int edges_after = 0;
+    int beats_before[2];
+
+    // Traffic all through the reset
+    set_ready_percent(50, 100);
+    bubble_percent = 10;
+    set_ctrl(1'b1, MASK);
+    send(new_block(64, 64, 0, 65, 0));
+    repeat (60) send(random_block(random_length(8, 2048), 8 * $urandom_range(320, 1)));
+    wait_cycles(300);
+    expect_register(ADDR_ERROR, 32'h1, "ERROR before the AXI4-Lite reset");
+
+    // Reset falls while a read address is offered
+    @(axil_drive_event);
+    s_axil_araddr = ADDR_BLOCKS_IN;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    #(0.5 * period_ns);
+    axil_rst_n = 1'b0;
+    beats_before = {stream_beats, port_beats};
+    clear_tallies();
+    unsure_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    repeat (AXIL_RESET_CYCLES) begin
+      @(axil_sample_event);
+      if (!axil_outputs_quiet())
+        fail("an AXI4-Lite ready or valid is 1 during the AXI4-Lite reset");
+      @(axil_drive_event);
+      s_axil_arvalid = 1'b0;
+      s_axil_rready = 1'b0;
+    end
+
+    // Release, with a read of CTRL offered in cycle 1
+    note($sformatf("%0d stream beats and %0d port beats during the AXI4-Lite reset", stream_beats - beats_before[0],
+                   port_beats - beats_before[1]));
+    if (stream_beats == beats_before[0] && port_beats == beats_before[1])
+      fail("traffic stood still during the AXI4-Lite reset, so the case is not covered");
+    axil_rst_n = 1'b1;
+    unsure_until = cycle + 2 * 2 + COUNTER_SETTLE_EDGES;
+    s_axil_araddr = ADDR_CTRL;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    while (!read_done && edges_after < AXIL_TIMEOUT) begin
+      @(axil_sample_event);
+      edges_after++;
+      if (edges_after <= 2 && (s_axil_arready || s_axil_awready || s_axil_wready))
+        fail($sformatf("an AXI4-Lite ready is 1 in cycle %0d after the AXI4-Lite reset", edges_after));
+      if (edges_after == 3 && !s_axil_arready)
+        fail("s_axil_arready is 0 in cycle 3 after the AXI4-Lite reset");
+      if (s_axil_arvalid && s_axil_arready)
+        read_taken = 1'b1;
+      if (s_axil_rvalid && s_axil_rready) begin
+        read_done = 1'b1;
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      @(axil_drive_event);
+      if (read_taken)
+        s_axil_arvalid = 1'b0;
+      if (read_done)
+        s_axil_rready = 1'b0;
+    end
+    if (!read_done)
+      fail("the read offered in cycle 1 after the AXI4-Lite reset got no response");
+    else if (data !== CTRL_RESET || response !== OKAY)
+      fail($sformatf("the read in cycle 1 after the AXI4-Lite reset returned %08h, response %0d", data, response));
+
+    // Registers at reset values, traffic unharmed
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_ERROR, 32'h0, "ERROR after the AXI4-Lite reset");
+    write_register(ADDR_CTRL, {16'd0, MASK, 8'd1});
+    expect_register(ADDR_CTRL, {16'd0, MASK, 8'd1}, "CTRL after a write");
+    wait_drained(40000);
+    check_counters("after the AXI4-Lite reset");
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic check_register_map();
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_VERSION, VERSION_VALUE, "VERSION");
+    expect_register(ADDR_CONFIG, CONFIG_VALUE, "CONFIG");
+    expect_register(ADDR_CTRL, CTRL_RESET, "CTRL");
+    expect_register(ADDR_STATUS, 32'h0, "STATUS");
+    expect_register(ADDR_ERROR, 32'h0, "ERROR");
+    expect_register(ADDR_CLEAR, 32'h0, "CLEAR");
+    for (logic [11:0] address = ADDR_BLOCKS_IN; address <= ADDR_BLOCKS_DROPPED; address += 4)
+      expect_register(address, 32'h0, "a counter after reset");
+    for (logic [11:0] address = 12'h00C; address < 12'h060; address += 4)
+      if (address == 12'h00C || (address >= 12'h030 && address < 12'h040) || address >= ADDR_CONFLICT + 4 * SLICES)
+        expect_register(address, 32'h0, "a spare address");
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_register(ADDR_CONFLICT + 12'(4 * slice), 32'h0, $sformatf("CONFLICT_CYCLES_%0d", slice));
+    expect_register(12'h060, 32'h0, "unmapped 060", SLVERR);
+    expect_register(12'h404, 32'h0, "unmapped 404", SLVERR);
+    expect_register(12'hFFC, 32'h0, "unmapped FFC", SLVERR);
+    expect_register(12'h003, ID_VALUE, "ID at 003");
+    expect_register(12'h012, CTRL_RESET, "CTRL at 012", OKAY, 3);
+  endtask
+
+  task automatic check_register_writes();
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+    bit write_done = 1'b0;
+    bit read_done = 1'b0;
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    bit read_address_done = 1'b0;
+
+    // Read-only and unmapped writes change nothing
+    write_register(ADDR_ID, 32'h0, 4'hF);
+    write_register(ADDR_CONFIG, 32'h0, 4'hF, OKAY, 1);
+    write_register(12'h060, 32'h0, 4'hF, SLVERR);
+    write_register(12'hFF0, 32'h0, 4'hF, SLVERR, 2);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write");
+    expect_register(ADDR_CONFIG, CONFIG_VALUE, "CONFIG after a write");
+    expect_register(ADDR_CTRL, CTRL_RESET, "CTRL after unmapped writes");
+
+    // Byte strobes and unlisted bits
+    write_register(ADDR_CTRL, 32'hFFFF_FFFF, 4'hF);
+    expect_register(ADDR_CTRL, CTRL_RESET, "CTRL after all ones");
+    write_register(ADDR_CTRL, 32'h0, 4'h2, OKAY, 1);
+    expect_register(ADDR_CTRL, 32'h0000_0001, "CTRL after a mask byte of 0");
+    write_register(ADDR_CTRL, 32'h0000_2A00, 4'h1, OKAY, 2);
+    expect_register(ADDR_CTRL, 32'h0000_0000, "CTRL after an enable byte of 0");
+    write_register(ADDR_CTRL, 32'hFFFF_2A01, 4'hE);
+    expect_register(ADDR_CTRL, 32'h0000_2A00, "CTRL after the upper bytes");
+    write_register(ADDR_CTRL, 32'h0000_0001, 4'h1, OKAY, 0, 3);
+    expect_register(ADDR_CTRL, 32'h0000_2A01, "CTRL after the enable byte");
+    write_register(ADDR_CTRL, CTRL_RESET, 4'hF);
+
+    // A write and a read of CTRL offered together read back the new value
+    @(axil_drive_event);
+    s_axil_awaddr = ADDR_CTRL;
+    s_axil_wdata = 32'h0000_0501;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = ADDR_CTRL;
+    s_axil_arvalid = 1'b1;
+    s_axil_rready = 1'b1;
+    for (int spent = 0; spent < AXIL_TIMEOUT && !(write_done && read_done); spent++) begin
+      @(axil_sample_event);
+      address_done |= s_axil_awvalid && s_axil_awready;
+      data_done |= s_axil_wvalid && s_axil_wready;
+      read_address_done |= s_axil_arvalid && s_axil_arready;
+      if (s_axil_bvalid && s_axil_bready) begin
+        write_done = 1'b1;
+        write_response = s_axil_bresp;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        read_done = 1'b1;
+        read_response = s_axil_rresp;
+        data = s_axil_rdata;
+      end
+      @(axil_drive_event);
+      if (address_done)
+        s_axil_awvalid = 1'b0;
+      if (data_done)
+        s_axil_wvalid = 1'b0;
+      if (read_address_done)
+        s_axil_arvalid = 1'b0;
+      if (write_done)
+        s_axil_bready = 1'b0;
+      if (read_done)
+        s_axil_rready = 1'b0;
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    if (!(write_done && read_done))
+      fail("a write and a read offered together did not both complete");
+    else if (data !== 32'h0000_0501 || read_response !== OKAY || write_response !== OKAY)
+      fail($sformatf("a read offered with a write of CTRL returned %08h, expected the new value 00000501", data));
+    write_register(ADDR_CTRL, CTRL_RESET, 4'hF);
+  endtask
+
+  // A block offered while ENABLE or SLICE_MASK forbids it must not start
+  task automatic expect_held(code_block block, int cycles, string reason);
+    int started = blocks_started;
+    send(block);
+    wait_cycles(cycles);
+    if (block.accepted || blocks_started != started)
+      fail($sformatf("%s started although %s", block.describe(), reason));
+  endtask
+
+  task automatic check_stall_counting();
+    int odd_bursts = 0;
+    // ENABLE = 0, then a block offered on a chosen cycle, so that bursts of
+    // both parities are seen
+    for (int offset = 0; offset < 2; offset++) begin
+      set_ctrl(1'b0, ALL_SLICES);
+      wait_cycles(offset);
+      expect_held(random_block(256, 256), 37, "ENABLE is 0");
+      set_ctrl(1'b1, ALL_SLICES);
+      wait_drained();
+    end
+    if (stall_run > 0)
+      stall_bursts.push_back(stall_run);
+    stall_run = 0;
+    begin
+      string lengths = "";
+      foreach (stall_bursts[i])
+        lengths = {lengths, $sformatf(" %0d", stall_bursts[i])};
+      note($sformatf("stall bursts of%s cycles", lengths));
+    end
+    foreach (stall_bursts[i])
+      odd_bursts += stall_bursts[i] % 2;
+    if (odd_bursts == 0)
+      fail("no stall burst of odd length was produced");
+    check_counters("after stall bursts");
+  endtask
+
+  task automatic check_enable();
+    code_block long_block = random_block(8192, 8192);
+    code_block next_block = random_block(512, 512);
+
+    // A started block completes, the next one waits
+    send(long_block);
+    while (!(stream_block == long_block && stream_beat >= 40))
+      @(sample_event);
+    write_register(ADDR_CTRL, {16'd0, ALL_SLICES, 8'd0});
+    send(next_block);
+    while (stream_block == long_block)
+      @(sample_event);
+    wait_cycles(200);
+    if (next_block.accepted)
+      fail("a block started while ENABLE was 0");
+    set_ctrl(1'b1, ALL_SLICES);
+    wait_drained();
+    if (!long_block.finished || !next_block.finished)
+      fail("blocks around a change of ENABLE were not delivered");
+
+    // No slice in SLICE_MASK
+    set_ctrl(1'b1, 8'h00);
+    expect_held(random_block(64, 64), 120, "SLICE_MASK is 0");
+    set_ctrl(1'b1, ALL_SLICES);
+    wait_drained();
+  endtask
+
+  // With the ports stalled, each slice in the mask holds exactly two blocks
+  task automatic check_slice_mask(logic [7:0] mask, int offered);
+    logic [31:0] status;
+    int started = blocks_started;
+    int want = 2 * $countones(mask);
+    set_ctrl(1'b1, mask);
+    ports_held = 1'b1;
+    repeat (offered) send(random_block(1024, 1024));
+    wait_cycles(700);
+    if (blocks_started - started != want)
+      fail($sformatf("SLICE_MASK %02h: %0d blocks started while the ports were stalled, expected %0d", mask,
+                     blocks_started - started, want));
+    read_register(ADDR_STATUS, status);
+    if (status[15:8] !== mask || status[0] !== 1'b0)
+      fail($sformatf("STATUS is %08h with SLICE_MASK %02h and the ports stalled", status, mask));
+    ports_held = 1'b0;
+    wait_drained();
+    set_ctrl(1'b1, ALL_SLICES);
+    expect_register(ADDR_STATUS, 32'h0, "STATUS when idle");
+  endtask
+
+  task automatic check_errors_and_clear();
+    logic [31:0] data;
+    send(new_block(128, 128, 128, 0, 0));
+    send(random_block(128, 128));
+    wait_drained();
+    expect_register(ADDR_ERROR, 32'h1, "ERROR after a descriptor error");
+    begin
+      code_block short_block = random_block(256, 512);
+      short_block.set_beats(3);
+      send(short_block);
+    end
+    send(random_block(256, 512));
+    wait_drained();
+    expect_register(ADDR_ERROR, 32'h3, "ERROR after a beat count error");
+    write_register(ADDR_ERROR, 32'h0);
+    expect_register(ADDR_ERROR, 32'h3, "ERROR after writing 0");
+    write_register(ADDR_ERROR, 32'h1);
+    expect_register(ADDR_ERROR, 32'h2, "ERROR after clearing bit 0");
+    write_register(ADDR_ERROR, 32'hFFFF_FFFE);
+    expect_register(ADDR_ERROR, 32'h0, "ERROR after clearing bit 1");
+    check_counters("after dropped blocks");
+
+    // CLEAR resets the counters and nothing else
+    send(new_block(64, 64, 0, 0, 65));
+    wait_drained();
+    write_register(ADDR_CLEAR, 32'h0);
+    wait_cycles(8);
+    check_counters("after writing 0 to CLEAR");
+    clear_counters();
+    check_counters("after CLEAR");
+    for (int slice = 0; slice < SLICES; slice++)
+      expect_register(ADDR_CONFLICT + 12'(4 * slice), 32'h0, $sformatf("CONFLICT_CYCLES_%0d after CLEAR", slice));
+    expect_register(ADDR_ERROR, 32'h1, "ERROR after CLEAR");
+    write_register(ADDR_ERROR, 32'h3);
+    read_register(ADDR_CLEAR, data);
+    if (data !== 32'h0)
+      fail($sformatf("CLEAR reads %08h", data));
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    check_register_map();
+    check_register_writes();
+
+    // Counters against the bench's own count
+    bubble_percent = 20;
+    set_ready_percent(40, 100);
+    repeat (16) send(random_block(random_length(8, 1024), 8 * $urandom_range(300, 1)));
+    wait_drained();
+    bubble_percent = 0;
+    set_ready_percent(100, 100);
+    check_counters("after random traffic");
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_register(ADDR_CONFLICT + 12'(4 * slice), data);
+      note($sformatf("CONFLICT_CYCLES_%0d reads %0d", slice, data));
+    end
+
+    check_stall_counting();
+    check_enable();
+    check_slice_mask(8'h04, 4);
+    check_slice_mask(ALL_SLICES, 2 * SLICES + 2);
+    check_errors_and_clear();
+    check_counters("at the end");
+  endtask
+
+  // ==========================================================================
+  // Run: descriptor and beat count errors
+  // ==========================================================================
+
+  // Each bad block is followed by a good one, which must come out intact
+  task automatic send_error_case(code_block bad, logic [31:0] error_bits, logic [31:0] error_mask = 32'h3);
+    logic [31:0] data;
+    code_block good = random_block(random_length(8, 512), 8 * $urandom_range(128, 1));
+    write_register(ADDR_ERROR, 32'h3);
+    note($sformatf("error case: %s", bad.describe()));
+    send(bad);
+    send(good);
+    wait_drained();
+    if (!good.finished)
+      fail($sformatf("the good block after %s was not delivered", bad.describe()));
+    read_register(ADDR_ERROR, data);
+    if ((data & error_mask) !== error_bits)
+      fail($sformatf("ERROR reads %08h after %s, expected %08h", data, bad.describe(), error_bits));
+  endtask
+
+  function automatic code_block beat_case(int length, int count, int beats);
+    code_block block = random_block(length, count);
+    block.set_beats(beats);
+    return block;
+  endfunction
+
+  task automatic run_errors();
+    // Descriptor fields out of range
+    send_error_case(new_block(0, 64, 0, 0, 0), 32'h1);
+    send_error_case(new_block(12, 64, 0, 0, 0), 32'h1);
+    send_error_case(new_block(8200, 64, 0, 0, 0), 32'h1);
+    send_error_case(new_block(16376, 64, 0, 0, 0), 32'h1);
+    send_error_case(new_block(64, 0, 0, 0, 0), 32'h1, 32'h1);
+    send_error_case(new_block(64, 20, 0, 0, 0), 32'h1);
+    send_error_case(new_block(64, 100, 0, 0, 0), 32'h1);
+    send_error_case(new_block(64, 64, 64, 0, 0), 32'h1);
+    send_error_case(new_block(96, 192, 8191, 0, 0), 32'h1);
+    send_error_case(new_block(64, 64, 0, 65, 0), 32'h1);
+    send_error_case(new_block(64, 64, 0, 8, 57), 32'h1);
+    send_error_case(new_block(64, 64, 0, 0, 72), 32'h1);
+    send_error_case(new_block(8192, 256, 0, 8191, 2), 32'h1);
+
+    // Beat counts
+    send_error_case(beat_case(64, 128, 2), 32'h2);
+    send_error_case(beat_case(512, 1024, 1), 32'h2);
+    send_error_case(beat_case(64, 128, 6), 32'h2);
+    send_error_case(beat_case(64, 72, 4), 32'h2);
+    send_error_case(beat_case(64, 72, 2), 32'h2);
+    begin
+      code_block both = new_block(64, 128, 70, 0, 0);
+      both.set_beats(2);
+      send_error_case(both, 32'h3);
+    end
+
+    // Legal edges of the descriptor
+    write_register(ADDR_ERROR, 32'h3);
+    send(new_block(8, 8, 7, 8, 0));
+    send(new_block(8192, 32, 8191, 0, 8192));
+    wait_drained();
+    expect_register(ADDR_ERROR, 32'h0, "ERROR after legal edge cases");
+
+    // Errors inside a busy stream
+    bubble_percent = 10;
+    set_ready_percent(60, 100);
+    for (int i = 0; i < 30; i++) begin
+      int length = random_length(8, 1024);
+      code_block block = random_block(length, 8 * $urandom_range(200, 1));
+      case ($urandom_range(5))
+        0: block = new_block(length, block.count, length + $urandom_range(100), 0, 0);
+        1: block.set_beats(block.nominal_beats() + $urandom_range(3, 1));
+        2: if (block.nominal_beats() > 1)
+             block.set_beats($urandom_range(block.nominal_beats() - 1, 1));
+        default: ;
+      endcase
+      send(block);
+    end
+    wait_drained();
+    check_counters("after errors");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    int model_failures;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    case (test_name)
+      "workload", "harsh", "limits": cycle_limit = 40000;
+      default: cycle_limit = 30000;
+    endcase
+    note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+
+    model_failures = model_self_test();
+    if (model_failures > 0) begin
+      failures += model_failures;
+      finish_run();
+    end
+
+    initial_reset();
+    expect_register(ADDR_CONFIG, CONFIG_VALUE, "CONFIG");
+    case (test_name)
+      "workload":   run_workload();
+      "harsh":      run_harsh();
+      "limits":     run_limits();
+      "repetition": run_repetition();
+      "bubbles":    run_bubbles();
+      "order":      run_order();
+      "core_reset": run_core_reset();
+      "axil_reset": run_axil_reset();
+      "registers":  run_registers();
+      "errors":     run_errors();
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+    note($sformatf("%0d blocks delivered, %0d dropped by a reset", delivered, dropped_by_reset));
+    finish_run();
+  end
+
+endmodule
