@@ -42,8 +42,8 @@ Parameter        Value   Meaning
 NUM_SLICES       6       slices, 16 SRAMs each
 WR_CREDITS       16      beats of the slice's input queue, credited to the top
 RD_CREDITS       8       beats of the top's buffer for each slice, credited to it
-QUEUE_DEPTH      8       requests held for each bank on the read side
-REORDER_GROUPS   16      groups of eight LLRs in the reorder buffer
+QUEUE_DEPTH      4       requests held for each bank on the read side
+REORDER_GROUPS   8       groups of eight LLRs in the reorder buffer
 ================ ======= ==========================================================
 
 3 Function
@@ -81,10 +81,54 @@ added and the sum is clipped to [-127, +127] again. The order matters: +100,
 3.3 Rates
 ---------
 
-The stream carries at most one beat a cycle. The slices keep that rate in the
-cases below, and the reference model gives the rate of each case.
+The stream carries at most one beat a cycle and each decoder port one beat a
+cycle, so 32 LLRs a cycle is the ceiling in each direction. The sustained
+workload is the traffic that the block is specified for. It repeats three
+transport blocks, whose code blocks share one length:
 
-.. the table of rates is filled from the model's report in section 8
+========== ============ ======= ======= ==========================
+Transport  Code blocks  N       E       Rate matching
+========== ============ ======= ======= ==========================
+A          6            8,192   7,168   puncturing
+B          8            4,096   4,864   repetition
+C          4            6,144   6,144   none
+========== ============ ======= ======= ==========================
+
+The sums of E and of N over one round are equal (106,496), so the stream and
+the ports can both run at 32 LLRs a cycle. The rates below are the reference
+model's (section 8) and the testbench's (``+test=workload`` and
+``+test=harsh``, run by ``signoff run signoff/deint.toml --only bench``).
+
+======================================== ============ ============== ================
+Traffic, 6 slices                        Model in/out Bench in       Bench out
+======================================== ============ ============== ================
+sustained workload                       32.00/32.00  32.00          31.77
+one N = 8,192 in eight, the rest 512     13.5/13.6    21.39          22.14
+one length, N = 128, E = N               30.72/30.72  not run        not run
+one length, N = 256 and above, E = N     32.00/32.00  not run        not run
+======================================== ============ ============== ================
+
+The write engine takes one cycle a beat whenever E is at most N. In repetition
+a hold costs one cycle, and the model gives the cycles a beat below for the
+bank map of section 4.1. The input queue absorbs a few holds a block, so the
+sustained workload (N = 4,096, E = 4,864 at 1.007) loses no stream cycle.
+
+================ ================ ================
+N, E             Cycles a beat    Cause
+================ ================ ================
+8, 32            10.0             one word four times a beat
+16, 64           5.0              one word twice a beat
+32, 128          2.5              group in write-back
+128, 512         1.19             half changes
+1,024, 3,072     1.12             half changes
+4,104, 16,416    1.02             half changes
+8,192, 16,384    1.01             half changes
+================ ================ ================
+
+A read unit issues eight LLRs a cycle. A bank that holds more than N/64 words
+still reads one a cycle, which leaves a tail of up to 7 reads when N is
+64k + 8. The slowest block is N = 72 at 4.5 LLRs a cycle, and from N = 4,104
+up the slowest is 7.86.
 
 4 Architecture
 ==============
@@ -124,12 +168,16 @@ a spread of starts, no bank exceeds its share of reads by more than 10, against
 
 Beats enter the slice's input queue, which holds ``WR_CREDITS`` beats. The top
 sends a beat only against a credit, and the slice returns one credit for every
-beat that leaves the queue. The write engine takes a free side at the first
-beat of a block and turns each beat into operations, one for each piece of the
-beat that falls in one write group and one pass. A beat gives one operation
-when N is a multiple of 32, two when a pass boundary or a misaligned start
-splits it over two groups, and up to four when N is below 32 and the beat
-holds one word several times.
+beat that leaves the queue. The queue stores the descriptor once a block, not
+once a beat. The write engine takes a free side at the first beat of a block
+and turns each beat into operations, one for each piece of the beat that falls
+in one write group and one pass. Words at or above E are dropped at this point.
+
+When a pass starts inside a group, the open tail of the group is held for a
+cycle and merged with the head of the next beat, so that a misaligned pass
+still gives one operation a beat. A beat gives two operations only when a
+first pass ends inside it, and up to four when N is below 32 and the beat holds
+one word several times.
 
 The engine issues at most one operation a cycle.
 
@@ -138,14 +186,24 @@ The engine issues at most one operation a cycle.
 - A later-pass operation reads its group in cycle t and writes the sums back in
   cycle t+3. The data are registered in t+1 and added in t+2.
 
-An operation is held for a cycle when its half is the half written back in that
-cycle, or when a write-back of its own group is still in flight. Each hold costs
-one cycle of the write engine. Words at or above E are never written, and no
-memory is cleared between blocks. Each SRAM's clock is gated by its own access
-enable, so an idle SRAM only leaks.
+An operation is held for a cycle in three cases:
 
-The block is committed at its last beat once its write-backs have drained. A
-block that ends with an abort beat frees its side without being read.
+- its half is the half written back in the next cycle;
+- a write-back of one of its words is still in flight;
+- a write-back of the other side is still in flight, because the banks have one
+  write port for the side being written.
+
+The hold is computed a cycle ahead from registers. Each hold costs one cycle of
+the write engine. Words at or above E are never written, and no memory is
+cleared between blocks. Each SRAM's clock is gated by its own access enable, so
+an idle SRAM only leaks.
+
+A side goes from free to written at the first beat of a block, to full in the
+cycle of the block's last write-back, to read when the read unit takes it, and
+back to free when its last read has returned. Side 0 is taken when both are
+free. A block that ends with an abort beat frees its side once its operations
+have passed the pipeline, without ``blk_done``, so the top counts that side
+free when it sends the abort beat.
 
 4.3 Read side
 -------------
@@ -168,19 +226,35 @@ T3     decoder port register                                             7
 R0 looks at the 16 linear addresses from the pointer, modulo M, marks those
 with BR_n(y) < N, and takes the first eight. At least eight are valid in any 16
 consecutive addresses, because every even y maps below M/2. The pointer then
-moves past the eighth valid address, so R0 closes in one cycle.
+moves past the eighth valid address. The loop holds no adder or comparator:
+the validity of the next window is prepared for each of the nine possible
+advances, and counts use thermometer codes. R0 also computes the bank of each
+of its 16 candidates, so that R1 has only arbitration left before the SRAM
+pins.
 
 R1 passes the eight addresses through bank arbitration. A request that finds its
 bank busy waits in that bank's queue, which holds ``QUEUE_DEPTH`` requests, and
-the oldest waiting request of each bank goes first. Filler lanes and lanes of
-positions at or above E bypass the SRAMs. The reorder buffer holds
-``REORDER_GROUPS`` groups and retires them in order. A group that met no busy
-bank reaches the decoder port register 7 cycles after issue, within the limit of
-10. A group that waited is later by its wait.
+the oldest waiting request of each bank goes first (queue head, then the lowest
+lane). A queue takes at most two new requests a cycle. A group that cannot be
+placed whole stays in R1 and keeps its order, and R0 can issue one more group
+behind it. Filler lanes and lanes of positions at or above E bypass the SRAMs.
+Each reorder lane takes at most three writes a cycle (the group's own lanes,
+and two queue heads), so a queue head can wait one more cycle. The reorder
+buffer holds ``REORDER_GROUPS`` groups and retires them in order.
+
+A group that met no busy bank reaches the slice output register 4 cycles after
+issue and the decoder port register 7 cycles after issue, within the limit of
+10. An assertion in the read unit checks the first figure on every such group
+whose older groups have retired and which has an output credit. A group that
+waited is later by its wait, at most ``QUEUE_DEPTH`` cycles.
 
 The start pointer, x = S, is found by the iteration of the parallel count
-(Mansour, Section III), one step a cycle and at most 12 steps, while the block
-is written or the previous block is read.
+(Mansour, Section III). A step takes two cycles, and the iteration stops after
+n-1 steps at the latest (12 for n = 13), which Theorem 2 of the paper allows.
+The reference model confirms that 12 steps suffice for every legal N. The seek
+runs while the block is written or the previous block is read, and takes at most
+28 cycles. The first group of a block is issued only after every read of the
+previous block has returned, so that the banks switch sides in an idle cycle.
 
 4.4 Top
 -------
@@ -257,3 +331,33 @@ once.
 The core reset reaches the slices through the band's register stages.
 Counters and sticky bits are in the ``clk`` domain but are reset by the
 AXI4-Lite reset, through a synchronizer of their own in the ``clk`` domain.
+
+8 Reference model
+=================
+
+The reference model is written in Python and run by ``make model``, which
+writes its reports to ``build/model``. It checks the following before the RTL:
+
+- the parallel count of pruned addresses against the sequential algorithm
+  (Mansour, Section II, Algorithm 1) for every legal N and every x, with the
+  largest number of steps (12, at N = 4,104);
+- the output function with the step-by-step saturation of section 3.2;
+- the bank map of section 4.1 for every legal N: the map is one-to-one, each
+  write group lies in four banks of one half, and the per-bank excess of the
+  read side over a spread of starts, which sets ``QUEUE_DEPTH`` and
+  ``REORDER_GROUPS``;
+- the write engine's operations and holds for each traffic case, against the
+  step-by-step sums, with stream bubbles;
+- a cycle model of distributor, slices, allocator and ports over the sustained
+  workload, the harsh mix and the long-then-short case of the design review.
+
+The model's search over a family of bank maps gave the map of section 4.1. Its
+worst per-bank excess is 10 over every legal N, against 25 for h taken from the
+top three bits alone. The smallest sizes that lose nothing against unbounded
+queues are ``QUEUE_DEPTH`` = 4 and 9 groups in flight. The cycle model showed
+that 4 read credits cannot cover the credit round trip of 5 to 6 cycles, which
+set ``RD_CREDITS`` to 8. Its harsh mix reaches 31.45 LLRs a cycle only when the
+distributor holds a block at the stream while the chosen slice's queued reads
+exceed a quarter of all queued reads. The RTL does not hold blocks so, and the
+bench measures the rate above.
+

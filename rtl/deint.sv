@@ -89,13 +89,20 @@ module deint
   // in the synchronizer, the reset stages, one edge in reset, then the hold
   localparam int HOLD_CYCLES = 16 - 3 - RESET_STAGES;
 
-  // Cycles from a grant decision to its first beat in the port register:
-  // grant register, slice stage, the slice from blk_grant to rd_valid at
-  // its pins (input register, R0 to R4, output register), then T1 to T3.
-  // A port taken event reaches the allocator two cycles late.
-  localparam int SLICE_GRANT_LATENCY = 7;
-  localparam int GRANT_LEAD          = 2 + SLICE_GRANT_LATENCY + 3;
-  localparam int FREE_LEVEL          = GRANT_LEAD + 1 + RETURN_STAGES;
+  // Cycles from the grant register to the first beat in the port register:
+  // slice stage, the slice from blk_grant to rd_valid at its pins (input
+  // register, R0 to R4, output register, one cycle more when the first group
+  // waits for the previous block's reads), then T1 to T3
+  localparam int SLICE_GRANT_LATENCY = 8;
+  localparam int GRANT_LEAD          = 1 + SLICE_GRANT_LATENCY + 3;
+
+  // A port is free once the beats it owes cover the lead. The last beat of a
+  // block is taken at the edge that loads the next one, and port_left leaves
+  // out the beats of the last 1 + RETURN_STAGES cycles. The margin lets the
+  // capture buffer fill ahead of the port, so a first group that waited for
+  // a bank leaves no gap.
+  localparam int LEAD_MARGIN         = 3;
+  localparam int FREE_LEVEL          = GRANT_LEAD + 1 + 1 + RETURN_STAGES + LEAD_MARGIN;
 
   // ==========================================================================
   // Resets

@@ -63,6 +63,7 @@ module deint_crossbar
   logic [NUM_SLICES-1:0][ENTRY_W:0]      buffer_fill;
   logic [NUM_SLICES-1:0]                 want;
   logic [NUM_SLICES-1:0]                 pop;
+  logic [NUM_SLICES-1:0][POSITION_W-1:0] head_distance;
 
   logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][POSITION_W-1:0] read_view;
   logic [NUM_PAIRS-1:0][NUM_PORTS-1:0]                 lane_valid;
@@ -124,6 +125,8 @@ module deint_crossbar
       assign distance       = position - read_view[PAIR][k];
       assign window_open[k] = (distance < POSITION_W'(WINDOW));
     end
+
+    assign head_distance[s] = position - read_view[PAIR][head_port[s]];
 
     assign want[s] = (buffer_fill[s] != '0)
                   && (info_fill != 2'd0)
@@ -190,16 +193,29 @@ module deint_crossbar
   // ==========================================================================
 
   // The two slices of a pair share one lane to each port. When both offer a
-  // beat to the same port, the lower slice goes first. Either order is safe,
-  // because both beats lie in the port's window.
+  // beat to the same port, the beat nearer the port's read pointer goes
+  // first. The other one belongs to the next block of that port, which was
+  // granted early, and letting it pass would starve the block being sent.
+  // The order is taken from the previous cycle to keep the compare off the
+  // lane path. It is stale only in the cycle after a head moves on to a new
+  // block, and either order is safe, because both beats lie in the window.
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
     localparam int FIRST_SLICE = 2 * p;
     localparam int PAIR_SIZE   = (NUM_SLICES - FIRST_SLICE >= 2) ? 2 : 1;
 
     if (PAIR_SIZE == 2) begin : g_arbiter
-      assign pop[FIRST_SLICE]     = want[FIRST_SLICE];
-      assign pop[FIRST_SLICE + 1] = want[FIRST_SLICE + 1]
-                                 && !(want[FIRST_SLICE] && (head_port[FIRST_SLICE] == head_port[FIRST_SLICE + 1]));
+      logic clash;
+      logic upper_first;
+
+      always_ff @(posedge clk) begin
+        upper_first <= head_distance[FIRST_SLICE + 1] < head_distance[FIRST_SLICE];
+      end
+
+      assign clash = want[FIRST_SLICE] && want[FIRST_SLICE + 1]
+                  && (head_port[FIRST_SLICE] == head_port[FIRST_SLICE + 1]);
+
+      assign pop[FIRST_SLICE]     = want[FIRST_SLICE] && !(clash && upper_first);
+      assign pop[FIRST_SLICE + 1] = want[FIRST_SLICE + 1] && !(clash && !upper_first);
     end else begin : g_single
       assign pop[FIRST_SLICE] = want[FIRST_SLICE];
     end

@@ -893,8 +893,10 @@ module deint_tb;
   // Run: sustained workload
   // ==========================================================================
 
-  // Transport blocks A, B and C share sum E = sum N, 3,328 beats a round
-  localparam int WORKLOAD_ROUNDS       = 4;
+  // Transport blocks A, B and C share sum E = sum N, 3,328 beats a round.
+  // The window covers rounds 4 and 5, because the first rounds fill the
+  // slices and the ports wait for ready blocks there.
+  localparam int WORKLOAD_ROUNDS       = 6;
   localparam int WORKLOAD_ROUND_CYCLES = 3328;
 
   task automatic report_window(string prefix);
@@ -912,7 +914,7 @@ module deint_tb;
       repeat (8) send(random_block(4096, 4864));
       repeat (4) send(random_block(6144, 6144));
     end
-    window_skip = WORKLOAD_ROUND_CYCLES;
+    window_skip = 3 * WORKLOAD_ROUND_CYCLES;
     window_length = 2 * WORKLOAD_ROUND_CYCLES;
     wait_drained();
     report_window("");
