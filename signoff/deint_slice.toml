@@ -11,6 +11,19 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 lib   = { typical = "build/grade/asap7/lib/NLDM/fakeram7_128x64.lib" }
 
 # ----------------------------------------------------------------------------
+# Port budgets of the slice
+# ----------------------------------------------------------------------------
+
+# 55% of the core period on each side; the top's flat timing checks the sum.
+# Scan ports in shift mode have 55% of the shift period, which is longer.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.519]
+output_ns = [0.0, 0.519]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,30 @@
+# ----------------------------------------------------------------------------
+# abstract.tcl  Abstract LEF and one Liberty view of a level
+# ----------------------------------------------------------------------------
+
+# Run once for each corner, with CORNERS naming that corner alone: with several
+# corners in one session, every view takes the slow clock-to-output. The level's
+# SDC is read with timing_views set, which leaves the clock port undriven,
+# because the model would count that driver into every arc.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set source $::env(ABSTRACT_SOURCE)
+set view   $::env(CORNERS)
+set ::timing_views 1
+if {[regexp {^[4-6]_} $source]} {
+  set ::clock_tree_built 1
+}
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$source.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+source $::env(LEVEL_SDC)
+
+# Source latency is left to the top's own tree
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view.lib
+
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

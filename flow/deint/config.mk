@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the top
+# ----------------------------------------------------------------------------
+
+export DESIGN_NAME     = deint
+export DESIGN_NICKNAME = deint
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(abspath build/grade/asap7)
+export LEVEL_DIR       = flow/deint
+
+export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# The first threshold gives the registers and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# The slice enters as its abstract, one Liberty view for each corner
+SLICE_VIEWS = build/deint_slice/results/asap7/deint_slice/base
+export SLICE_LEF       = $(SLICE_VIEWS)/deint_slice.lef
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/deint_slice_slow.lib
+
+# The RTL list holds the slice's other files, whose SRAM wrapper must elaborate too.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/deint_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/deint_slice_fast.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# The RTL files are the sign-off design's own list, less the slice's module,
+# which enters as a black box from its Liberty view
+DESIGN_FILES          := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/deint.json)
+export VERILOG_FILES  := $(filter-out rtl/deint_slice.sv,$(DESIGN_FILES))
+export SDC_FILE       = $(LEVEL_DIR)/func.sdc
+export LEVEL_SDC      = $(LEVEL_DIR)/func.sdc
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_OPT_HIER          = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 943
+export ADDER_MAP_FILE          =
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# A 7:1 strip around one row of slices, derived from the slice's size
+export DIE_AREA      := $(shell python3 $(LEVEL_DIR)/outline.py $(SLICE_LEF) DIE_AREA)
+export CORE_AREA     := $(shell python3 $(LEVEL_DIR)/outline.py $(SLICE_LEF) CORE_AREA)
+export SLICE_ORIGINS := $(shell python3 $(LEVEL_DIR)/outline.py $(SLICE_LEF) SLICE_ORIGINS)
+
+export FASTROUTE_TCL       = $(LEVEL_DIR)/setup.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = flow/pdn_check.tcl
+
+export MACRO_PLACE_HALO  = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Scan port indices of the top's own chains; the slices' chains pass through.
+export SCAN_CHAINS = clk {24 25 26} axil_clk {27}
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL     = flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL              = $(LEVEL_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL             = flow/supplies.tcl
+export POST_RESIZE_TCL                   = flow/supplies.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/supplies.tcl
+export IO_PLACER_H                       = M4
+export IO_PLACER_V                       = M5
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# Clock nets above the leaves, for the parasitic estimate and global routing
+export MIN_CLK_ROUTING_LAYER = M6
+export MAX_CLK_ROUTING_LAYER = M7

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# shift.sdc  Top constraints in scan shift
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+set period 10000
+create_clock -name clk      -period $period [get_ports clk]
+create_clock -name axil_clk -period $period [get_ports axil_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+source build/grade/asap7/grade.sdc
+
+# Scan shift
+# The tester holds test_mode and scan_en at 1 for the whole shift.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set axil_outside [at_mean_arrival axil_clk]
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# The last chain is the top's own chain of axil_clk (interface, section 2.1).
+set axil_chain  [expr {[llength [get_ports scan_in*]] - 1}]
+set core_inputs [list test_mode scan_en]
+set core_outputs {}
+for {set chain 0} {$chain < $axil_chain} {incr chain} {
+  lappend core_inputs  "scan_in\[$chain\]"
+  lappend core_outputs "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_outside -max 3000 [get_ports $core_inputs]
+set_input_delay  {*}$core_outside -min 0    [get_ports $core_inputs]
+set_output_delay {*}$core_outside -max 3000 [get_ports $core_outputs]
+set_output_delay {*}$core_outside -min 0    [get_ports $core_outputs]
+set_input_delay  {*}$axil_outside -max 3000 [get_ports "scan_in\[$axil_chain\]"]
+set_input_delay  {*}$axil_outside -min 0    [get_ports "scan_in\[$axil_chain\]"]
+set_output_delay {*}$axil_outside -max 3000 [get_ports "scan_out\[$axil_chain\]"]
+set_output_delay {*}$axil_outside -min 0    [get_ports "scan_out\[$axil_chain\]"]
+
+# ============================================================================
+# Operating ports
+# ============================================================================
+
+# They keep the budgets of operation, within the longer shift period.
+set stream_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast}]
+set_input_delay  {*}$core_outside -max 380 $stream_inputs
+set_input_delay  {*}$core_outside -min 0   $stream_inputs
+set_output_delay {*}$core_outside -max 380 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0   [get_ports s_axis_tready]
+
+set decoder_outputs [get_ports {dec*_data* dec*_tag* dec*_valid dec*_last}]
+set_input_delay  {*}$core_outside -max 420 [get_ports dec*_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports dec*_ready]
+set_output_delay {*}$core_outside -max 420 $decoder_outputs
+set_output_delay {*}$core_outside -min 0   $decoder_outputs
+
+set axil_inputs  [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid
+                             s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+set_input_delay  {*}$axil_outside -max 940 $axil_inputs
+set_input_delay  {*}$axil_outside -min 0   $axil_inputs
+set_output_delay {*}$axil_outside -max 940 $axil_outputs
+set_output_delay {*}$axil_outside -min 0   $axil_outputs
+
+# ============================================================================
+# Resets
+# ============================================================================
+
+# rst_n and axil_rst_n assert asynchronously and are released through
+# synchronizers, so they take a bound of one core period of operation in place
+# of a budget.
+set resets [get_ports {rst_n axil_rst_n}]
+set_max_delay -ignore_clock_latency 943 -from $resets
+set_false_path -hold -from $resets
