@@ -109,18 +109,29 @@ clean-top:
 	rm -rf build/deint
 
 # ============================================================================
+# Reference model
+# ============================================================================
+
+.PHONY: model
+
+model:
+	mkdir -p build/model
+	python3 model/run.py --out build/model
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
 # The slice, the main partition, goes through global placement; the top is
 # synthesized against the views of that placement and checked early.
-.PHONY: ci-signoff ci-slice ci-top
+.PHONY: ci ci-signoff ci-slice ci-top
 
-ci: ci-signoff ci-slice ci-top
+ci: ci-signoff ci-top
 
-ci-signoff:
-	signoff run signoff/deint_slice.toml --only lock,design,bench
-	signoff run signoff/deint.toml --only lock,design,bench
+# Mutants run from the first landing whose bench passes.
+ci-signoff: grade
+	signoff run signoff/deint_slice.toml -j 6 --only lock,design,bench,mutants
+	signoff run signoff/deint.toml -j 6 --only lock,design,bench,mutants
 
 ci-slice: grade
 	$(SLICE_FLOW) 3_3_place_gp

@@ -69,7 +69,9 @@ beat ``k / 32``. A block has ``ceil(E / 32)`` beats. In the last beat, LLRs at o
 above ``E mod 32`` (when that is not zero) are ignored.
 
 ``s_axis_tready`` is driven from a register. It can be 1 while
-``s_axis_tvalid`` is 0.
+``s_axis_tvalid`` is 0. It falls when the slice chosen for the block has no
+input credit left, when no slice can take the next block, when ``ENABLE`` is 0
+at a block boundary, and for one cycle after a block of one beat (E at most 32).
 
 2.3 Block descriptor
 --------------------
@@ -84,13 +86,14 @@ tag            7:0      any      block tag, returned with every output beat
 length         21:8     8-8192   N, a multiple of 8
 count          37:22    8-65528  E, soft bits received, a multiple of 8
 start          50:38    0 to N-1 S, first output index
-filler_start   63:51    0 to N   F, first filler output index
+filler_start   63:51    0 to N   F, first filler output index (see below)
 filler_count   77:64    0 to N-F L, number of filler output indices
 reserved       79:78    any      ignored
 ============== ======== ======== ==============================================
 
-A descriptor whose ``length``, ``count``, ``start`` or filler range lies outside
-these ranges is in error. Such a block is accepted beat by beat and discarded
+F + L must not exceed N. For N = 8,192 the field holds at most 8,191, which
+has the same effect as F = N when L is 0. A descriptor whose ``length``,
+``count``, ``start`` or filler range lies outside these ranges is in error. Such a block is accepted beat by beat and discarded
 whole. A block whose number of beats differs from ``ceil(E / 32)`` is discarded
 whole as well. When ``s_axis_tlast`` comes before beat ``ceil(E / 32)``, the
 block ends at that beat. When beat ``ceil(E / 32)`` has ``s_axis_tlast`` = 0,
@@ -171,22 +174,22 @@ for every mapped address and SLVERR (2) for an unmapped one, which reads 0.
 The registers are listed below. Addresses are byte offsets. The reset values are
 those after ``axil_rst_n``.
 
-======= ================== ====== =================== ==========================================
-Offset  Name               Access Reset               Content
-======= ================== ====== =================== ==========================================
-0x000   ID                 RO     0x44494E54          block identifier
-0x004   VERSION            RO     0x00010000          major 1, minor 0
-0x008   CONFIG             RO     see 3.2             slice and port counts
-0x010   CTRL               RW     see 3.2             enable and slice mask
-0x014   STATUS             RO     see 3.2             core reset and slice activity
-0x018   ERROR              RW1C   0                   sticky error bits
-0x01C   CLEAR              WO     0                   counter clear
-0x020   BLOCKS_IN          RO     0                   blocks accepted without error
-0x024   BLOCKS_OUT         RO     0                   blocks delivered on the decoder ports
-0x028   STALL_CYCLES       RO     0                   cycles with ``tvalid`` = 1 and ``tready`` = 0
-0x02C   BLOCKS_DROPPED     RO     0                   blocks discarded for an error
-0x040+4s CONFLICT_CYCLES_s RO     0                   bank conflict cycles of slice ``s``
-======= ================== ====== =================== ==========================================
+======== ================= ====== ========== =============================================
+Offset   Name              Access Reset      Content
+======== ================= ====== ========== =============================================
+0x000    ID                RO     0x44494E54 block identifier
+0x004    VERSION           RO     0x00010000 major 1, minor 0
+0x008    CONFIG            RO     see 3.2    slice and port counts
+0x010    CTRL              RW     see 3.2    enable and slice mask
+0x014    STATUS            RO     see 3.2    core reset and slice activity
+0x018    ERROR             RW1C   0          sticky error bits
+0x01C    CLEAR             WO     0          counter clear
+0x020    BLOCKS_IN         RO     0          blocks accepted without error
+0x024    BLOCKS_OUT        RO     0          blocks delivered on the decoder ports
+0x028    STALL_CYCLES      RO     0          cycles with ``tvalid`` = 1 and ``tready`` = 0
+0x02C    BLOCKS_DROPPED    RO     0          blocks discarded for an error
+0x040+4s CONFLICT_CYCLES_s RO     0          bank conflict cycles of slice ``s``
+======== ================= ====== ========== =============================================
 
 ``CONFLICT_CYCLES_s`` exists for ``s`` below ``NUM_SLICES``. The other addresses
 up to 0x05C read 0 with OKAY. Addresses from 0x060 up are unmapped.
@@ -231,7 +234,7 @@ Counter or bit    Event, one count per ``clk`` cycle or per block
 ================= =======================================================================
 BLOCKS_IN         the last beat of a block without error is accepted
 BLOCKS_OUT        the last beat of a block is taken on a decoder port
-STALL_CYCLES      ``s_axis_tvalid`` = 1 and ``s_axis_tready`` = 0, with the core out of reset
+STALL_CYCLES      ``s_axis_tvalid`` = 1 and ``s_axis_tready`` = 0, from cycle 1 after a core reset
 BLOCKS_DROPPED    the last beat of a block in error is accepted
 CONFLICT_CYCLES_s slice ``s`` holds a read for a busy bank in that cycle
 ERROR.DESCRIPTOR  set with the first beat of a block whose descriptor is in error
@@ -252,7 +255,7 @@ as listed below.
 Requests in one ``clk`` cycle                    Outcome
 ================================================ =========================================================
 counter event and clear                          counter is 0, the event is not counted
-two events of one counter                        cannot happen, each counter has one event source
+blocks ending on several ports                   ``BLOCKS_OUT`` counts each, up to four a cycle
 sticky bit set and a write of 1 to clear it      bit is 1
 read and write of one register                   write first, read returns the new value
 AXI4-Lite write address and data                 order free, either may come first

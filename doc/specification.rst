@@ -262,15 +262,42 @@ previous block has returned, so that the banks switch sides in an idle cycle.
 The distributor registers the stream at the pins and sends it east and west
 along the north band to the slices. It checks the descriptor on the first beat
 and picks the slice for the block among those with a free side and a set
-``SLICE_MASK`` bit: the one whose queued reads end first. ``s_axis_tready``
-falls only when the chosen slice has no credit left, when no slice has a free
-side, or when ``ENABLE`` is 0 at a block boundary.
+``SLICE_MASK`` bit: the one whose queued reads end first. A slice with a block
+still in flight to it is left out, so a full slice is never chosen. A block in
+error at its first beat never reaches a slice. A beat count error found later
+sends the block's final beat with ``wr_abort``. Credits are charged when a beat
+is taken at the pins and returned if the beat is discarded.
 
-The allocator gives a decoder port to a whole block, strictly by age. A port is
-free when the beats left of its current block are fewer than the grant lead
-(the cycles from grant to the first beat at the port), so that a ready block
-follows without a gap. A free port goes to the oldest block that is ready,
-lowest port first. Each port has a pipelined AND-OR bus along the south band.
+The allocator gives a decoder port to a whole block, strictly by age. The top
+counts the beats left of each port's block. A port is free when that count,
+which lags by two cycles, is at most 18: the 13 cycles from grant to the first
+beat at the port, the lag, and 3 beats of margin that let the capture buffer
+fill ahead of the switch. A free port goes to the oldest block that is ready,
+lowest port first, one grant a cycle.
+
+Each port has a pipelined AND-OR bus along the south band, with one lane for
+each pair of slices. Blocks must start on the ports in arrival order, although
+the slices sit at different distances. Each beat therefore carries its position
+along the port, and the port register takes beats in position order from 8
+slots. The first beat of a block carries the block's grant number, and a port
+starts a block only after every older block has started. Two block starts are
+at least 3 cycles apart, because the start of one port is seen at the others
+through a register stage. When the two slices of a pair offer a beat to one
+port, the beat nearer the port's read pointer goes first.
+
+The latencies between the levels are listed below. They are the same for every
+slice and port.
+
+========================================= ==========================================
+Path                                      Latency
+========================================= ==========================================
+stream pins to slice input register       3 cycles
+slice output register to port register    3 cycles
+grant to first beat at the port           13 cycles
+status and events to registers            3 cycles
+``CTRL`` to the distributor               2 cycles
+core reset release to slices              5 cycles, and 2 more inside the slice
+========================================= ==========================================
 
 4.5 Slice interface
 -------------------

@@ -12,13 +12,13 @@ Yosys with LVT, RVT and SLVT cells, report ``synth_stat.txt``) counted far more
 cells than the plan's 22,000. The count fell as the read and write units were
 reworked and as the queue and reorder sizes were set from the reference model.
 
-====================================== ========= ====================================
-RTL                                    Cells     Largest units (cells)
-====================================== ========= ====================================
-first full slice                       62,357    reorder 16,828, write queue 9,042
-reorder write ports cut to three       56,441    reorder 12,266, bank queues 11,000
-``QUEUE_DEPTH`` 4, ``REORDER_GROUPS`` 8 46,564    write queue 9,042, write issue 7,766
-====================================== ========= ====================================
+========================================== ======= =====================================
+RTL                                        Cells   Largest units (cells)
+========================================== ======= =====================================
+first full slice                           62,357  reorder 16,828, write queue 9,042
+reorder write ports cut to three           56,441  reorder 12,266, bank queues 11,000
+``QUEUE_DEPTH`` 4, ``REORDER_GROUPS`` 8    46,564  write queue 9,042, write issue 7,766
+========================================== ======= =====================================
 
 The counts include the 16 SRAMs. The top's own logic synthesized to 26,733
 cells (the top's RTL engineer's own Yosys run, slices as black boxes).

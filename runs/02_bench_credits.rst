@@ -26,16 +26,16 @@ back-to-back block boundaries, and was corrected.
 The sizes were then varied in copies of the project, with the workload, harsh,
 limits and order runs (and bubbles and repetition for the input queue).
 
-===== ========== =========== ============== ============ ============ ============
-Case  RD_CREDITS QUEUE_DEPTH REORDER_GROUPS WR_CREDITS   Workload     Harsh mix
-===== ========== =========== ============== ============ ============ ============
-base  4          8           16             16           26,846/25,474 20,174/18,960
-A     8          8           16             16           32,000/31,767 21,391/22,141
-B     8          4           16             16           32,000/31,767 21,391/22,141
-C     8          4           8              16           32,000/31,767 21,391/22,141
-D     8          4           8              8            25,817/25,048 26,522/25,848
-E     8          4           8              12           32,000/31,767 21,391/22,141
-===== ========== =========== ============== ============ ============ ============
+===== ========== =========== ============== ========== ============= =============
+Case  RD_CREDITS QUEUE_DEPTH REORDER_GROUPS WR_CREDITS Workload      Harsh mix
+===== ========== =========== ============== ========== ============= =============
+base  4          8           16             16         26,846/25,474 20,174/18,960
+A     8          8           16             16         32,000/31,767 21,391/22,141
+B     8          4           16             16         32,000/31,767 21,391/22,141
+C     8          4           8              16         32,000/31,767 21,391/22,141
+D     8          4           8              8          25,817/25,048 26,522/25,848
+E     8          4           8              12         32,000/31,767 21,391/22,141
+===== ========== =========== ============== ========== ============= =============
 
 Figures are LLRs per 1,000 cycles in and out. Every run passed in every case.
 Case C was taken, since it gives the rates of case A with smaller bank queues
