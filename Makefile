@@ -12,7 +12,9 @@ THREADS    = 4
 # DFFHQx4 has no scan twin, and scan flops enter only by the scan scripts.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# The flow's steps run in sequence. -j1 keeps a parallel make (make -j2 ci) from
+# racing on files that a step writes besides its target.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
        NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all grade ci
