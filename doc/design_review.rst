@@ -33,62 +33,70 @@ yet.
      - Bank is ``p[5:3] XOR h`` with h from the row bits of the top three
        position bits (specification 4.1). Queue and reorder depths from the
        model's worst excess.
-     - Model bank report; bench runs at N = 4,104, 5,000, 6,152 and 8,192.
+     - Model bank report (excess 10); ``+test=limits`` at N = 4,104, 5,000,
+       6,152 and 8,192, passed.
    * - DR-2
      - Ports kept by their slice: four 8,192 blocks then 128-length blocks
        starve the blocks in slices 4 and 5.
      - high
      - Grants strictly by age, no port kept by a slice (specification 4.4).
-     - Bench run with long then short blocks, asserting start order.
+     - ``+test=order``: four 8,192 blocks then 64 blocks of 128, start order
+       asserted, passed.
    * - DR-3
      - Six slices and whole-block ports miss 32 LLRs a cycle on one 8,192
        block in eight with the rest 512.
      - medium
      - Distributor places a block where its reads end first. The rate of each
        mix is stated.
-     - Model rate table; workload run FIGURE lines; harsh mix run.
+     - Model rate table; ``+test=workload`` 32,000 in and out;
+       ``+test=harsh`` 21,507 in, 22,141 out (rate stated, no goal).
    * - DR-4
      - Order-free saturating sum cannot be stored in 8 bits: +100, +100, -100
        gives +100 instead of +27, and -128 stays -128.
      - medium
      - Step-by-step saturation in ascending k, first soft bit clipped
        (specification 3.2).
-     - Directed bench case with these values and a -128 input.
+     - ``+test=repetition``: N = 200, E = 600 with +100, +100, -100, and a
+       lone -128, passed.
    * - DR-5
      - A stream bubble during read-add-write makes a read and a write-back meet
        in one bank (N = 1,024, E = 2,048).
      - high
      - Interlock holds an operation whose half is written back in that cycle
        (specification 4.2).
-     - Bench run with random bubbles during repetition.
+     - ``+test=bubbles``: 30% bubbles during repetition, N = 1,024, E = 2,048
+       included, passed.
    * - DR-6
      - Lengths below 128 refused, and the pipeline broke there (N = 96 re-reads
        a group in write-back, N = 8 repeats one word in a beat).
      - medium
      - N from 8 to 8,192. The interlock also holds a group in write-back, beats
        with repeated words are split, the read window works modulo M.
-     - Bench runs and model cases at N = 8 to 128 with E = N and E > 4N.
+     - ``+test=limits`` at N = 8 to 128 with E = N and E > 4N, and the model's
+       write-engine table, passed.
    * - DR-7
      - Synchronous reset does not reach flops behind a closed clock gate, so a
        stalled read pipeline keeps stale queue entries after reset.
      - medium
      - Clock gates forced on in reset, minimum reset length 32 ``clk`` cycles
        (interface 5.1).
-     - Core reset run with the decoder ports held not ready.
+     - ``+test=core_reset``: ports held not ready for 24 cycles when reset
+       falls, passed.
    * - DR-8
      - Core events sampled on the half-rate clock are lost or halved, and a
        clear from ``axil_clk`` is seen twice.
      - medium
      - Counters and sticky bits in the ``clk`` domain, read as values, clear
        as one event (interface 3.3).
-     - Register run checking counters against counted events, odd-length
-       stalls included.
+     - ``+test=registers``: counters against counted events, stall bursts of
+       43 and 44 cycles, passed.
    * - DR-9
      - A port completes a transfer in the cycle in which reset arrives.
      - medium
      - Ready and valid outputs gated by the synchronized reset, which asserts at
        once (specification 5).
-     - Reset runs asserting reset between edges with valid and ready high.
+     - ``+test=core_reset`` and ``+test=axil_reset``: reset falls between
+       edges with valid and ready high, passed.
    * - DR-10
      - Separate ``axil_clk`` tree against a 0.7 ns ``clk`` insertion breaks
        the one-period crossings, and chains that change clock need lock-up
@@ -102,7 +110,8 @@ yet.
      - One-cycle paths from the west end to far slices need about 860 ps.
      - medium
      - Control, status and reset go through the band's register stages.
-     - Placed timing of the top at SS.
+     - Placed timing of the top at SS, run 04: open, the band stages are not
+       yet fenced beside their pairs.
    * - DR-12
      - The SRAM view charges about 3 mW per clocked SRAM, idle or not.
      - medium
@@ -114,10 +123,34 @@ yet.
      - medium
      - A choice of 8 would derive a second slice outline. The first synthesis
        decides.
-     - Floorplan record of the sizing decision.
+     - Run 01: ``NUM_SLICES`` stays at 6.
    * - DR-14
      - SRAM pins lie on one long edge, so outer columns' nets cross the inner
        column on M6.
      - medium
      - Two facing pairs with a channel of about 15 um between pin edges.
-     - Slice global-route congestion report and layout picture.
+     - Run 03: global route with no overflow, and the layout picture.
+   * - DR-15
+     - Four read credits per slice against a credit round trip of 5 to 6
+       cycles: each slice sends 4 beats in 5 cycles, and the workload runs at
+       26,846 LLRs per 1,000 cycles.
+     - high
+     - ``RD_CREDITS`` = 8, the top's capture buffer 8 beats deep.
+     - Model throughput report; run 02; ``+test=workload``.
+   * - DR-16
+     - Splitting every beat at group and pass boundaries makes a repetition
+       pass that starts inside a group wait for the write-back of that group's
+       first piece: 4 cycles a beat at N = 4,104, E = 16,416.
+     - medium
+     - The open tail of the group is merged with the next beat's head
+       (specification 4.2), 1.02 cycles a beat.
+     - Model write-engine table; ``+test=limits`` and ``+test=repetition``.
+   * - DR-17
+     - Slices sit at different distances from the ports, so a block granted to
+       a nearly finished port can start after a younger block granted to an
+       idle one.
+     - high
+     - Beats carry their position along the port and the first beat its grant
+       number. A port starts a block only after every older block has
+       started (specification 4.4).
+     - ``+test=order`` and ``+test=workload``, start order asserted.

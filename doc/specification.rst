@@ -359,6 +359,69 @@ The core reset reaches the slices through the band's register stages.
 Counters and sticky bits are in the ``clk`` domain but are reset by the
 AXI4-Lite reset, through a synchronizer of their own in the ``clk`` domain.
 
+6 Sizes and Floorplan
+=====================
+
+6.1 Cell counts and slice count
+-------------------------------
+
+The first syntheses gave the counts below (run records 01 and 04). The counts
+include the 16 SRAMs of a slice.
+
+=================== ============ ============= ===========================
+Level               Planned      Synthesized   Ceiling at synthesis
+=================== ============ ============= ===========================
+``deint_slice``     22,000       46,564        66,000
+``deint`` own logic 14,000       48,258        42,000
+=================== ============ ============= ===========================
+
+``NUM_SLICES`` is the value from 6 to 8 whose total lies nearest 146,000 cells.
+With 46,564 cells a slice every choice lies above it, and 6 lies nearest, so the
+design keeps 6 slices and the 96 SRAMs of the plan. The storage of the slice
+sets most of its size: the input queue holds 4,900 flops, and the bank queues
+and reorder buffer of the read side about 9,000 cells.
+
+6.2 Slice
+---------
+
+The slice outline is derived from the placed area at 52% utilization (cells,
+taps and SRAMs over the core). The placed slice of run 03 holds 13,935 um2 of
+cells and SRAMs, which gives a core of 26,650 um2. At an aspect ratio of 0.65
+the die is 207.0 x 136.1 um. The SRAMs stand in four columns of four as two
+facing pairs. The columns of a pair turn their pin edges (MY and R0) towards a
+channel of 15 um, which holds each bank's registers. The centre, between the
+backs of the pairs, holds the read unit. The write bus enters on the north
+edge with the clock pin at its middle, and the output leaves on the south edge.
+The grid runs on M1 to M6 and routing on M2 to M6, with the clock above the
+leaves on M5 and M6.
+
+6.3 Top
+-------
+
+The top is a strip of 1,352.3 x 193.1 um (7.0:1) in run 04. The six slices sit
+in one row, ``u_slice_0`` at the west, with channels of 4.3 um between them.
+Run 04 placed slices of an earlier outline (212.7 x 139.8 um), so the strip will
+shorten by about 30 um with the slice of run 03. A
+north band of 26.5 um carries the stream broadcast and a south band of 26.7 um
+the decoder port buses. The west end of 42 um holds the register block and the
+entry of clock, AXI4-Lite and scan. The stream enters at the middle of the
+north edge, and decoder port k leaves at (2k+1)/8 of the width on the south
+edge. Over a slice the top routes only on M7, so every east-west signal and the
+clock trunk run in the bands. M8 and M9 carry power.
+
+7 Budgets
+=========
+
+The port budgets of the top are the specification's limits: 380 ps on the
+stream, 420 ps on the decoder ports and 940 ps on AXI4-Lite, each way, from the
+mean clock arrival at the port registers. The slice's own ports have 55% of the
+period on each side (519 ps), which leaves each side's register to pin path
+inside its level. Timing is judged at SS with 5% OCV early and late, and an
+end-of-life late cell derate of 1.05 on top at SS. The SRAM view, which is
+typical only, takes 10% each way. The transition limit is 100 ps on data and
+60 ps on clocks. The static IR limit of 2% per rail is split as 0.6% in the
+slice and 1.4% at the top, since their drops add.
+
 8 Reference model
 =================
 
