@@ -170,9 +170,26 @@ foreach inst [$block getInsts] {
   }
 }
 verdict [expr {$loose == 0}] "every supply pin on its net ($loose loose)"
+
+# Before legalization the cells sit off the rails, so only the grid and the
+# macro pins are traced then, and the cells' pins once they are on rows.
+set on_rows 1
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach cell [$block getInsts] {
+  if {[[$cell getMaster] getType] eq "CORE" && ([lindex [$cell getOrigin] 1] - [[$block getCoreArea] yMin]) % $row_pitch} {
+    set on_rows 0
+    break
+  }
+}
 foreach net {VDD VSS} {
-  set grid_fault [catch {check_power_grid -net $net} message]
-  verdict [expr {!$grid_fault}] "$net grid reaches every pin[expr {$grid_fault ? " ($message)" : ""}]"
+  if {$on_rows} {
+    set grid_fault [catch {check_power_grid -net $net} message]
+    set what "$net grid reaches every pin"
+  } else {
+    set grid_fault [catch {check_power_grid -net $net -floorplanning} message]
+    set what "$net grid in one piece, with the SRAM pins"
+  }
+  verdict [expr {!$grid_fault}] "$what[expr {$grid_fault ? " ($message)" : ""}]"
 }
 
 # ============================================================================
