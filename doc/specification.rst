@@ -392,8 +392,10 @@ facing pairs. The columns of a pair turn their pin edges (MY and R0) towards a
 channel of 15 um, which holds each bank's registers. The centre, between the
 backs of the pairs, holds the read unit. The write bus enters on the north
 edge with the clock pin at its middle, and the output leaves on the south edge.
-The grid runs on M1 to M6 and routing on M2 to M6, with the clock above the
-leaves on M5 and M6.
+The slice has 353 signal pins on the north edge (the write bus, grant, credit,
+reset, clock and scan inputs) and 78 on the south edge (the output beat, block
+and status events, credit and scan outputs). The grid runs on M1 to M6 and
+routing on M2 to M6, with the clock above the leaves on M5 and M6.
 
 6.3 Top
 -------
