@@ -8,6 +8,19 @@ design  = "designs/deint.json"
 # axil_clk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# Clocks, resets and test ports in operation, and the functional ports in the
+# shift mode, where they keep their operating budgets (at least 380 ps).
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/sim/fakeram7_128x64.sv"]

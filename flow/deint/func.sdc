@@ -21,12 +21,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source build/grade/asap7/grade.sdc
 
 # Scan held off
-# test_mode and scan_en are 0 in operation (interface, section 2.1). Sign-off
-# holds them there, but the flow leaves them free, so that scan_en is buffered
-# and timed to the scan flops like any other input.
+# test_mode and scan_en are 0 in operation (interface, section 2.1), and
+# sign-off holds them there. The flow leaves them free, so that scan_en is
+# buffered to the scan flops, but untimed, since the tester lets it settle
+# over several shift cycles before and after each capture.
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -62,10 +65,11 @@ set_input_delay  {*}$core_outside -min 0    [get_ports {test_mode scan_en scan_i
 set_output_delay {*}$core_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
 
-# The scan cells keep their scan-data checks with scan_en at 0, but no scan data
-# is captured in operation, so the chain ends are not timed here.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
+# The slices' scan outputs keep their arcs in the slice views, but no scan data
+# leaves in operation, so the chain ends are not timed here. The top's own
+# chains are stitched after placement; their inputs get their exception then,
+# since one written now would match no path.
+set_false_path -to [get_ports scan_out*]
 
 # ============================================================================
 # Ports of axil_clk
