@@ -57,6 +57,7 @@
       "+test=repetition",
       "+test=bubbles",
       "+test=order",
+      "+test=slices",
       "+test=harsh",
       "+test=core_reset",
       "+test=axil_reset",

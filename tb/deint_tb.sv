@@ -552,6 +552,9 @@ module deint_tb;
     compare_beat(port, block, port_beat[port]);
     if (!taken)
       return;
+    if (port_beat[port] == 0)
+      block.first_beat_edge = clock_edge;
+    block.last_beat_edge = clock_edge;
     last_progress = cycle;
     port_beats++;
     if (in_window(clock_edge))
@@ -1069,6 +1072,62 @@ module deint_tb;
     end
     wait_drained();
     check_counters("after long and short blocks");
+  endtask
+
+  // ==========================================================================
+  // Run: the same blocks in every slice
+  // ==========================================================================
+
+  // The cases are read by every slice in turn, with the ports always ready.
+  // The slices are identical, so the conflict count and the cycles from first
+  // to last beat of each block must agree between them.
+  //
+  // N = 336 and 344 from S = 0 fill a bank queue while two more requests wait
+  // for it. N = 344, 672, 1,864 and 2,592 put three queue heads on one output
+  // lane, and N = 200 and 400 pop a queue of three while two requests arrive.
+  // The last three cases end the second pass on a beat whose last word starts
+  // a write group in a row where the half depends on the top position bit
+  // (n = 7, 8 and 12), so that word is written on its own as the block ends.
+  localparam int SLICE_CASES = 11;
+
+  task automatic run_slices();
+    int lengths[SLICE_CASES] = '{336, 344, 200, 400, 672, 1864, 2592, 4992, 120, 152, 2072};
+    int counts[SLICE_CASES]  = '{336, 344, 200, 400, 672, 1864, 2592, 4992, 192, 288, 2592};
+    int starts[SLICE_CASES]  = '{0, 0, 0, 0, 43, 0, 0, 2015, 0, 0, 0};
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    longint spans[SLICES][SLICE_CASES];
+    int conflicts[SLICES];
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      code_block blocks[SLICE_CASES];
+      set_ctrl(1'b1, 8'(1 << slice));
+      read_register(ADDR_CONFLICT + 12'(4 * slice), count_start);
+      foreach (blocks[i]) begin
+        blocks[i] = new_block(lengths[i], counts[i], starts[i], 0, 0, SOFT_STRONG);
+        send(blocks[i]);
+      end
+      wait_drained();
+      read_register(ADDR_CONFLICT + 12'(4 * slice), count_end);
+      conflicts[slice] = int'(count_end - count_start);
+      foreach (blocks[i])
+        spans[slice][i] = blocks[i].last_beat_edge - blocks[i].first_beat_edge;
+      note($sformatf("slice %0d: %0d conflict cycles", slice, conflicts[slice]));
+    end
+    set_ctrl(1'b1, ALL_SLICES);
+
+    if (conflicts[0] == 0)
+      fail("the cases met no busy bank, so the conflict check is not covered");
+    for (int slice = 1; slice < SLICES; slice++) begin
+      if (conflicts[slice] != conflicts[0])
+        fail($sformatf("slice %0d counts %0d conflict cycles on the cases, slice 0 counts %0d", slice,
+                       conflicts[slice], conflicts[0]));
+      for (int i = 0; i < SLICE_CASES; i++)
+        if (spans[slice][i] != spans[0][i])
+          fail($sformatf("N %0d S %0d: slice %0d delivers in %0d cycles, slice 0 in %0d", lengths[i], starts[i],
+                         slice, spans[slice][i] + 1, spans[0][i] + 1));
+    end
+    check_counters("after the cases in every slice");
   endtask
 
   // ==========================================================================
@@ -1614,6 +1673,7 @@ module deint_tb;
       "repetition": run_repetition();
       "bubbles":    run_bubbles();
       "order":      run_order();
+      "slices":     run_slices();
       "core_reset": run_core_reset();
       "axil_reset": run_axil_reset();
       "registers":  run_registers();

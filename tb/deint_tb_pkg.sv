@@ -101,6 +101,8 @@ package deint_tb_pkg;
     bit accepted;
     bit finished;
     int mismatches;
+    longint first_beat_edge;
+    longint last_beat_edge;
 
     function new(int serial, int length, int count, int start, int filler_start, int filler_count);
       this.serial = serial;
@@ -116,6 +118,8 @@ package deint_tb_pkg;
       accepted = 0;
       finished = 0;
       mismatches = 0;
+      first_beat_edge = -1;
+      last_beat_edge = -1;
       soft_bits = new[count > 0 ? count : 0];
     endfunction
 

@@ -26,8 +26,8 @@ measured results, each with the run that gave it.
 | Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit c7cb8b5 |
 | Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit c7cb8b5 |
 | Harsh mix (one 8,192 block in eight) | stated, no bar | 21,507 in, 22,141 out | `+test=harsh`, commit c7cb8b5 |
-| Testbench, 10 runs | all pass at both levels | pass, 20 s of simulation | `signoff run --only bench`, commit c7cb8b5 |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 18, slice 28 and 18 | `signoff run --only mutants`, commit c7cb8b5 |
+| Testbench, 11 runs | all pass at both levels, under 40 s | pass, 23.3 s of simulation | run 06 |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 30 and 19, slice 28 and 20 | run 06 |
 | Coverage, lines and branches | 90% | pass at both levels | `signoff run --only coverage`, commit 1064a1c |
 | Slice cells at synthesis | about 22,000, ceiling 66,000 | 46,564 | run 01 |
 | Top cells at synthesis | about 14,000, ceiling 42,000 | 48,258 (open) | run 04 |
