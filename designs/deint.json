@@ -73,7 +73,8 @@
       "+test=core_reset",
       "+test=axil_reset",
       "+test=registers",
-      "+test=errors"
+      "+test=errors",
+      "+test=cases"
     ],
     "timescale": "1ns/1ps"
   },

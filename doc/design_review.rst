@@ -39,9 +39,10 @@ yet.
      - Ports kept by their slice: four 8,192 blocks then 128-length blocks
        starve the blocks in slices 4 and 5.
      - high
-     - Grants strictly by age, no port kept by a slice (specification 4.4).
+     - Grants by age among the blocks whose slices can start them, no port
+       kept by a slice (specification 4.4).
      - ``+test=order``: four 8,192 blocks then 64 blocks of 128, start order
-       asserted, passed.
+       within each slice and the busy-slice case asserted.
    * - DR-3
      - Six slices and whole-block ports miss 32 LLRs a cycle on one 8,192
        block in eight with the rest 512.
@@ -151,6 +152,57 @@ yet.
        idle one.
      - high
      - Beats carry their position along the port and the first beat its grant
-       number. A port starts a block only after every older block has
-       started (specification 4.4).
+       number. A port starts a block only after every block granted before it
+       has started (specification 4.4).
      - ``+test=order`` and ``+test=workload``, start order asserted.
+   * - DR-18
+     - Reset asserted at once: ``axil_rst_n`` falling 10 ps before an edge
+       changes ``SLICE_MASK`` inside the setup window of the running
+       distributor, and ``rst_n`` drops ``deck_valid`` inside the setup window
+       of a decoder that is not in reset.
+     - medium
+     - Both edges of each reset pass the two-stage synchronizer, and the port
+       gates use its output (specification 5). A transfer can complete at the
+       first two edges after the fall.
+     - ``+test=core_reset`` and ``+test=axil_reset``: falls 300 ps and 10 ps
+       before an edge, outputs change only on edges.
+   * - DR-19
+     - Bank conflicts leave gaps on ports that have no spare capacity: blocks
+       of N = 4,608 back to back, decoders always ready.
+     - high
+     - Open. The bench counts 8 gap cycles inside 12 blocks of N = 4,608
+       (31,914 LLRs per kcycle while all ports carry a block), 2 at N = 8,192
+       and 5 at N = 4,608 with E = 2N, mostly in a block's first beats. A
+       longer lead at the port switch (``LEAD_MARGIN`` 8 in place of 3) left
+       every gap in place, so the cause lies in how early a slice starts its
+       reads, not in the switch.
+     - ``+test=cases``, fails, listed in tb/pending.
+   * - DR-20
+     - Write-interlock holds in repetition (N = 8,192, E = 16,384) would stop
+       the stream for a cycle each.
+     - medium
+     - None needed. The slice's input queue of ``WR_CREDITS`` beats absorbs
+       the holds while later blocks go to other slices.
+     - ``+test=cases``: ``s_axis_tready`` stays 1 in the steady window at
+       N = 8,192, E = 16,384 and N = 1,024, E = 2,048, 32,000 LLRs per kcycle
+       in.
+   * - DR-21
+     - Strict age order gives a free port to an older block whose slice is
+       still reading a long block, so the port idles while a younger block in
+       an idle slice waits.
+     - high
+     - A free port goes to the oldest ready block whose slice can start
+       reading it soon (specification 4.4). The model's harsh mix rose from
+       13.5 to 31.45 LLRs a cycle.
+     - ``+test=order``, busy-slice case: the free port idles 0 cycles (393
+       with strict age order).
+   * - DR-22
+     - Port budgets without a clock reference: with 0.8 ns of insertion a
+       budget measured from the ``clk`` pin cannot be met, and one measured
+       from a matching external latency holds only for neighbours with that
+       latency.
+     - medium
+     - Budgets count from the mean clock arrival at the port registers at
+       each corner, and the specification gives the neighbours the insertion
+       they must match at SS and FF (section 5).
+     - ``signoff`` timing in both modes, port items.

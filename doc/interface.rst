@@ -32,9 +32,9 @@ The clock, reset and test ports are listed below.
 Port           Dir   Width         Description
 ============== ===== ============= =====================================================
 clk            in    1             core clock, 1.06 GHz
-rst_n          in    1             core reset, active low, asynchronous assertion
+rst_n          in    1             core reset, active low, asynchronous, synchronized on both edges
 axil_clk       in    1             register clock, ``clk`` / 2, synchronous
-axil_rst_n     in    1             register reset, active low, asynchronous assertion
+axil_rst_n     in    1             register reset, active low, asynchronous, synchronized on both edges
 test_mode      in    1             1 in scan test, 0 in operation
 scan_en        in    1             scan shift enable
 scan_in        in    SCAN_CHAINS   scan chain inputs
@@ -125,9 +125,12 @@ only. Once ``deck_valid`` is 1 it stays 1, and ``deck_data``, ``deck_tag`` and
 The next block on a port can follow the last beat of the previous one in the
 next cycle.
 
-Blocks start in the order in which they arrived on the stream, across all
-ports. A block starts on the lowest-numbered port that is free when it is
-granted. The specification (section 4.4) states when a port counts as free.
+Blocks start in the order in which they are granted, across all ports. A free
+port goes to the oldest ready block whose slice can start reading it, so a
+block can start before an older one whose slice is still reading. Blocks held
+in one slice start in their arrival order. A block starts on the
+lowest-numbered port that is free when it is granted. The specification
+(section 4.4) states when a port counts as free and when a slice can start.
 
 2.5 AXI4-Lite
 -------------
@@ -259,10 +262,10 @@ blocks ending on several ports                   ``BLOCKS_OUT`` counts each, up 
 sticky bit set and a write of 1 to clear it      bit is 1
 read and write of one register                   write first, read returns the new value
 AXI4-Lite write address and data                 order free, either may come first
-``tvalid`` and ``tready`` with ``rst_n`` falling   beat not taken, ``tready`` is 0 from the fall
-``deck_valid`` with ``rst_n`` falling            ``deck_valid`` is 0 from the fall, no beat is taken
-AXI4-Lite handshake with ``axil_rst_n`` falling    readies and valids are 0 from the fall, no transfer
-two blocks ready for one free port               the older block (earlier first beat) is granted
+``tvalid`` and ``tready`` with ``rst_n`` falling   taken at ``clk`` edges 1 and 2 after the fall, not later
+``deck_valid`` with ``rst_n`` falling            taken at ``clk`` edges 1 and 2 after the fall, not later
+AXI4-Lite handshake with ``axil_rst_n`` falling    done at ``axil_clk`` edges 1 and 2, not later
+two blocks ready for one free port               the older block whose slice can start is granted
 two free ports for one ready block               the lower-numbered port takes it
 ================================================ =========================================================
 
@@ -272,20 +275,25 @@ two free ports for one ready block               the lower-numbered port takes i
 5.1 Reset of each domain
 ------------------------
 
-``rst_n`` and ``axil_rst_n`` are independent. Each asserts at once and is
-released through a two-stage synchronizer in its own domain. ``rst_n`` must stay
-low for at least 32 ``clk`` cycles and ``axil_rst_n`` for at least 16
-``axil_clk`` cycles.
+``rst_n`` and ``axil_rst_n`` are independent. Each passes a two-stage
+synchronizer in its own domain on its fall and on its rise, so the domain enters
+reset at the second rising edge of its clock after the fall, and the clock must
+run while the reset is low. ``rst_n`` must stay low for at least 32 ``clk``
+cycles and ``axil_rst_n`` for at least 16 ``axil_clk`` cycles, which include the
+two cycles of the synchronizer.
 
 A core reset alone (``rst_n``) drops every block in flight and every block held
-in the slices. From the fall of ``rst_n`` until the core is ready again,
-``s_axis_tready`` and every ``deck_valid`` are 0. The registers keep their
+in the slices. ``s_axis_tready`` and every ``deck_valid`` fall just after the
+second ``clk`` edge after the fall of ``rst_n`` and stay 0 until the core is
+ready again. A transfer can still complete at the first two edges, and its data
+is then dropped with the rest. No transfer completes from the third edge.
+The registers keep their
 values, counters and sticky bits included, and the AXI4-Lite port keeps
 working. ``STATUS`` bit 0 reads 1 while the core is in reset.
 
 An AXI4-Lite reset alone (``axil_rst_n``) returns every register, counter and
-sticky bit to its reset value. From the fall of ``axil_rst_n`` until the port is
-ready again, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+sticky bit to its reset value. From just after the second ``axil_clk`` edge
+after the fall of ``axil_rst_n`` until the port is ready again, ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0, and a transaction in progress is
 dropped. Traffic on the stream and decoder ports goes on. Blocks started in this
 time follow the reset values of ``CTRL``.
@@ -303,7 +311,7 @@ Port or register                 After the reset ends
 ``deck_valid``                   0 until a block has been received
 AXI4-Lite readies (core reset)   unaffected
 AXI4-Lite readies (own reset)    0 up to ``axil_clk`` cycle 2, ready from cycle 3
-registers (own reset)            reset values from the fall of ``axil_rst_n``
+registers (own reset)            reset values from ``axil_clk`` edge 3 after the fall
 counters and sticky bits         0 from at most 4 ``clk`` cycles after ``axil_rst_n`` falls
 ================================ ==========================================================
 

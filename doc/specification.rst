@@ -102,8 +102,8 @@ model's (section 8) and the testbench's (``+test=workload`` and
 ======================================== ============ ============== ================
 Traffic, 6 slices                        Model in/out Bench in       Bench out
 ======================================== ============ ============== ================
-sustained workload                       32.00/32.00  32.00          31.77
-one N = 8,192 in eight, the rest 512     13.5/13.6    21.39          22.14
+sustained workload                       32.00/32.00  32.00          32.00
+one N = 8,192 in eight, the rest 512     31.44/31.45  32.00          28.64
 one length, N = 128, E = N               30.72/30.72  not run        not run
 one length, N = 256 and above, E = N     32.00/32.00  not run        not run
 ======================================== ============ ============== ================
@@ -268,19 +268,27 @@ error at its first beat never reaches a slice. A beat count error found later
 sends the block's final beat with ``wr_abort``. Credits are charged when a beat
 is taken at the pins and returned if the beat is discarded.
 
-The allocator gives a decoder port to a whole block, strictly by age. The top
-counts the beats left of each port's block. A port is free when that count,
-which lags by two cycles, is at most 18: the 13 cycles from grant to the first
+The allocator gives a decoder port to a whole block. The top counts the beats
+left of each port's block. A port is free when that count, which lags by two
+cycles, is at most the free level of 18: the 13 cycles from grant to the first
 beat at the port, the lag, and 3 beats of margin that let the capture buffer
-fill ahead of the switch. A free port goes to the oldest block that is ready,
-lowest port first, one grant a cycle.
+fill ahead of the switch. A free port goes to the oldest ready block whose slice
+can start reading it soon, lowest port first, one grant a cycle. A slice can
+start a block when none of its granted blocks is still being read, or when the
+block it reads has passed the free level of its port. A slice has one read
+pipeline, and without this test a block waiting behind a long block of its own
+slice would hold a free port idle until that block ends. The blocks of one slice
+are granted in arrival order. A ready block whose slice becomes able to start is
+passed only by older blocks from then on, so no block waits without bound. The
+waiting blocks, at most two a slice, are ordered by an age matrix.
 
 Each port has a pipelined AND-OR bus along the south band, with one lane for
-each pair of slices. Blocks must start on the ports in arrival order, although
-the slices sit at different distances. Each beat therefore carries its position
-along the port, and the port register takes beats in position order from 8
-slots. The first beat of a block carries the block's grant number, and a port
-starts a block only after every older block has started. Two block starts are
+each pair of slices. Blocks must start on the ports in grant order, which is
+arrival order among the blocks whose slices can start, although the slices sit
+at different distances. Each beat therefore carries its position along the
+port, and the port register takes beats in position order from 8 slots. The
+first beat of a block carries the block's grant number, and a port starts a
+block only after every block granted before it has started. Two block starts are
 at least 3 cycles apart, because the start of one port is seen at the others
 through a register stage. When the two slices of a pair offer a beat to one
 port, the beat nearer the port's read pointer goes first.
@@ -348,12 +356,16 @@ rate, with its rising edges on every second rising edge of ``clk``, and is timed
 against ``clk`` as a synchronous clock. Every path between the two is timed at
 one core period, without exceptions.
 
-Each domain has an active-low reset with asynchronous assertion and a two-stage
-synchronizer for release. Flops behind the synchronizers use synchronous reset,
-so every flop but the synchronizers can be a scan flop. Clock gates are forced
-on while their domain is in reset, so gated flops reset too. The ready and valid
-outputs of every port are gated by the synchronizer's output, which asserts at
-once.
+Each domain has an active-low asynchronous reset input and a two-stage
+synchronizer that passes both its fall and its rise. Flops behind the
+synchronizers use synchronous reset, so every flop but the synchronizers can be
+a scan flop. An asynchronous fall would reach their inputs, the clock gate
+enables and the port gates at any time, inside a setup window of a register that
+must keep working (the slice mask under an AXI4-Lite reset, or a decoder that is
+not in reset), so assertion is synchronized too. Clock gates are forced on while
+their domain is in reset, so gated flops reset too. The ready and valid outputs
+of every port are gated by the synchronizer's output, so a port closes at the
+clock edge at which the logic behind it sees the reset, or earlier.
 
 The core reset reaches the slices through the band's register stages.
 Counters and sticky bits are in the ``clk`` domain but are reset by the
@@ -448,8 +460,9 @@ worst per-bank excess is 10 over every legal N, against 25 for h taken from the
 top three bits alone. The smallest sizes that lose nothing against unbounded
 queues are ``QUEUE_DEPTH`` = 4 and 9 groups in flight. The cycle model showed
 that 4 read credits cannot cover the credit round trip of 5 to 6 cycles, which
-set ``RD_CREDITS`` to 8. Its harsh mix reaches 31.45 LLRs a cycle only when the
-distributor holds a block at the stream while the chosen slice's queued reads
-exceed a quarter of all queued reads. The RTL does not hold blocks so, and the
-bench measures the rate above.
+set ``RD_CREDITS`` to 8. With strict age order the harsh mix reached only 13.5
+LLRs a cycle, because a free port waited for a block whose slice was still
+reading. The allocator rule of section 4.4 gives 31.44 in and 31.45 out. The
+bench's harsh run, with its own block sequence, delivers 28.64 out (section
+3.3). The difference from the model is not yet explained.
 

@@ -4,8 +4,8 @@
 
 # scan_replace stops on this kit, so the swap is made in the database. Every
 # DFFHQN becomes the SDFH of its drive and threshold, with SE on scan_en and SI
-# left for the stitch after global placement. The reset synchronizers use
-# DFFASRHQN, which has no twin, so they stay off the chains.
+# left for the stitch after global placement. The reset synchronizers stay
+# off the chains, so that no chain passes through a first stage.
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -14,6 +14,7 @@ set replaced 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive threshold]} continue
+  if {[string match *_reset_sync* [$inst getName]]} continue
 
   set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_${threshold}]
   if {$twin eq "NULL"} {

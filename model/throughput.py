@@ -93,6 +93,7 @@ class Block:
         self.slice = None
         self.ready = None
         self.granted = None
+        self.sequence = None
         self.first_out = None
         self.last_out = None
         self.delivered = 0
@@ -147,7 +148,8 @@ class Simulation:
         self.assigned = [0] * slices
         self.pending_reads = [0] * slices
         self.ready = {}
-        self.next_grant = 0
+        self.grant_order = []
+        self.slice_latest = [None] * slices
         self.capture = [deque() for _ in range(slices)]
         self.port_current = [None] * PORTS
         self.port_sent = [0] * PORTS
@@ -311,24 +313,35 @@ class Simulation:
     def output_credit(self, cycle, slice_index):
         self.slices[slice_index].credits += 1
 
-    # Allocator: blocks are granted in arrival order, each to the lowest free
-    # port. A port is free when the beats left of its block, counting the one
-    # that leaves in this cycle, are at most the lead.
+    # Allocator: each free port, lowest first, goes to the oldest ready block
+    # whose slice can start it. A port is free when the beats left of its
+    # block, counting the one that leaves in this cycle, are at most the lead.
+    # A slice can start a block when its last granted block has ended or has
+    # at most the lead left, the same test.
+    def startable(self, slice_index):
+        latest = self.slice_latest[slice_index]
+        return latest is None or latest.groups - latest.delivered <= self.lead
+
     def allocate(self, cycle):
         for port in range(PORTS):
             current = self.port_current[port]
             free = self.port_next[port] is None and (
                 current is None or current.groups - self.port_sent[port] <= self.lead)
-            if not free or self.next_grant not in self.ready:
+            if not free:
                 continue
-            block = self.ready.pop(self.next_grant)
-            self.next_grant += 1
+            eligible = [serial for serial, block in self.ready.items() if self.startable(block.slice)]
+            if not eligible:
+                continue
+            block = self.ready.pop(min(eligible))
             block.granted = cycle
+            block.sequence = len(self.grant_order)
+            self.grant_order.append(block)
+            self.slice_latest[block.slice] = block
             self.port_next[port] = block
             self.later(cycle + control_latency(block.slice, self.slice_count), self.grant_arrives, block)
 
-    # A first beat never leaves before the first beat of the older block, so
-    # blocks start on the ports in arrival order.
+    # A first beat never leaves before the first beat of the block granted
+    # before it, so blocks start on the ports in grant order.
     def ports(self, cycle):
         delivered = 0
         for port in range(PORTS):
@@ -342,7 +355,8 @@ class Simulation:
             buffer = self.capture[block.slice]
             if not buffer or buffer[0][0] is not block:
                 continue
-            if block.first_out is None and block.serial > 0 and self.blocks[block.serial - 1].first_out is None:
+            if (block.first_out is None and block.sequence > 0
+                    and self.grant_order[block.sequence - 1].first_out is None):
                 continue
             buffer.popleft()
             if block.first_out is None:
@@ -379,10 +393,14 @@ class Simulation:
         for block in finished:
             if block.delivered != block.groups:
                 problems.append("block %d delivered %d beats of %d" % (block.serial, block.delivered, block.groups))
-        started = [block for block in self.blocks if block.first_out is not None]
+        started = [block for block in self.grant_order if block.first_out is not None]
         for older, newer in zip(started, started[1:]):
             if newer.first_out < older.first_out:
                 problems.append("block %d started before block %d" % (newer.serial, older.serial))
+        for slice_index in range(self.slice_count):
+            granted = [block.serial for block in self.grant_order if block.slice == slice_index]
+            if granted != sorted(granted):
+                problems.append("slice %d granted out of arrival order" % slice_index)
         return problems
 
 
@@ -428,12 +446,17 @@ def _long_then_short(arguments):
     simulation = simulate(long_then_short, 6, bank_hash, configuration, 20000)
     finished = [block for block in simulation.blocks if block.last_out is not None]
     granted = [block for block in simulation.blocks if block.granted is not None]
-    in_order = all(older.granted <= newer.granted for older, newer in zip(granted, granted[1:]))
+    overtaken = 0
+    latest = -1
+    for block in granted:
+        overtaken += block.granted < latest
+        latest = max(latest, block.granted)
     return configuration, {
         "accepted": len(simulation.blocks),
         "delivered": len(finished),
         "longest_wait": max(block.granted - block.ready for block in granted),
-        "in_order": in_order and not simulation.check(),
+        "overtaken": overtaken,
+        "in_order": not simulation.check(),
         "long_done": max(block.last_out for block in simulation.blocks[:4]),
         "first_short": simulation.blocks[4].first_out,
         "rate_out": sum(simulation.output_llrs[5000:]) / 15000.0,
@@ -539,12 +562,14 @@ def report(lines, bank_hash):
             ("last beat of the long blocks, cycle", "long_done", "%9d"),
             ("first beat of the first short block, cycle", "first_short", "%9d"),
             ("longest wait from ready to grant, cycles", "longest_wait", "%9d"),
+            ("blocks granted before an older block", "overtaken", "%9d"),
             ("output rate from cycle 5,000", "rate_out", "%9.2f"))
     for label, key, form in rows:
         lines.append("%-44s %s" % (label, " ".join(form % long_short[configuration][key]
                                                    for configuration in configurations)))
     order = ["pass" if long_short[configuration]["in_order"] else "FAIL" for configuration in configurations]
-    lines.append("%-44s %s" % ("grants and starts in arrival order", " ".join("%9s" % result for result in order)))
+    lines.append("%-44s %s" % ("starts in grant order, slices in arrival order",
+                               " ".join("%9s" % result for result in order)))
     failures += order.count("FAIL")
     lines.append("")
     return failures, results

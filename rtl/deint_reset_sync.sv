@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// deint_reset_sync.sv  Reset synchronizer, asynchronous assertion
+// deint_reset_sync.sv  Reset synchronizer, both edges
 // ----------------------------------------------------------------------------
 
 module deint_reset_sync (
@@ -10,14 +10,12 @@ module deint_reset_sync (
 
   logic first_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage <= 1'b0;
-      sync_rst_n  <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
-      sync_rst_n  <= first_stage;
-    end
+  // Assertion is synchronized as well as release. The flops, clock gates and
+  // port gates behind the output use it synchronously, and an asynchronous
+  // fall would reach their inputs inside a setup window.
+  always_ff @(posedge clk) begin
+    first_stage <= rst_n;
+    sync_rst_n  <= first_stage;
   end
 
 endmodule

@@ -148,9 +148,12 @@ module deint_tb;
   // Inputs change at 20% of the clk period and outputs are sampled at 90%, so
   // the bench also runs on a netlist of zero-delay cells. axil_clk rises on
   // every second rising edge of clk.
-  real    period_ns = 0.943;
-  longint cycle     = 0;
-  bit     axil_edge = 1'b0;
+  real    period_ns    = 0.943;
+  longint cycle        = 0;
+  longint axil_cycle   = 0;
+  bit     axil_edge    = 1'b0;
+  real    clk_rise_ns  = -1.0;
+  real    axil_rise_ns = -1.0;
 
   event drive_event;
   event sample_event;
@@ -161,6 +164,11 @@ module deint_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     #(period_ns);
     forever begin
+      clk_rise_ns = $realtime;
+      if (!axil_clk) begin
+        axil_rise_ns = $realtime;
+        axil_cycle++;
+      end
       clk = 1'b1;
       axil_clk = ~axil_clk;
       axil_edge = axil_clk;
@@ -222,9 +230,33 @@ module deint_tb;
   // Reset and counter bookkeeping
   // ==========================================================================
 
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
   bit     checks_on          = 1'b0;
+  bit     edge_checks_on     = 1'b0;
   longint core_release_cycle = -1;
-  longint core_quiet_until   = -1;
+
+  // Core reset in clk edges: in reset from edge 3 after the fall of rst_n up
+  // to the last edge before the release, and s_axis_tready held at 0 up to
+  // edge 16 after it. A transfer can still complete at edges 1 and 2.
+  longint core_reset_from  = NEVER;
+  longint core_reset_until = NEVER;
+  longint core_quiet_until = NEVER;
+
+  // AXI4-Lite reset in axil_clk edges, quiet from edge 3 after the fall up to
+  // edge 2 after the release
+  longint axil_reset_from  = NEVER;
+  longint axil_reset_until = NEVER;
+  longint axil_quiet_until = NEVER;
+
+  function automatic bit core_in_reset(longint clock_edge);
+    return clock_edge >= core_reset_from && clock_edge <= core_reset_until;
+  endfunction
+
+  // Edge number counted from the fall, edge 1 being the first after it
+  function automatic longint core_reset_edge(longint clock_edge);
+    return clock_edge - core_reset_from + 3;
+  endfunction
 
   // Counter events seen by the bench since the counters were last cleared
   int tally_in      = 0;
@@ -385,6 +417,8 @@ module deint_tb;
   int        delivered           = 0;
   int        stream_beats        = 0;
   int        port_beats          = 0;
+  longint    stream_taken_edge   = -1;
+  longint    port_taken_edge[PORTS] = '{default: -1};
   longint    last_progress       = -1;
   int        dropped_by_reset    = 0;
 
@@ -411,13 +445,20 @@ module deint_tb;
   endfunction
 
   function automatic void monitor_stream(longint clock_edge);
-    bit quiet = !rst_n || clock_edge <= core_quiet_until;
+    bit in_reset = core_in_reset(clock_edge);
+    bit quiet = clock_edge >= core_reset_from && clock_edge <= core_quiet_until;
     code_block block;
 
-    if (quiet && s_axis_tready)
-      fail("s_axis_tready is 1 while the core is in reset or just after it");
+    if (quiet && s_axis_tready) begin
+      if (in_reset)
+        fail($sformatf("s_axis_tready is 1 at clk edge %0d after the fall of rst_n, where the core is in reset",
+                       core_reset_edge(clock_edge)));
+      else
+        fail($sformatf("s_axis_tready is 1 at clk edge %0d after the core reset ends",
+                       clock_edge - core_reset_until));
+    end
 
-    if (rst_n && s_axis_tvalid && !s_axis_tready) begin
+    if (!in_reset && s_axis_tvalid && !s_axis_tready) begin
       count_event(tally_stall, unsure_stall, clock_edge);
       stall_run++;
     end else if (stall_run > 0) begin
@@ -425,12 +466,13 @@ module deint_tb;
       stall_run = 0;
     end
 
-    if (!(rst_n && s_axis_tvalid && s_axis_tready))
+    if (in_reset || !(s_axis_tvalid && s_axis_tready))
       return;
 
     block = stream_block;
     stream_taken = 1'b1;
     stream_beats++;
+    stream_taken_edge = clock_edge;
     last_progress = cycle;
     if (stream_beat == 0) begin
       block.accepted = 1'b1;
@@ -446,6 +488,7 @@ module deint_tb;
     if (in_window(clock_edge))
       window_in += block.beat_llrs(stream_beat);
     if (stream_beat == block.beats_sent - 1) begin
+      block.stream_end_edge = clock_edge;
       if (trace)
         note($sformatf("stream ends %s", block.describe()));
       if (block.good())
@@ -455,24 +498,27 @@ module deint_tb;
     end
   endfunction
 
+  // Blocks of one slice start in arrival order. Blocks of different slices
+  // may pass each other, and the bench knows a block's slice only when it
+  // was placed with a one-slice SLICE_MASK.
   function automatic code_block claim_block(int port, int tag);
     code_block block;
     if (expected_queue.size() == 0) begin
       fail($sformatf("port %0d starts a block with tag %02h, but no block is due", port, tag));
       return null;
     end
-    if (expected_queue[0].tag == tag)
-      return expected_queue.pop_front();
     foreach (expected_queue[i]) begin
       if (expected_queue[i].tag == tag) begin
         block = expected_queue[i];
-        fail($sformatf("port %0d starts %s ahead of the older %s", port, block.describe(),
-                       expected_queue[0].describe()));
+        for (int older = 0; older < i; older++)
+          if (block.slice >= 0 && expected_queue[older].slice == block.slice)
+            fail($sformatf("port %0d starts %s ahead of the older %s of slice %0d", port, block.describe(),
+                           expected_queue[older].describe(), block.slice));
         expected_queue.delete(i);
         return block;
       end
     end
-    fail($sformatf("port %0d starts a block with tag %02h, but %s is due", port, tag, expected_queue[0].describe()));
+    fail($sformatf("port %0d starts a block with tag %02h, but none is due", port, tag));
     return null;
   endfunction
 
@@ -513,9 +559,13 @@ module deint_tb;
     bit taken = dec_valid[port] && dec_ready[port];
     code_block block;
 
-    if (!rst_n) begin
-      if (dec_valid[port])
-        fail($sformatf("dec%0d_valid is 1 while the core is in reset", port));
+    if (core_in_reset(clock_edge)) begin
+      if (dec_valid[port] && dec_ready[port])
+        fail($sformatf("dec%0d_valid is 1 at clk edge %0d after the fall of rst_n, where the core is in reset, and the beat is taken",
+                       port, core_reset_edge(clock_edge)));
+      else if (dec_valid[port])
+        fail($sformatf("dec%0d_valid is 1 at clk edge %0d after the fall of rst_n, where the core is in reset", port,
+                       core_reset_edge(clock_edge)));
       return;
     end
 
@@ -544,6 +594,7 @@ module deint_tb;
       end
       port_block[port] = block;
       port_beat[port] = 0;
+      block.port = port;
       if (trace)
         note($sformatf("port %0d starts %s", port, block.describe()));
     end
@@ -555,6 +606,7 @@ module deint_tb;
     if (port_beat[port] == 0)
       block.first_beat_edge = clock_edge;
     block.last_beat_edge = clock_edge;
+    port_taken_edge[port] = clock_edge;
     last_progress = cycle;
     port_beats++;
     if (in_window(clock_edge))
@@ -577,6 +629,244 @@ module deint_tb;
         monitor_stream(cycle + 1);
         for (int port = 0; port < PORTS; port++)
           monitor_port(port, cycle + 1);
+        watch_case(cycle + 1);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Case record
+  // ==========================================================================
+
+  // Record of one case, kept by the monitor at every edge
+  bit        case_on          = 1'b0;
+  code_block case_first_block = null;
+  longint    case_ready_lead  = NEVER;
+  longint    case_in_first;
+  longint    case_in_last;
+  longint    case_in_llrs;
+  longint    case_out_first;
+  longint    case_out_last;
+  longint    case_out_llrs;
+  bit        port_opened[PORTS];
+  int        port_blocks[PORTS];
+  int        gaps_inside[PORTS];
+  int        gaps_between[PORTS];
+  longint    port_first[PORTS];
+  longint    port_last[PORTS];
+  longint    out_edges[$];
+  string     gap_notes[$];
+
+  // s_axis_tready in the window from the first beat of one block to the last
+  // beat of another
+  code_block ready_window_open  = null;
+  code_block ready_window_close = null;
+  bit        ready_window_on    = 1'b0;
+  longint    ready_window_first;
+  longint    ready_window_last;
+  longint    ready_low_edges[$];
+  int        ready_low_total;
+
+  // Idle ports while one block waits for a port
+  code_block watched_block = null;
+  longint    watched_lead;
+  int        idle_while_watched[PORTS];
+
+  function automatic void clear_case();
+    case_first_block = null;
+    case_ready_lead = NEVER;
+    case_in_first = -1;
+    case_in_last = -1;
+    case_in_llrs = 0;
+    case_out_first = -1;
+    case_out_last = -1;
+    case_out_llrs = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      port_opened[port] = 1'b0;
+      port_blocks[port] = 0;
+      gaps_inside[port] = 0;
+      gaps_between[port] = 0;
+      port_first[port] = -1;
+      port_last[port] = -1;
+      idle_while_watched[port] = 0;
+    end
+    ready_window_open = null;
+    ready_window_close = null;
+    ready_window_on = 1'b0;
+    ready_window_first = -1;
+    ready_window_last = -1;
+    ready_low_edges.delete();
+    ready_low_total = 0;
+    out_edges.delete();
+    gap_notes.delete();
+    watched_block = null;
+  endfunction
+
+  // A block waits for a port once the first block of the case, plus the
+  // longest seek, would have reached an idle port after its last stream beat
+  localparam int SEEK_CYCLES = 28;
+
+  function automatic bit block_waiting(longint clock_edge);
+    foreach (expected_queue[i])
+      if (expected_queue[i].stream_end_edge >= 0 && clock_edge >= expected_queue[i].stream_end_edge + case_ready_lead)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit port_idle(int port);
+    return !dec_valid[port] && port_block[port] == null && !port_stray[port];
+  endfunction
+
+  function automatic void watch_case(longint clock_edge);
+    bit waiting;
+    if (!case_on)
+      return;
+
+    if (case_ready_lead == NEVER && case_first_block != null)
+      if (case_first_block.first_beat_edge >= 0)
+        case_ready_lead = case_first_block.first_beat_edge - case_first_block.stream_end_edge + SEEK_CYCLES;
+    waiting = block_waiting(clock_edge);
+
+    // Stream
+    if (stream_taken_edge == clock_edge) begin
+      if (case_in_first < 0)
+        case_in_first = clock_edge;
+      case_in_last = clock_edge;
+      case_in_llrs += stream_block.beat_llrs(stream_beat);
+      if (stream_block == ready_window_open && stream_beat == 0) begin
+        ready_window_on = 1'b1;
+        ready_window_first = clock_edge;
+      end
+    end
+    if (stream_busy() && case_in_first >= 0 && !s_axis_tready)
+      ready_low_total++;
+    if (ready_window_on) begin
+      if (!s_axis_tready)
+        ready_low_edges.push_back(clock_edge);
+      if (stream_taken_edge == clock_edge && stream_block == ready_window_close)
+        if (stream_beat == stream_block.beats_sent - 1) begin
+          ready_window_on = 1'b0;
+          ready_window_last = clock_edge;
+        end
+    end
+
+    // Ports
+    for (int port = 0; port < PORTS; port++) begin
+      if (port_taken_edge[port] == clock_edge) begin
+        if (case_out_first < 0)
+          case_out_first = clock_edge;
+        case_out_last = clock_edge;
+        case_out_llrs += PORT_LLRS;
+        out_edges.push_back(clock_edge);
+        if (port_first[port] < 0)
+          port_first[port] = clock_edge;
+        port_last[port] = clock_edge;
+        if (dec_last[port])
+          port_blocks[port]++;
+      end
+      if (dec_valid[port]) begin
+        port_opened[port] = 1'b1;
+      end else if (port_block[port] != null) begin
+        gaps_inside[port]++;
+        if (gap_notes.size() < 8)
+          gap_notes.push_back($sformatf("port %0d at edge %0d before beat %0d of %s", port, clock_edge,
+                                        port_beat[port], port_block[port].describe()));
+      end else if (port_opened[port] && waiting) begin
+        gaps_between[port]++;
+        if (gap_notes.size() < 8)
+          gap_notes.push_back($sformatf("port %0d at edge %0d between blocks", port, clock_edge));
+      end
+      if (watched_block != null)
+        if (watched_block.stream_end_edge >= 0 && watched_block.first_beat_edge < 0
+            && clock_edge >= watched_block.stream_end_edge + watched_lead && port_idle(port))
+          idle_while_watched[port]++;
+    end
+  endfunction
+
+  // Out rate from the edge at which the last port in use took its first beat
+  // to the edge at which the first one took its last
+  function automatic longint steady_out_rate(output longint first, output longint last);
+    longint llrs = 0;
+    first = -1;
+    last = NEVER;
+    for (int port = 0; port < PORTS; port++)
+      if (port_first[port] >= 0) begin
+        if (port_first[port] > first)
+          first = port_first[port];
+        if (port_last[port] < last)
+          last = port_last[port];
+      end
+    foreach (out_edges[i])
+      if (out_edges[i] >= first && out_edges[i] <= last)
+        llrs += PORT_LLRS;
+    return per_kcycle(llrs, first, last);
+  endfunction
+
+  function automatic longint per_kcycle(longint llrs, longint first, longint last);
+    return last > first ? (llrs * 1000 + (last - first + 1) / 2) / (last - first + 1) : 0;
+  endfunction
+
+  // ==========================================================================
+  // Output edges
+  // ==========================================================================
+
+  // Readies and valids change only at a rising edge of their own clock
+  function automatic void check_on_edge(string name, real rise_ns, string clock_name);
+    if (edge_checks_on && $realtime != rise_ns)
+      fail($sformatf("%s changed at %0.3f ns, %0.0f ps after the last rising edge of %s", name, $realtime,
+                     1000.0 * ($realtime - rise_ns), clock_name));
+  endfunction
+
+  always @(s_axis_tready)
+    check_on_edge("s_axis_tready", clk_rise_ns, "clk");
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_valid_edge
+    always @(dec_valid[port])
+      check_on_edge($sformatf("dec%0d_valid", port), clk_rise_ns, "clk");
+  end
+
+  always @(s_axil_awready)
+    check_on_edge("s_axil_awready", axil_rise_ns, "axil_clk");
+  always @(s_axil_wready)
+    check_on_edge("s_axil_wready", axil_rise_ns, "axil_clk");
+  always @(s_axil_arready)
+    check_on_edge("s_axil_arready", axil_rise_ns, "axil_clk");
+  always @(s_axil_bvalid)
+    check_on_edge("s_axil_bvalid", axil_rise_ns, "axil_clk");
+  always @(s_axil_rvalid)
+    check_on_edge("s_axil_rvalid", axil_rise_ns, "axil_clk");
+
+  function automatic string axil_outputs_high();
+    string names = "";
+    if (s_axil_awready)
+      names = {names, " awready"};
+    if (s_axil_wready)
+      names = {names, " wready"};
+    if (s_axil_arready)
+      names = {names, " arready"};
+    if (s_axil_bvalid)
+      names = {names, " bvalid"};
+    if (s_axil_rvalid)
+      names = {names, " rvalid"};
+    return names;
+  endfunction
+
+  longint read_address_edge = -1;
+
+  // The sample before an axil_clk edge judges that edge
+  initial begin : axil_reset_monitor
+    forever begin
+      @(axil_sample_event);
+      if (s_axil_arvalid && s_axil_arready)
+        read_address_edge = axil_cycle + 1;
+      if (checks_on && axil_cycle + 1 >= axil_reset_from && axil_cycle + 1 <= axil_quiet_until
+          && axil_outputs_high() != "") begin
+        if (axil_cycle + 1 <= axil_reset_until)
+          fail($sformatf("AXI4-Lite%s at axil_clk edge %0d after the fall of axil_rst_n, where the port is in reset",
+                         axil_outputs_high(), axil_cycle + 1 - axil_reset_from + 3));
+        else
+          fail($sformatf("AXI4-Lite%s at axil_clk edge %0d after the AXI4-Lite reset ends", axil_outputs_high(),
+                         axil_cycle + 1 - axil_reset_until));
       end
     end
   end
@@ -868,8 +1158,25 @@ module deint_tb;
   // Resets
   // ==========================================================================
 
+  // Called at a drive point. rst_n falls ahead_ns before the next clk edge,
+  // edge 1 of the reset. A transfer can still complete at edges 1 and 2, so
+  // what is in flight is dropped once edge 2 has been judged.
+  task automatic core_reset_fall(real ahead_ns);
+    core_reset_from = cycle + 3;
+    core_reset_until = NEVER;
+    core_quiet_until = NEVER;
+    unsure_until = cycle + 2 + COUNTER_SETTLE_EDGES;
+    #(clk_rise_ns + period_ns - ahead_ns - $realtime);
+    rst_n = 1'b0;
+    note($sformatf("rst_n falls %0.0f ps before clk edge %0d", 1000.0 * ahead_ns, cycle + 1));
+    repeat (2) @(drive_event);
+    forget_in_flight();
+    stream_queue.delete();
+  endtask
+
   task automatic core_reset_release_after(int cycles);
     core_release_cycle = cycle + cycles;
+    core_reset_until = core_release_cycle;
     core_quiet_until = core_release_cycle + READY_QUIET_EDGES;
     unsure_until = core_release_cycle + COUNTER_SETTLE_EDGES;
     while (cycle < core_release_cycle)
@@ -878,18 +1185,39 @@ module deint_tb;
     #(0.1 * period_ns);
   endtask
 
+  // Called at an axil_clk drive point, as core_reset_fall
+  task automatic axil_reset_fall(real ahead_ns);
+    axil_reset_from = axil_cycle + 3;
+    axil_reset_until = NEVER;
+    axil_quiet_until = NEVER;
+    #(axil_rise_ns + 2.0 * period_ns - ahead_ns - $realtime);
+    axil_rst_n = 1'b0;
+    note($sformatf("axil_rst_n falls %0.0f ps before axil_clk edge %0d", 1000.0 * ahead_ns, axil_cycle + 1));
+  endtask
+
+  // Called at an axil_clk drive point
+  task automatic axil_reset_release();
+    axil_rst_n = 1'b1;
+    axil_reset_until = axil_cycle;
+    axil_quiet_until = axil_cycle + 2;
+  endtask
+
   task automatic initial_reset();
     @(drive_event);
     #(0.2 * period_ns);
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
-    @(sample_event);
+    core_reset_from = cycle + 3;
+    axil_reset_from = axil_cycle + 3;
+    while (cycle < core_reset_from - 1)
+      @(drive_event);
     checks_on = 1'b1;
     wait_axil_cycles(AXIL_RESET_CYCLES);
-    axil_rst_n = 1'b1;
+    axil_reset_release();
     core_reset_release_after(CORE_RESET_CYCLES - 2 * AXIL_RESET_CYCLES);
     // Traffic waits until the stream port is ready
     wait_cycles(READY_QUIET_EDGES + 8);
+    edge_checks_on = 1'b1;
   endtask
 
   // ==========================================================================
@@ -1055,6 +1383,69 @@ module deint_tb;
   // Run: long blocks, then short ones
   // ==========================================================================
 
+  // One-slice SLICE_MASK for the block, which is sent whole before the next
+  task automatic send_to_slice(code_block block, int slice);
+    set_ctrl(1'b1, 8'(1 << slice));
+    block.slice = slice;
+    send(block);
+    wait_stream_sent();
+  endtask
+
+  // Block A is read from slice 0 while slice 0 holds B, which is older than
+  // C in the idle slice 3. Ports 1 and 2 carry long blocks and port 3 is free.
+  // C must take port 3 as soon as it is ready, which is when a block of the
+  // same descriptor reaches an idle port.
+  task automatic busy_slice_case();
+    code_block probe;
+    code_block long_a;
+    code_block long_blocks[2];
+    code_block older;
+    code_block younger;
+    int start = $urandom_range(1023);
+
+    clear_case();
+    set_ready_percent(100, 100);
+    probe = new_block(1024, 1024, start, 0, 0);
+    send(probe);
+    wait_drained();
+    watched_lead = probe.first_beat_edge - probe.stream_end_edge;
+
+    long_a = random_block(8192, 8192);
+    long_blocks[0] = random_block(8192, 8192);
+    long_blocks[1] = random_block(8192, 8192);
+    older = random_block(1024, 1024);
+    younger = new_block(1024, 1024, start, 0, 0);
+    watched_block = younger;
+    case_on = 1'b1;
+    send_to_slice(long_a, 0);
+    send_to_slice(long_blocks[0], 1);
+    send_to_slice(long_blocks[1], 2);
+    send_to_slice(older, 0);
+    send_to_slice(younger, 3);
+    if (!(long_a.port == 0 && long_blocks[0].port == 1 && long_blocks[1].port == 2 && !long_a.finished
+          && older.first_beat_edge < 0 && younger.first_beat_edge < 0 && port_idle(3)))
+      fail("busy slice: the long blocks are not on ports 0 to 2, B or C has started, or port 3 is busy when C has arrived");
+    set_ctrl(1'b1, ALL_SLICES);
+    wait_drained();
+    case_on = 1'b0;
+
+    note($sformatf("busy slice: A on port %0d from edge %0d to %0d", long_a.port, long_a.first_beat_edge,
+                   long_a.last_beat_edge));
+    note($sformatf("busy slice: B (slice 0) arrived at edge %0d, on port %0d from edge %0d", older.stream_end_edge,
+                   older.port, older.first_beat_edge));
+    note($sformatf("busy slice: C (slice 3) arrived at edge %0d, ready from edge %0d, on port %0d from edge %0d",
+                   younger.stream_end_edge, younger.stream_end_edge + watched_lead, younger.port,
+                   younger.first_beat_edge));
+    for (int port = 0; port < PORTS; port++)
+      note($sformatf("busy slice: port %0d idle for %0d cycles while C waited", port, idle_while_watched[port]));
+    if (idle_while_watched[3] > 0)
+      fail($sformatf("busy slice: port 3 idles %0d cycles while C, ready in the idle slice 3, waits behind B",
+                     idle_while_watched[3]));
+    if (younger.first_beat_edge > older.first_beat_edge)
+      fail($sformatf("busy slice: C starts at edge %0d, after B, which waited for A in its own slice, at edge %0d",
+                     younger.first_beat_edge, older.first_beat_edge));
+  endtask
+
   task automatic run_order();
     code_block long_blocks[4];
     foreach (long_blocks[i]) begin
@@ -1062,7 +1453,8 @@ module deint_tb;
       send(long_blocks[i]);
     end
     repeat (64) send(random_block(128, 128));
-    // A free port goes to the oldest block, lowest port first
+    // The long blocks are the oldest in idle slices, so they take the ports
+    // in arrival order, lowest port first
     for (int port = 0; port < PORTS; port++) begin
       longint give_up = cycle + 2000;
       while (port_block[port] != long_blocks[port] && !long_blocks[port].finished && cycle < give_up)
@@ -1072,6 +1464,8 @@ module deint_tb;
     end
     wait_drained();
     check_counters("after long and short blocks");
+    busy_slice_case();
+    check_counters("after the busy slice");
   endtask
 
   // ==========================================================================
@@ -1147,47 +1541,38 @@ module deint_tb;
     check_counters(when);
   endtask
 
-  task automatic run_core_reset();
-    localparam logic [7:0] MASK = 8'h1F;
-    logic [31:0] ctrl = {16'd0, MASK, 8'd1};
+  // Traffic in flight when rst_n falls ahead_ns before a clk edge. With
+  // hold_ports the decoder ports stop taking beats 24 cycles before.
+  task automatic reset_core_in_traffic(real ahead_ns, bit hold_ports, logic [31:0] ctrl);
     code_block first_after;
-    code_block bad;
-    bit port_was_valid = 1'b0;
     longint held_since;
+    longint first_edge;
 
-    // Registers away from their reset values
-    set_ctrl(1'b1, MASK);
-    bad = new_block(64, 64, 64, 0, 0);
-    send(bad);
-    repeat (8) send(random_block(random_length(8, 2048), 8 * $urandom_range(256, 1)));
-    wait_drained();
-    expect_registers_kept(ctrl, 32'h1, "before the core reset");
-
-    // Decoder ports stalled, stream busy in a long block
-    set_ready_percent(60, 100);
+    set_ready_percent(hold_ports ? 60 : 100, 100);
     repeat (3) send(random_block(2048, 2048));
     send(random_block(8192, 8192));
     send(random_block(4096, 4096));
     while (!(stream_block != null && stream_block.length == 8192 && stream_beat >= 12))
       @(sample_event);
-    ports_held = 1'b1;
-    held_since = cycle;
-    while (cycle < held_since + 24)
-      @(sample_event);
+    if (hold_ports) begin
+      ports_held = 1'b1;
+      held_since = cycle;
+      while (cycle < held_since + 24)
+        @(sample_event);
+    end
 
-    // rst_n falls between edges while tvalid and tready are 1
+    // Outputs hold between edges, so what is seen here is what edge 1 sees
     do begin
       @(drive_event);
-      #(0.2 * period_ns);
-    end while (!(s_axis_tvalid && s_axis_tready));
-    for (int port = 0; port < PORTS; port++)
-      port_was_valid |= dec_valid[port];
-    rst_n = 1'b0;
-    forget_in_flight();
-    stream_queue.delete();
-    note($sformatf("core reset falls with the stream in a transfer, a decoder port valid: %0d", port_was_valid));
-    if (!port_was_valid)
-      fail("no decoder port was valid when the core reset fell, so the case is not covered");
+      #(0.1 * period_ns);
+    end while (!(s_axis_tvalid && s_axis_tready && port_offered(hold_ports)));
+    first_edge = cycle + 1;
+    core_reset_fall(ahead_ns);
+    note($sformatf("at edge 1 the stream transfers %0d beat, ports take a beat:%s", stream_taken_edge == first_edge,
+                   ports_taken_at(first_edge)));
+    note($sformatf("at edge 2 the ports take a beat:%s", ports_taken_at(first_edge + 1)));
+    if (stream_taken_edge != first_edge)
+      fail("the stream beat offered at edge 1 of the core reset was not taken");
 
     // Registers stay, AXI4-Lite keeps working
     expect_status(1'b1, "during the core reset");
@@ -1213,7 +1598,41 @@ module deint_tb;
       fail("the first block after the core reset was not delivered");
     expect_status(1'b0, "after the core reset");
     expect_registers_kept(ctrl, 32'h1, "after the core reset");
-    note($sformatf("%0d blocks dropped by the core reset", dropped_by_reset));
+  endtask
+
+  // A valid beat on some port, which is also taken unless the ports are held
+  function automatic bit port_offered(bit held);
+    for (int port = 0; port < PORTS; port++)
+      if (dec_valid[port] && (held || dec_ready[port]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic string ports_taken_at(longint clock_edge);
+    string names = "";
+    for (int port = 0; port < PORTS; port++)
+      if (port_taken_edge[port] == clock_edge)
+        names = {names, $sformatf(" %0d", port)};
+    return names == "" ? " none" : names;
+  endfunction
+
+  task automatic run_core_reset();
+    localparam logic [7:0] MASK = 8'h1F;
+    logic [31:0] ctrl = {16'd0, MASK, 8'd1};
+    code_block bad;
+
+    // Registers away from their reset values
+    set_ctrl(1'b1, MASK);
+    bad = new_block(64, 64, 64, 0, 0);
+    send(bad);
+    repeat (8) send(random_block(random_length(8, 2048), 8 * $urandom_range(256, 1)));
+    wait_drained();
+    expect_registers_kept(ctrl, 32'h1, "before the core reset");
+
+    // Ports stalled at the fall, then ports taking beats
+    reset_core_in_traffic(0.300, 1'b1, ctrl);
+    reset_core_in_traffic(0.010, 1'b0, ctrl);
+    note($sformatf("%0d blocks dropped by the core resets", dropped_by_reset));
   endtask
 
   // ==========================================================================
@@ -1224,8 +1643,9 @@ module deint_tb;
     return !s_axil_awready && !s_axil_wready && !s_axil_arready && !s_axil_bvalid && !s_axil_rvalid;
   endfunction
 
-  task automatic run_axil_reset();
-    localparam logic [7:0] MASK = 8'h0F;
+  // Traffic all through an AXI4-Lite reset that falls ahead_ns before an
+  // axil_clk edge while a read address is offered
+  task automatic reset_axil_in_traffic(real ahead_ns, logic [7:0] mask);
     logic [31:0] data;
     logic [1:0] response;
     bit read_done = 1'b0;
@@ -1233,40 +1653,33 @@ module deint_tb;
     int edges_after = 0;
     int beats_before[2];
 
-    // Traffic all through the reset
-    set_ready_percent(50, 100);
-    bubble_percent = 10;
-    set_ctrl(1'b1, MASK);
+    set_ctrl(1'b1, mask);
     send(new_block(64, 64, 0, 65, 0));
     repeat (60) send(random_block(random_length(8, 2048), 8 * $urandom_range(320, 1)));
     wait_cycles(300);
     expect_register(ADDR_ERROR, 32'h1, "ERROR before the AXI4-Lite reset");
 
-    // Reset falls while a read address is offered
     @(axil_drive_event);
     s_axil_araddr = ADDR_BLOCKS_IN;
     s_axil_arvalid = 1'b1;
     s_axil_rready = 1'b1;
-    #(0.5 * period_ns);
-    axil_rst_n = 1'b0;
+    axil_reset_fall(ahead_ns);
     beats_before = {stream_beats, port_beats};
     clear_tallies();
-    unsure_until = 64'h7FFF_FFFF_FFFF_FFFF;
-    repeat (AXIL_RESET_CYCLES) begin
-      @(axil_sample_event);
-      if (!axil_outputs_quiet())
-        fail("an AXI4-Lite ready or valid is 1 during the AXI4-Lite reset");
+    unsure_until = NEVER;
+    while (axil_cycle < axil_reset_from + AXIL_RESET_CYCLES - 3) begin
       @(axil_drive_event);
       s_axil_arvalid = 1'b0;
       s_axil_rready = 1'b0;
     end
+    note($sformatf("read address taken at axil_clk edge 1 of the reset: %0d", read_address_edge == axil_reset_from - 2));
 
     // Release, with a read of CTRL offered in cycle 1
     note($sformatf("%0d stream beats and %0d port beats during the AXI4-Lite reset", stream_beats - beats_before[0],
                    port_beats - beats_before[1]));
     if (stream_beats == beats_before[0] && port_beats == beats_before[1])
       fail("traffic stood still during the AXI4-Lite reset, so the case is not covered");
-    axil_rst_n = 1'b1;
+    axil_reset_release();
     unsure_until = cycle + 2 * 2 + COUNTER_SETTLE_EDGES;
     s_axil_araddr = ADDR_CTRL;
     s_axil_arvalid = 1'b1;
@@ -1274,8 +1687,6 @@ module deint_tb;
     while (!read_done && edges_after < AXIL_TIMEOUT) begin
       @(axil_sample_event);
       edges_after++;
-      if (edges_after <= 2 && (s_axil_arready || s_axil_awready || s_axil_wready))
-        fail($sformatf("an AXI4-Lite ready is 1 in cycle %0d after the AXI4-Lite reset", edges_after));
       if (edges_after == 3 && !s_axil_arready)
         fail("s_axil_arready is 0 in cycle 3 after the AXI4-Lite reset");
       if (s_axil_arvalid && s_axil_arready)
@@ -1299,10 +1710,17 @@ module deint_tb;
     // Registers at reset values, traffic unharmed
     expect_register(ADDR_ID, ID_VALUE, "ID");
     expect_register(ADDR_ERROR, 32'h0, "ERROR after the AXI4-Lite reset");
-    write_register(ADDR_CTRL, {16'd0, MASK, 8'd1});
-    expect_register(ADDR_CTRL, {16'd0, MASK, 8'd1}, "CTRL after a write");
+    write_register(ADDR_CTRL, {16'd0, mask, 8'd1});
+    expect_register(ADDR_CTRL, {16'd0, mask, 8'd1}, "CTRL after a write");
     wait_drained(40000);
     check_counters("after the AXI4-Lite reset");
+  endtask
+
+  task automatic run_axil_reset();
+    set_ready_percent(50, 100);
+    bubble_percent = 10;
+    reset_axil_in_traffic(0.300, 8'h0F);
+    reset_axil_in_traffic(0.010, 8'h36);
   endtask
 
   // ==========================================================================
@@ -1642,6 +2060,82 @@ module deint_tb;
   endtask
 
   // ==========================================================================
+  // Run: directed cases
+  // ==========================================================================
+
+  // Blocks back to back on a full stream with the decoder ports always ready
+  task automatic stream_case(int length, int count, int blocks, bit check_gaps, int ready_from_block);
+    code_block sent[$];
+    string name = $sformatf("N = %0d, E = %0d", length, count);
+    int gaps = 0;
+    longint steady;
+    longint steady_first;
+    longint steady_last;
+
+    clear_case();
+    set_ready_percent(100, 100);
+    bubble_percent = 0;
+    repeat (blocks) begin
+      sent.push_back(random_block(length, count, SOFT_STRONG));
+      send(sent[$]);
+    end
+    case_first_block = sent[0];
+    if (ready_from_block >= 0) begin
+      ready_window_open = sent[ready_from_block];
+      ready_window_close = sent[$];
+    end
+    case_on = 1'b1;
+    wait_drained(40000);
+    case_on = 1'b0;
+
+    steady = steady_out_rate(steady_first, steady_last);
+    note($sformatf("%s, %0d blocks: in %0d LLRs/kcycle over edges %0d to %0d, out %0d LLRs/kcycle over edges %0d to %0d",
+                   name, blocks, per_kcycle(case_in_llrs, case_in_first, case_in_last), case_in_first, case_in_last,
+                   per_kcycle(case_out_llrs, case_out_first, case_out_last), case_out_first, case_out_last));
+    note($sformatf("%s: out %0d LLRs/kcycle over edges %0d to %0d, while every port in use carried blocks", name,
+                   steady, steady_first, steady_last));
+    note($sformatf("%s: a block counts as waiting %0d cycles after its last stream beat", name, case_ready_lead));
+    for (int port = 0; port < PORTS; port++) begin
+      note($sformatf("%s: port %0d carried %0d blocks, %0d gap cycles inside blocks and %0d between blocks", name,
+                     port, port_blocks[port], gaps_inside[port], gaps_between[port]));
+      gaps += gaps_inside[port] + gaps_between[port];
+    end
+    foreach (gap_notes[i])
+      note($sformatf("%s: gap on %s", name, gap_notes[i]));
+    if (check_gaps && gaps > 0)
+      fail($sformatf("%s: %0d gap cycles on the decoder ports after their first block", name, gaps));
+
+    if (ready_from_block >= 0) begin
+      string edges = "";
+      foreach (ready_low_edges[i])
+        if (i < 24)
+          edges = {edges, $sformatf(" %0d", ready_low_edges[i])};
+      if (ready_low_edges.size() > 24)
+        edges = {edges, " ..."};
+      note($sformatf("%s: s_axis_tready window from the first beat of block %0d to the last beat of block %0d, edges %0d to %0d",
+                     name, ready_from_block + 1, blocks, ready_window_first, ready_window_last));
+      note($sformatf("%s: in %0d LLRs/kcycle over the window, s_axis_tready 0 at %0d edges of the whole stream", name,
+                     per_kcycle(BEAT_LLRS * (ready_window_last - ready_window_first + 1 - ready_low_edges.size()),
+                                ready_window_first, ready_window_last), ready_low_total));
+      if (ready_window_first < 0 || ready_window_last < 0)
+        fail($sformatf("%s: the s_axis_tready window was not seen whole", name));
+      else if (ready_low_edges.size() > 0)
+        fail($sformatf("%s: s_axis_tready is 0 at %0d edges in the window:%s", name, ready_low_edges.size(), edges));
+    end
+  endtask
+
+  task automatic run_cases();
+    // Port gaps
+    stream_case(4608, 4608, 12, 1'b1, -1);
+    stream_case(8192, 8192, 12, 1'b1, -1);
+    stream_case(4608, 9216, 8, 1'b1, -1);
+    // Write interlock in repetition, the last with the gap check too
+    stream_case(1024, 2048, 24, 1'b0, 2);
+    stream_case(8192, 16384, 6, 1'b1, 2);
+    check_counters("after the cases");
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -1653,7 +2147,7 @@ module deint_tb;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     case (test_name)
-      "workload", "harsh", "limits": cycle_limit = 40000;
+      "workload", "harsh", "limits", "cases": cycle_limit = 40000;
       default: cycle_limit = 30000;
     endcase
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
@@ -1678,6 +2172,7 @@ module deint_tb;
       "axil_reset": run_axil_reset();
       "registers":  run_registers();
       "errors":     run_errors();
+      "cases":      run_cases();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
     note($sformatf("%0d blocks delivered, %0d dropped by a reset", delivered, dropped_by_reset));

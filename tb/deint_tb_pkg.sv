@@ -103,6 +103,9 @@ package deint_tb_pkg;
     int mismatches;
     longint first_beat_edge;
     longint last_beat_edge;
+    longint stream_end_edge;
+    int port;
+    int slice;
 
     function new(int serial, int length, int count, int start, int filler_start, int filler_count);
       this.serial = serial;
@@ -120,6 +123,9 @@ package deint_tb_pkg;
       mismatches = 0;
       first_beat_edge = -1;
       last_beat_edge = -1;
+      stream_end_edge = -1;
+      port = -1;
+      slice = -1;
       soft_bits = new[count > 0 ? count : 0];
     endfunction
 
