@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
        NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all grade ci
-all: top-place
+all: top-final
 
 # ============================================================================
 # Grade
@@ -30,25 +30,48 @@ $(GRADE)/grade.sdc: flow/grade.py
 	python3 flow/grade.py $(KIT) $(GRADE) --jobs $(THREADS)
 
 # ============================================================================
+# Stage stamps
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, whatever the file
+# dates say (scripts/stage_stamps.py).
+STAMPS    = python3 scripts/stage_stamps.py --setting '$(DONT_USE)'
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# ============================================================================
 # Slice
 # ============================================================================
 
 SLICE_FLOW    = $(ORFS) DESIGN_CONFIG=flow/deint_slice/config.mk WORK_HOME=build/deint_slice
 SLICE_RESULTS = build/deint_slice/results/asap7/deint_slice/base
+SLICE_VIEWS   = $(SLICE_RESULTS)/deint_slice.lef $(foreach corner,slow typical fast,$(SLICE_RESULTS)/deint_slice_$(corner).lib)
 
-.PHONY: slice-synth slice-floorplan slice-global-place slice-place slice-placed-report
-.PHONY: slice-abstract check-floorplan clean-slice
+SLICE_STAGE_INPUTS = \
+  --synth     $(call json_files,designs/deint_slice.json) flow/deint_slice/config.mk \
+              flow/deint_slice/func.sdc flow/grade.py \
+  --floorplan flow/deint_slice/floorplan.tcl flow/deint_slice/pdn.tcl flow/deint_slice/setup.tcl \
+              flow/scan_replace.tcl flow/pdn_check.tcl \
+  --place     flow/deint_slice/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+  --cts       flow/post_cts.tcl \
+  --views     flow/abstract.tcl
 
-slice-synth: grade
+.PHONY: slice-stamps slice-synth slice-floorplan slice-global-place slice-place slice-placed-report
+.PHONY: slice-cts slice-route slice-final slice-abstract check-floorplan clean-slice
+
+slice-stamps: grade
+	$(STAMPS) --work build/deint_slice --stamp build/stamps/deint_slice.json \
+	  --view-files $(SLICE_VIEWS) $(SLICE_STAGE_INPUTS)
+
+slice-synth: slice-stamps
 	$(SLICE_FLOW) synth
 
-slice-floorplan: grade
+slice-floorplan: slice-stamps
 	$(SLICE_FLOW) floorplan
 
-slice-global-place: grade
+slice-global-place: slice-stamps
 	$(SLICE_FLOW) 3_3_place_gp
 
-slice-place: grade
+slice-place: slice-stamps
 	$(SLICE_FLOW) place place_repair_timing
 
 slice-placed-report: slice-place
@@ -58,10 +81,25 @@ slice-placed-report: slice-place
 	  PICTURE_PNG=build/deint_slice/reports/asap7/deint_slice/base/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# Views for the top, one Liberty file a corner, each in a session of its own
-SLICE_ABSTRACT_SOURCE ?= 3_6_place_repair_timing
+slice-cts: slice-stamps
+	$(SLICE_FLOW) cts
 
-slice-abstract: $(SLICE_RESULTS)/deint_slice.lef
+slice-route: slice-stamps
+	$(SLICE_FLOW) route
+
+# Layout, netlist and parasitics of the routed slice
+slice-final: slice-stamps
+	$(SLICE_FLOW) finish
+	PICTURE_ODB=$(SLICE_RESULTS)/6_final.odb \
+	  PICTURE_PNG=build/deint_slice/reports/asap7/deint_slice/base/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Views for the top, one Liberty file a corner, each in a session of its own.
+# The release takes them from the routed slice; CI from global placement.
+SLICE_ABSTRACT_SOURCE ?= 6_final
+
+slice-abstract: slice-stamps
+	$(MAKE) --no-print-directory $(SLICE_RESULTS)/deint_slice.lef SLICE_ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE)
 
 $(SLICE_RESULTS)/deint_slice.lef: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb
 	for corner in slow typical fast; do \
@@ -69,18 +107,18 @@ $(SLICE_RESULTS)/deint_slice.lef: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_SOURCE).odb
 	    RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
-$(SLICE_RESULTS)/3_6_place_repair_timing.odb:
-	$(MAKE) slice-place
+$(SLICE_RESULTS)/6_final.odb:
+	$(SLICE_FLOW) finish
 
 $(SLICE_RESULTS)/3_3_place_gp.odb:
-	$(MAKE) slice-global-place
+	$(SLICE_FLOW) 3_3_place_gp
 
 check-floorplan:
 	$(SLICE_FLOW) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_ODB=$(CURDIR)/$(or $(CHECK_ODB),$(SLICE_RESULTS)/3_3_place_gp.odb) run
 
 clean-slice:
-	rm -rf build/deint_slice
+	rm -rf build/deint_slice build/stamps/deint_slice.json
 
 # ============================================================================
 # Top
@@ -89,26 +127,43 @@ clean-slice:
 TOP_FLOW    = $(ORFS) DESIGN_CONFIG=flow/deint/config.mk WORK_HOME=build/deint
 TOP_RESULTS = build/deint/results/asap7/deint/base
 
-.PHONY: top-synth top-floorplan top-place top-placed-report clean-top
+TOP_STAGE_INPUTS = \
+  --synth     $(call json_files,designs/deint.json) flow/deint/config.mk flow/deint/func.sdc \
+              flow/grade.py $(SLICE_VIEWS) \
+  --floorplan flow/deint/floorplan.tcl flow/deint/outline.py flow/deint/pdn.tcl flow/deint/setup.tcl \
+              flow/scan_replace.tcl flow/pdn_check.tcl \
+  --place     flow/deint/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+  --cts       flow/post_cts.tcl
 
-top-synth: grade slice-abstract
+.PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-final clean-top
+
+top-stamps: slice-abstract
+	$(STAMPS) --work build/deint --stamp build/stamps/deint.json $(TOP_STAGE_INPUTS)
+
+top-synth: top-stamps
 	$(TOP_FLOW) synth
 
-top-floorplan: grade slice-abstract
+top-floorplan: top-stamps
 	$(TOP_FLOW) floorplan
 
-top-place: grade slice-abstract
-	$(TOP_FLOW) place
+top-place: top-stamps
+	$(TOP_FLOW) place place_repair_timing
 
 top-placed-report: top-place
-	$(TOP_FLOW) PLACED_STAGE=3_place RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
+	$(TOP_FLOW) PLACED_STAGE=3_6_place_repair_timing RUN_SCRIPT=$(CURDIR)/flow/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=placed_report run
-	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb \
+	PICTURE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb PICTURE_WIDTH=6000 \
 	  PICTURE_PNG=build/deint/reports/asap7/deint/base/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+top-final: top-stamps
+	$(TOP_FLOW) finish
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_WIDTH=6000 \
+	  PICTURE_PNG=build/deint/reports/asap7/deint/base/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
 clean-top:
-	rm -rf build/deint
+	rm -rf build/deint build/stamps/deint.json
 
 # ============================================================================
 # Reference model
@@ -135,7 +190,7 @@ ci-signoff: grade
 	signoff run signoff/deint_slice.toml -j 6 --only lock,design,bench,mutants
 	signoff run signoff/deint.toml -j 6 --only lock,design,bench,mutants
 
-ci-slice: grade
+ci-slice: slice-stamps
 	$(SLICE_FLOW) 3_3_place_gp
 	signoff run signoff/deint_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(MAKE) check-floorplan CHECK_ODB=$(SLICE_RESULTS)/3_3_place_gp.odb
@@ -143,3 +198,10 @@ ci-slice: grade
 ci-top: ci-slice
 	$(MAKE) top-synth SLICE_ABSTRACT_SOURCE=3_3_place_gp
 	signoff run signoff/deint.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+include scripts/simulation.mk
+include scripts/layout_checks.mk

@@ -20,8 +20,25 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$source.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A placed level has no clock tree yet, and the model would time its clock pin
+# through one unbuffered net of every register. The session builds a stock
+# tree as an estimate of the latency, and saves nothing of it.
+if {![info exists ::clock_tree_built]} {
+  source $::env(LEVEL_SDC)
+  set_dont_use $::env(DONT_USE_CELLS)
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+  set ::clock_tree_built 1
+}
+
+# The SDC comes before the parasitics, since a load set after them is timed
+# wrongly until they are read again.
 source $::env(LEVEL_SDC)
+if {$source eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Source latency is left to the top's own tree
 set_clock_latency -source 0 [all_clocks]

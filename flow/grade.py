@@ -5,7 +5,6 @@
 
 import argparse
 import gzip
-import os
 import re
 from concurrent.futures import ProcessPoolExecutor
 from pathlib import Path
@@ -24,6 +23,9 @@ HEADER = "Written by flow/grade.py from the ASAP7 platform; do not edit."
 # ----------------------------------------------------------------------------
 # Liberty
 # ----------------------------------------------------------------------------
+
+# The transition limits are written into the Liberty copy as well as into the
+# SDC, so that every tool that reads the kit keeps them, with or without an SDC.
 
 TIME_UNIT      = re.compile(r'time_unit\s*:\s*"1(ps|ns)"')
 MAX_TRANSITION = re.compile(r"((?:default_)?max_transition\s*:\s*)([0-9.eE+-]+)(\s*;)")
@@ -102,6 +104,10 @@ def grade_set_rc(source, target):
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+
+# The derates go into an SDC fragment that the mode SDCs source, and not into
+# the Liberty copy, because the end-of-life factor is late only and applies at
+# the slow corner alone, and sign-off reads derates from the SDC.
 
 GRADE_SDC = f"""\
 # ----------------------------------------------------------------------------

@@ -6,7 +6,8 @@ read_db $::env(PICTURE_ODB)
 
 # Cells, macros and pins without the metal, which would hide them
 set die [[ord::get_db_block] getDieArea]
-save_image -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
   -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
   -display_option {Layers/* false} \
   $::env(PICTURE_PNG)

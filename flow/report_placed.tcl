@@ -34,7 +34,8 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 # Congestion
 # ============================================================================
 
-# The clock net is left out, since its tree is not built yet.
-global_route -verbose -allow_congestion -skip_large_fanout_nets 1000 \
+# The clock net is left out, since its tree is not built yet, and the passes
+# that remove overflow are capped: the report wants the overflow itself.
+global_route -verbose -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 10 \
   -congestion_report_file $::env(REPORTS_DIR)/placed_congestion.rpt
 report_design_area

@@ -3,10 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # SCAN_CHAINS maps each clock port to the scan port indices of its chains, so
-# that no chain mixes clocks. The flops of a clock are cut into vertical strips
-# of equal count, one a chain. A chain runs south through the west half of its
-# strip and back north through the east half, so both ends lie at the north
-# edge. SDFH has only QN, so every link inverts the shifted data.
+# that no chain mixes clocks. Within a chain the flops of one clock net follow
+# each other in rows, alternately east and west. SDFH has only QN, so every
+# link inverts the shifted data.
 
 set block [ord::get_db_block]
 
@@ -94,18 +93,41 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
   if {![dict exists $flops_of $clock]} {
     utl::error FLW 922 "no scan flop is clocked from $clock"
   }
-  set flops [lsort -integer -index 1 [lmap flop [dict get $flops_of $clock] {list $flop [lindex [centre $flop] 0]}]]
-  set count [llength $flops]
+  # Flops that share a clock net, behind one clock gate or on the free
+  # branch, stay together, so that only the links between groups cross a
+  # difference in clock arrival that needs hold buffers. The groups are dealt
+  # to the chains from west to east.
+  set members {}
+  foreach flop [dict get $flops_of $clock] {
+    dict lappend members [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set groups {}
+  dict for {net group} $members {
+    set x 0
+    foreach flop $group {
+      incr x [lindex [centre $flop] 0]
+    }
+    lappend groups [list [expr {$x / [llength $group]}] $group]
+  }
+  set groups [lsort -integer -index 0 $groups]
+  set count  [llength [dict get $flops_of $clock]]
   set chains [llength $ports]
 
+  set chain_orders [lrepeat $chains {}]
+  set dealt 0
+  foreach entry $groups {
+    set group [lindex $entry 1]
+    set chain [expr {min($chains - 1, ($dealt + [llength $group] / 2) * $chains / $count)}]
+    set step  [expr {[llength [lindex $chain_orders $chain]] == 0 ? -1 : 1}]
+    lset chain_orders $chain [concat [lindex $chain_orders $chain] [serpentine $group $band $step]]
+    incr dealt [llength $group]
+  }
+
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last  [expr {($chain + 1) * $count / $chains - 1}]
-    set strip [lmap entry [lrange $flops $first $last] {lindex $entry 0}]
-    set half  [expr {[llength $strip] / 2}]
-    set order [concat \
-      [serpentine [lrange $strip 0 [expr {$half - 1}]] $band -1] \
-      [serpentine [lrange $strip $half end] $band 1]]
+    set order [lindex $chain_orders $chain]
+    if {[llength $order] == 0} {
+      utl::error FLW 925 "scan chain $chain of $clock has no flop"
+    }
 
     set port [lindex $ports $chain]
     set scan_input  [$block findBTerm "scan_in\[$port\]"]

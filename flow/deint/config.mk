@@ -83,9 +83,11 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/supplies.tcl
 export IO_PLACER_H                       = M4
 export IO_PLACER_V                       = M5
 
-export PLACE_DENSITY          = 0.55
+# The crossbar and distributor gather at the middle of the thin bands, so the
+# cells are spread and the congested ones inflated.
+export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 
 # ============================================================================
 # Routing
@@ -97,3 +99,26 @@ export MAX_ROUTING_LAYER     = M7
 # Clock nets above the leaves, for the parasitic estimate and global routing
 export MIN_CLK_ROUTING_LAYER = M6
 export MAX_CLK_ROUTING_LAYER = M7
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Timing is repaired after the tree in flow/post_cts.tcl, which reads the SDC
+# again so that the port budgets follow the tree, and balances axil_clk to clk
+# at the register block first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export BALANCE_TCL            = $(LEVEL_DIR)/balance.tcl
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+export ADDITIONAL_GDS       = $(SLICE_VIEWS)/6_final.gds
+export GDS_ALLOW_EMPTY      = fakeram7_128x64
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -48,3 +48,56 @@ foreach inst [dict values $slices] {
   lappend placed $inst
   $inst setPlacementStatus FIRM
 }
+
+# ============================================================================
+# Band regions
+# ============================================================================
+
+# The pair stages of the stream bus and the capture buffers and lane stages of
+# the decoder buses each serve one pair of slices. Left free, the placer pulls
+# them to the middle of the bands, 400 um from their slices, so the outer
+# pairs get a region in their band, centred on the pair. The middle pair sits
+# under the bus roots and needs none.
+set region_width 200.0
+set units [$block getDbUnitsPerMicron]
+set slice_bottom [[[dict get $slices 0] getBBox] yMin]
+set slice_top    [[[dict get $slices 0] getBBox] yMax]
+set halo         [expr {round(1.08 * $units)}]
+
+proc band_region {name left right bottom top patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 944 "region $name matches no instance"
+  }
+  utl::info FLW 945 "region $name: $members instances"
+}
+
+foreach pair {0 2} {
+  set west [[dict get $slices [expr {2 * $pair}]] getBBox]
+  set east [[dict get $slices [expr {2 * $pair + 1}]] getBBox]
+  set centre [expr {([$west xMin] + [$east xMax]) / 2}]
+  set left   [expr {$centre - round($region_width / 2 * $units)}]
+  set right  [expr {$centre + round($region_width / 2 * $units)}]
+  set first  [expr {2 * $pair}]
+  set second [expr {2 * $pair + 1}]
+
+  band_region stream_pair_$pair $left $right [expr {$slice_top + $halo}] [$core yMax] \
+    [list "^u_distributor/g_pair\\\[$pair\\\]\\."]
+  band_region decoder_pair_$pair $left $right [$core yMin] [expr {$slice_bottom - $halo}] \
+    [list "^u_crossbar/g_pair\\\[$pair\\\]\\." \
+          "^u_crossbar/g_capture\\\[($first|$second)\\\]\\."]
+}

@@ -65,11 +65,11 @@ set_input_delay  {*}$core_outside -min 0    [get_ports {test_mode scan_en scan_i
 set_output_delay {*}$core_outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
 
-# The slices' scan outputs keep their arcs in the slice views, but no scan data
-# leaves in operation, so the chain ends are not timed here. The top's own
-# chains are stitched after placement; their inputs get their exception then,
-# since one written now would match no path.
-set_false_path -to [get_ports scan_out*]
+# The scan cells keep their scan-data checks with scan_en at 0, and the slice
+# views keep the arcs of their scan ports, but no scan data is captured or
+# leaves in operation, so the chain ends are not timed here.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to   [get_ports scan_out*]
 
 # ============================================================================
 # Ports of axil_clk

@@ -85,6 +85,21 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Timing is repaired after the tree in flow/post_cts.tcl, which reads the SDC
+# again so that the port budgets follow the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Flat timing reads hold inside a block a few picoseconds worse than the block
+# alone, so the block keeps that as margin.
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 0
+
+# ============================================================================
 # Routing
 # ============================================================================
 
@@ -94,3 +109,11 @@ export MAX_ROUTING_LAYER     = M6
 # Clock nets above the leaves, for the parasitic estimate and global routing
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_CLK_ROUTING_LAYER = M6
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+# The kit has no layout of fakeram7_128x64, only its abstract, so the merge
+# leaves the SRAM cells empty.
+export GDS_ALLOW_EMPTY = fakeram7_128x64

@@ -23,12 +23,15 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late  -cell_delay [expr {1.10 * $::grade_end_of_life}] [get_lib_cells */fakeram7_128x64]
 
 # Scan held off
-# test_mode and scan_en are 0 in operation (interface, section 2.1). Sign-off
-# holds them there, but the flow leaves them free, so that scan_en is buffered
-# and timed to its 11,000 scan flops like any other input.
+# test_mode and scan_en are 0 in operation (interface, section 2.1), and
+# sign-off holds them there. The flow leaves them free, so that scan_en is
+# buffered to the scan flops, but untimed, since the tester lets it settle
+# over several shift cycles before and after each capture.
 if {[info exists ::SIGNOFF_MODE]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # ============================================================================
@@ -81,8 +84,3 @@ set_input_delay  {*}$outside -max $budget $scan_inputs
 set_input_delay  {*}$outside -min 0       $scan_inputs
 set_output_delay {*}$outside -max $budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0       [get_ports scan_out*]
-
-# The scan cells keep their scan-data checks with scan_en at 0, but no scan data
-# is captured in operation, so the chain ends are not timed here.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to   [get_ports scan_out*]
