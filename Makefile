@@ -132,7 +132,7 @@ TOP_STAGE_INPUTS = \
               flow/grade.py $(SLICE_VIEWS) \
   --floorplan flow/deint/floorplan.tcl flow/deint/outline.py flow/deint/pdn.tcl flow/deint/setup.tcl \
               flow/scan_replace.tcl flow/pdn_check.tcl \
-  --place     flow/deint/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+  --place     flow/deint/pins.tcl flow/deint/regions_off.tcl flow/scan_stitch.tcl flow/supplies.tcl \
   --cts       flow/post_cts.tcl
 
 .PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-final clean-top
@@ -164,6 +164,33 @@ top-final: top-stamps
 
 clean-top:
 	rm -rf build/deint build/stamps/deint.json
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS, then the sign-off command and the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails at the
+# end if any did.
+SIGNOFF_STEPS = signoff-slice signoff-top \
+                scan-flush-slice scan-flush-top reset-xcheck-slice reset-xcheck-top \
+                clock-layers-slice clock-layers-top slvt-share-slice slvt-share-top \
+                floorplan-figures-slice floorplan-figures-top flat-timing
+
+.PHONY: signoff signoff-slice signoff-top
+
+signoff: top-final
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-slice: slice-final
+	signoff run signoff/deint_slice.toml -j $(THREADS)
+
+signoff-top: top-final
+	signoff run signoff/deint.toml -j $(THREADS)
 
 # ============================================================================
 # Reference model

@@ -42,6 +42,9 @@ if {$source eq "6_final"} {
 
 # Source latency is left to the top's own tree
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view.lib
+# Each corner's library gets its own name, since a session that reads two
+# libraries of one name keeps only the first.
+write_timing_model -scene $view -library_name $::env(DESIGN_NAME)_$view \
+  $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view.lib
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

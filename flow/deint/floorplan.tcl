@@ -54,18 +54,27 @@ foreach inst [dict values $slices] {
 # ============================================================================
 
 # The pair stages of the stream bus and the capture buffers and lane stages of
-# the decoder buses each serve one pair of slices. Left free, the placer pulls
-# them to the middle of the bands, 400 um from their slices, so the outer
-# pairs get a region in their band, centred on the pair. The middle pair sits
-# under the bus roots and needs none.
+# the decoder buses each serve one pair of slices. Left free, the placer spread
+# a capture buffer's read multiplexer 1 mm from its lane register, so each pair
+# gets a region in its band, centred on the pair. The regions hold for global
+# placement only: the legalizer stalled on them, so flow/deint/regions_off.tcl
+# removes them before it runs.
 set region_width 200.0
 set units [$block getDbUnitsPerMicron]
 set slice_bottom [[[dict get $slices 0] getBBox] yMin]
 set slice_top    [[[dict get $slices 0] getBBox] yMax]
 set halo         [expr {round(1.08 * $units)}]
 
+# Region edges on the site and row grid of the core, rounded inward
 proc band_region {name left right bottom top patterns} {
   set block [ord::get_db_block]
+  set core  [$block getCoreArea]
+  set site  [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+  set row   [expr {round(0.270 * [$block getDbUnitsPerMicron])}]
+  set left   [expr {[$core xMin] + int(ceil(double($left - [$core xMin]) / $site)) * $site}]
+  set right  [expr {[$core xMin] + int(floor(double($right - [$core xMin]) / $site)) * $site}]
+  set bottom [expr {[$core yMin] + int(ceil(double($bottom - [$core yMin]) / $row)) * $row}]
+  set top    [expr {[$core yMin] + int(floor(double($top - [$core yMin]) / $row)) * $row}]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top
@@ -86,7 +95,7 @@ proc band_region {name left right bottom top patterns} {
   utl::info FLW 945 "region $name: $members instances"
 }
 
-foreach pair {0 2} {
+foreach pair {0 1 2} {
   set west [[dict get $slices [expr {2 * $pair}]] getBBox]
   set east [[dict get $slices [expr {2 * $pair + 1}]] getBBox]
   set centre [expr {([$west xMin] + [$east xMax]) / 2}]
@@ -95,9 +104,10 @@ foreach pair {0 2} {
   set first  [expr {2 * $pair}]
   set second [expr {2 * $pair + 1}]
 
+  # Instance names keep the escaped brackets of the netlist.
   band_region stream_pair_$pair $left $right [expr {$slice_top + $halo}] [$core yMax] \
-    [list "^u_distributor/g_pair\\\[$pair\\\]\\."]
+    [list [format {^u_distributor/g_pair\\\[%d\\\]\.} $pair]]
   band_region decoder_pair_$pair $left $right [$core yMin] [expr {$slice_bottom - $halo}] \
-    [list "^u_crossbar/g_pair\\\[$pair\\\]\\." \
-          "^u_crossbar/g_capture\\\[($first|$second)\\\]\\."]
+    [list [format {^u_crossbar/g_pair\\\[%d\\\]\.} $pair] \
+          [format {^u_crossbar/g_capture\\\[(%d|%d)\\\]\.} $first $second]]
 }

@@ -87,8 +87,11 @@ set_output_delay {*}$axil_outside -min 0   $axil_outputs
 # Resets
 # ============================================================================
 
-# rst_n and axil_rst_n assert asynchronously and are released through
-# synchronizers, so they take a bound of one core period in place of a budget.
+# rst_n and axil_rst_n are asynchronous and pass two-stage synchronizers, so
+# they take a bound in place of a budget. The port synchronizers stand beside
+# the decoder ports, up to 1.2 mm from the west end, so the bound is two core
+# periods. A port then closes at most one cycle after the core's synchronizer
+# fires, still ahead of the staged reset of the logic behind the port.
 set resets [get_ports {rst_n axil_rst_n}]
-set_max_delay -ignore_clock_latency $period -from $resets
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from $resets
 set_false_path -hold -from $resets

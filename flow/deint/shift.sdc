@@ -79,9 +79,9 @@ set_output_delay {*}$axil_outside -min 0   $axil_outputs
 # Resets
 # ============================================================================
 
-# rst_n and axil_rst_n assert asynchronously and are released through
-# synchronizers, so they take a bound of one core period of operation in place
-# of a budget.
+# rst_n and axil_rst_n are asynchronous and pass two-stage synchronizers, so
+# they take a bound of two core periods of operation in place of a budget, as
+# in operation (func.sdc).
 set resets [get_ports {rst_n axil_rst_n}]
-set_max_delay -ignore_clock_latency 943 -from $resets
+set_max_delay -ignore_clock_latency 1886 -from $resets
 set_false_path -hold -from $resets
