@@ -397,31 +397,40 @@ and reorder buffer of the read side about 9,000 cells.
 ---------
 
 The slice outline is derived from the placed area at 52% utilization (cells,
-taps and SRAMs over the core). The placed slice of run 03 holds 13,935 um2 of
-cells and SRAMs, which gives a core of 26,650 um2. At an aspect ratio of 0.65
-the die is 207.0 x 136.1 um. The SRAMs stand in four columns of four as two
-facing pairs. The columns of a pair turn their pin edges (MY and R0) towards a
-channel of 15 um, which holds each bank's registers. The centre, between the
-backs of the pairs, holds the read unit. The write bus enters on the north
-edge with the clock pin at its middle, and the output leaves on the south edge.
-The slice has 353 signal pins on the north edge (the write bus, grant, credit,
-reset, clock and scan inputs) and 78 on the south edge (the output beat, block
-and status events, credit and scan outputs). The grid runs on M1 to M6 and
-routing on M2 to M6, with the clock above the leaves on M5 and M6.
+taps and SRAMs over the core). The placed slice holds about 13,900 um2 of cells
+and SRAMs, which gives a core of 26,648 um2. At an aspect ratio of 0.65 and a
+core margin of 2.16 um the die is 206.99 x 136.06 um (28,162 um2). The SRAMs
+stand in four columns of four as two facing pairs. The columns of a pair turn
+their pin edges (MY and R0) towards a channel of 15 um, which holds each bank's
+registers. The centre, between the backs of the pairs, holds the read unit. The
+write bus enters on the north edge with the clock pin at its middle, and the
+output leaves on the south edge. The slice has 353 signal pins on the north
+edge (the write bus, grant, credit, reset, clock and scan inputs) and 78 on the
+south edge (the output beat, block and status events, credit and scan
+outputs). The grid runs on M1 to M6 and routing on M2 to M6, with the clock
+above the leaves on M5 and M6.
 
 6.3 Top
 -------
 
-The top is a strip of 1,352.3 x 193.1 um (7.0:1) in run 04. The six slices sit
-in one row, ``u_slice_0`` at the west, with channels of 4.3 um between them.
-Run 04 placed slices of an earlier outline (212.7 x 139.8 um), so the strip will
-shorten by about 30 um with the slice of run 03. A
-north band of 26.5 um carries the stream broadcast and a south band of 26.7 um
-the decoder port buses. The west end of 42 um holds the register block and the
-entry of clock, AXI4-Lite and scan. The stream enters at the middle of the
-north edge, and decoder port k leaves at (2k+1)/8 of the width on the south
-edge. Over a slice the top routes only on M7, so every east-west signal and the
-clock trunk run in the bands. M8 and M9 carry power.
+The top is a strip of 1,339.47 x 191.43 um (256,415 um2, 7.0:1), derived from
+the slice outline (``flow/deint/outline.py``). The six slices sit in one row,
+``u_slice_0`` at the west, with channels of 8.63 um between them. A north band
+of 25.4 um carries the stream broadcast and a south band of 25.7 um the decoder
+port buses. The west end of 40 um holds the register block and the entry of
+clock, AXI4-Lite and scan. The stream enters at the middle of the north edge,
+and decoder port k leaves at (2k+1)/8 of the width on the south edge. Over a
+slice the top routes only on M7, so every east-west signal and the clock trunk
+run in the bands. M8 and M9 carry power.
+
+6.4 RTL freeze
+--------------
+
+The RTL is frozen at the commit that carries this section, with the outlines
+above. A later RTL change needs a reason from a report, a review finding or a
+failing test. Two such reasons stand open at the freeze: the port gaps of
+design review DR-19, which the bench's cases run shows, and the cell counts of
+section 6.1, which lie above their ceilings at both levels.
 
 7 Budgets
 =========

@@ -18,7 +18,9 @@ proc block_latency {clock} {
   dict for {pin corners} [dict get $latencies $clock] {
     if {![regexp {^(u_regs|u_counters)/} [sta::get_full_name $pin]]} continue
     dict for {corner seconds} $corners {
-      dict incr sums $corner 0
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
       dict set sums $corner [expr {[dict get $sums $corner] + $seconds}]
     }
     incr count

@@ -67,9 +67,13 @@ from `signoff` counts as signed off.
 | Command | Does |
 |---|---|
 | `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench and mutants at both levels, the slice flow through global placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (scan flush, four-state reset simulation, clock wiring per layer, SLVT share, utilization and channels, flat timing with end-of-life slack per clock) |
 | `make model` | the reference model, reports in build/model |
-| `make slice-place` | the slice through placement and timing repair |
-| `make slice-placed-report` | placed timing, congestion and picture of the slice |
-| `make top-place` | the top through placement on the slice's views |
+| `make slice-final` | the slice to GDS, with its layout picture |
+| `make slice-abstract` | the slice's LEF and its Liberty view for each corner, each corner in a session of its own |
+| `make top-final` | the top to GDS on the slice's views |
+| `make slice-placed-report`, `make top-placed-report` | placed timing, congestion and picture |
 
-`build/` holds every result and is rebuilt from the committed files.
+`build/` holds every result and is rebuilt from the committed files. A flow
+stage is redone when the content of its inputs changes, not their dates
+(scripts/stage_stamps.py).
