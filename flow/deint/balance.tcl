@@ -46,17 +46,32 @@ proc worst_gap {} {
   return $gap
 }
 
+# A chain sized by the gap goes in at once and is measured again. The first
+# round assumes 30 ps a buffer, more than a buffer gives, so that the chain
+# stays short of the target; later rounds use the delay the chain showed.
 set root [[[ord::get_db_block] findBTerm axil_clk] getNet]
-set step 0
-while {[set gap [worst_gap]] > 25.0} {
-  if {$step == 40} {
-    utl::warn FLW 954 [format "axil_clk still %.1f ps early after %d buffers" $gap $step]
+set inserted 0
+set per_buffer 30.0
+set gap [worst_gap]
+for {set round 0} {$round < 4 && $gap > 25.0} {incr round} {
+  set count [expr {max(1, min(150 - $inserted, int(floor($gap / $per_buffer))))}]
+  if {$inserted + $count > 150} {
     break
   }
-  set net [[ord::get_db_block] findNet [$root getName]]
-  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
-    -buffer_name axil_clk_delay_$step -net_name axil_clk_delayed_$step
+  for {set step 0} {$step < $count} {incr step} {
+    set net [[ord::get_db_block] findNet [$root getName]]
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name axil_clk_delay_$inserted -net_name axil_clk_delayed_$inserted
+    incr inserted
+  }
   estimate_parasitics -placement
-  incr step
+  set before $gap
+  set gap [worst_gap]
+  if {$before > $gap} {
+    set per_buffer [expr {($before - $gap) / $count}]
+  }
 }
-utl::info FLW 955 [format "axil_clk root: %d delay buffers, gap %.1f ps" $step $gap]
+if {abs($gap) > 25.0} {
+  utl::warn FLW 954 [format "axil_clk and clk %.1f ps apart after %d buffers" $gap $inserted]
+}
+utl::info FLW 955 [format "axil_clk root: %d delay buffers, gap %.1f ps" $inserted $gap]
