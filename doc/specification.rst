@@ -436,8 +436,18 @@ section 6.1, which lie above their ceilings at both levels.
 =========
 
 The port budgets of the top are the specification's limits: 380 ps on the
-stream, 420 ps on the decoder ports and 940 ps on AXI4-Lite, each way, from the
-mean clock arrival at the port registers. The slice's own ports have 55% of the
+stream, 420 ps on the decoder ports and 940 ps on AXI4-Lite, each way. Each
+budget counts from the mean clock arrival at the block's port registers of its
+clock, at each corner, and not from the clock pin. The constraints give the
+external clock that latency at every corner once the tree is built (the SDC
+sources sign-off's ``at_mean_arrival`` after ``clock_tree_built`` is set). A
+neighbour meets the budgets only if its own registers on these ports are
+clocked at that latency, so the integration must deliver the clock to the
+block's ``clk`` and ``axil_clk`` pins early by the block's insertion at SS and
+at FF, within the port-register skew that sign-off reports (at most 5% of the
+period). The block's insertion at both corners is given with the sign-off
+figures of the routed top (README and run records) and belongs to the
+integration data. The slice's own ports have 55% of the
 period on each side (519 ps), which leaves each side's register to pin path
 inside its level. Timing is judged at SS with 5% OCV early and late, and an
 end-of-life late cell derate of 1.05 on top at SS. The SRAM view, which is
