@@ -21,4 +21,13 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 02    top bench, sizes          RTL bench      n/a       n/a         n/a       n/a      n/a   n/a
 03    slice at 943 ps           placement      +86.1     0           -8.3      0        n/a   28,164 (die)
 04    top at 943 ps             placement      -748.0    -942.5      -914.2    n/a      n/a   261,100 (die)
+05    CI from a clean clone     global place   n/a       n/a         n/a       n/a      n/a   n/a
+06    mutant survivors          RTL bench      n/a       n/a         n/a       n/a      n/a   n/a
+07    slice to GDS              GDS            met       0           -42.0     0        12    28,162 (die)
+08    top clock tree            global route   -272.6    -20.7       -0.7      open     n/a   256,415 (die)
+09    slice sign-off            sign-off       met       0           -2.4      n/a      12    28,162 (die)
 ===== ========================= ============== ========= =========== ========= ======== ===== ================
+
+Runs 07 and 09 give the slice's slack after routing as sign-off's (07: hold
+at global routing in the flow). Run 08's figures are at placement with ideal
+clocks; its global routing did not end.

@@ -24,6 +24,21 @@ driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 5
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after floorplanning and the chains stitched after global placement (flow/scan_replace.tcl, flow/scan_stitch.tcl)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "every level has the same test ports; the slice's clock gates take scan_en as their test enable, so test_mode has no load in the slice"
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 

@@ -9,42 +9,48 @@ bit-reversal deinterleaved order on four 64-bit decoder ports. Registers sit
 on AXI4-Lite at half the core clock. The slice (`deint_slice`) is hardened
 once and placed six times by the top (`deint`).
 
-![Placed slice](doc/pictures/slice_placed.png)
+![Routed slice](doc/pictures/slice_routed.png)
 
-The placed slice above: the 16 SRAMs stand in two facing pairs of columns,
+The routed slice above: the 16 SRAMs stand in two facing pairs of columns,
 with the per-bank registers in the channels and the read logic in the centre.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the reference model
-are complete, the slice is placed at 943 ps and the top is placed on the
-slice's views. The table gives the targets against the
-measured results, each with the run that gave it.
+The design is not signed off. The slice is routed to GDS at 943 ps and has had
+its first whole sign-off run. The top is synthesized and placed on the slice's
+views and has its first clock tree, which misses its budget by far, so it has
+no routed layout yet. The table gives the targets against the measured
+results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit c7cb8b5 |
-| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit c7cb8b5 |
-| Harsh mix (one 8,192 block in eight) | stated, no bar | 21,507 in, 22,141 out | `+test=harsh`, commit c7cb8b5 |
-| Testbench, 11 runs | all pass at both levels, under 40 s | pass, 23.3 s of simulation | run 06 |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 30 and 19, slice 28 and 20 | run 06 |
-| Coverage, lines and branches | 90% | pass at both levels | `signoff run --only coverage`, commit 1064a1c |
-| Slice cells at synthesis | about 22,000, ceiling 66,000 | 46,564 | run 01 |
-| Top cells at synthesis | about 14,000, ceiling 42,000 | 48,258 (open) | run 04 |
-| Slice setup WNS at SS, placed, ideal clock | -47 ps or better | +86.1 ps | run 03 |
-| Top setup WNS at SS, placed, ideal clock | -47 ps or better | -748.0 ps (open) | run 04 |
-| Slice utilization | 52% | 52% | run 03 |
-| Channels between slices | at most 10 um | 4.3 um | run 04 |
-| Die aspect ratio | 7:1 | 1,352.3 x 193.1 um (7.0) | run 04 |
-| SLVT share | at most 35% | slice 21%, top 22% | runs 03 and 04 |
-| Clock trees, routing, IR drop, DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
+| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit de05301 |
+| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit de05301 |
+| Harsh mix (one 8,192 block in eight) | stated, no bar | 32,000 in, 28,638 out | `+test=harsh`, commit de05301 |
+| Saturated ports, N = 4,608 back to back | no gap | 8 gap cycles in 12 blocks (open, DR-19) | `+test=cases`, commit de05301 |
+| Testbench, 12 runs | all pass, under 40 s | 11 pass, cases fails (listed), 25.8 s of simulation | commit de05301 |
+| Mutants, all and control | 26 of 30, 14 of 20 | slice 29 and 20; top not measured while cases fails | slice run 09 |
+| Coverage, lines and branches | 90% | slice 100% and 99.6%; top not measured while cases fails | slice run 09 |
+| Slice cells at synthesis | about 22,000 | 46,564 | run 07 |
+| Top cells at synthesis | about 14,000 | 48,317 | run 08 |
+| Slice setup at SS, routed, end of life | met | met in both modes | run 09 |
+| Slice hold at SS and FF, routed | met | -2.4 ps, 2 SRAM data inputs (open) | run 09 |
+| Top setup WNS at SS, placed, ideal clock | -47 ps or better | -272.6 ps (open) | run 08 |
+| Clock insertion, top | 0.8 ns at SS | 1.00 to 2.26 ns, skew 1.26 ns (open) | run 08 |
+| Clock trunk on M5 and M6, slice | at least 95% of length | 86.8% (open) | run 09 |
+| Slice utilization | 52% | 52.2% placed, 57.7% routed | runs 07 and 09 |
+| Channels between slices | at most 10 um | 8.63 um | run 08 |
+| Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
+| SLVT share | at most 35% | slice 16.9% | run 09 |
+| Slice sign-off | SIGNOFF PASS | not passed, see run 09 and signoff/pending | run 09 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not run | |
 
-Closed: the function at both levels (bench, mutants, coverage), the sustained
-rate in both directions, and the slice's placed timing at 943 ps. Open: the
-top's placed timing, whose slice views still carry the unbuffered clock net of
-the placed slice and whose band stages are not yet fenced beside their pairs
-(run 04); the top's cell count; clock trees, routing, power and the whole
-sign-off run.
+Closed: the function of the slice (bench, mutants, coverage), the sustained
+rate in both directions, and the slice's setup at 943 ps after routing. Open:
+the port gaps of design review DR-19, which keep the top's bench, coverage and
+mutants from passing; the cell counts at both levels; the slice's clock slews
+at its SRAM clock gates, its trunk layers and its last hold misses; the top's
+clock tree, routing and sign-off.
 
 ## Documents
 
