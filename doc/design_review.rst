@@ -176,7 +176,7 @@ yet.
        longer lead at the port switch (``LEAD_MARGIN`` 8 in place of 3) left
        every gap in place, so the cause lies in how early a slice starts its
        reads, not in the switch.
-     - ``+test=cases``, fails, listed in tb/pending.
+     - ``+test=cases``, fails, listed in signoff/pending.
    * - DR-20
      - Write-interlock holds in repetition (N = 8,192, E = 16,384) would stop
        the stream for a cycle each.

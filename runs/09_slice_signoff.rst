@@ -50,8 +50,11 @@ gatesim      fail     every run from every start stops at its first cycle
 drc          pass
 ============ ======== =====================================================
 
-The mutants, levels, goals, faults and record checks had not ended when this
-record was written.
+After these, mutants passed (29 of 30 caught over all modules, 20 of 20 in
+control logic), levels, goals and faults had nothing to judge, and record
+stopped because the run was made without ``--record``, so runs/signoff.csv
+has no row for the slice yet. The verdict was SIGNOFF FAIL, with 19 checks
+passed.
 
 Diagnosis
 =========
