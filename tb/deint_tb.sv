@@ -1213,6 +1213,7 @@ module deint_tb;
       @(drive_event);
     checks_on = 1'b1;
     wait_axil_cycles(AXIL_RESET_CYCLES);
+    $asserton;
     axil_reset_release();
     core_reset_release_after(CORE_RESET_CYCLES - 2 * AXIL_RESET_CYCLES);
     // Traffic waits until the stream port is ready
@@ -2141,6 +2142,12 @@ module deint_tb;
 
   initial begin : main
     int model_failures;
+
+    // The design's assertions hold once a reset has acted. Gate-level runs
+    // start from random and all-ones states, in which the reset stages carry
+    // any value for their first cycles, so the assertions are off until the
+    // power-up reset has reached every register (initial_reset).
+    $assertoff;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
