@@ -2,7 +2,7 @@
 # deint.toml  Sign-off configuration of the top
 # ----------------------------------------------------------------------------
 
-include = "signoff/deint.limits.toml"
+include = ["signoff/deint.limits.toml", "signoff/deint.power.toml"]
 design  = "designs/deint.json"
 
 # axil_clk is clk divided by two outside the block, with aligned rising edges
