@@ -52,7 +52,7 @@ SLICE_STAGE_INPUTS = \
   --floorplan flow/deint_slice/floorplan.tcl flow/deint_slice/pdn.tcl flow/deint_slice/setup.tcl \
               flow/scan_replace.tcl flow/pdn_check.tcl \
   --place     flow/deint_slice/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl \
-  --cts       flow/post_cts.tcl \
+  --cts       flow/post_cts.tcl flow/deint_slice/post_cts.tcl \
   --views     flow/abstract.tcl
 
 .PHONY: slice-stamps slice-synth slice-floorplan slice-global-place slice-place slice-placed-report
@@ -132,8 +132,8 @@ TOP_STAGE_INPUTS = \
               flow/grade.py $(SLICE_VIEWS) \
   --floorplan flow/deint/floorplan.tcl flow/deint/outline.py flow/deint/pdn.tcl flow/deint/setup.tcl \
               flow/scan_replace.tcl flow/pdn_check.tcl \
-  --place     flow/deint/pins.tcl flow/deint/regions_off.tcl flow/scan_stitch.tcl flow/supplies.tcl \
-  --cts       flow/post_cts.tcl
+  --place     flow/deint/pins.tcl flow/deint/regions_off.tcl flow/deint/reset_stages.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+  --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/pre_grt.tcl
 
 .PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-final clean-top
 

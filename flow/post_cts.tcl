@@ -10,6 +10,13 @@ source $::env(LEVEL_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# Work of the level on its built tree, where it has some
+set level_hook $::env(LEVEL_DIR)/post_cts.tcl
+if {[file exists $level_hook]} {
+  source $level_hook
+  estimate_parasitics -placement
+}
+
 # Balancing of a second clock, where the level has one
 if {[info exists ::env(BALANCE_TCL)]} {
   source $::env(BALANCE_TCL)

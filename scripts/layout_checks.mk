@@ -72,3 +72,14 @@ flat-timing: grade
 	  SLICE_MODULE=deint_slice SLICE_COUNT=6 CORE_CLOCK=clk REGISTER_CLOCK=axil_clk \
 	  FLAT_CORNERS="SS FF" REPORT_DIR=$(CHECKS)/deint/flat_timing \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(CHECKS)/deint/flat_timing/flat_timing.log
+
+# ============================================================================
+# Bump feed points
+# ============================================================================
+
+# Writes signoff/deint.power.toml, which is committed; run again when the top's
+# grid or outline changes.
+.PHONY: power-sources
+power-sources:
+	CHECK_ODB=$(TOP_RESULTS)/2_floorplan.odb SOURCES_TOML=signoff/deint.power.toml \
+	  $(OPENROAD_CHECK) scripts/power_sources.tcl

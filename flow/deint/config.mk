@@ -19,7 +19,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 
 # The slice enters as its abstract, one Liberty view for each corner
-SLICE_VIEWS = build/deint_slice/results/asap7/deint_slice/base
+export SLICE_VIEWS = build/deint_slice/results/asap7/deint_slice/base
 export SLICE_LEF       = $(SLICE_VIEWS)/deint_slice.lef
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_VIEWS)/deint_slice_slow.lib
@@ -77,7 +77,7 @@ export SCAN_CHAINS = clk {24 25 26} axil_clk {27}
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL              = $(LEVEL_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL             = flow/supplies.tcl
+export POST_GLOBAL_PLACE_TCL             = $(LEVEL_DIR)/reset_stages.tcl
 export PRE_DETAIL_PLACE_TCL              = $(LEVEL_DIR)/regions_off.tcl
 export POST_RESIZE_TCL                   = flow/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/supplies.tcl
@@ -101,6 +101,7 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/pre_grt.tcl
 
 # Clock nets above the leaves, for the parasitic estimate and global routing
 export MIN_CLK_ROUTING_LAYER = M6
@@ -110,10 +111,13 @@ export MAX_CLK_ROUTING_LAYER = M7
 # Clock tree
 # ============================================================================
 
-# Timing is repaired after the tree in flow/post_cts.tcl, which reads the SDC
-# again so that the port budgets follow the tree, and balances axil_clk to clk
-# at the register block first.
+# The slices' clock pins leave the tree builder's sinks (flow/deint/pre_cts.tcl)
+# and hang on a spine of their own after it (flow/deint/post_cts.tcl). Timing
+# is repaired after the tree in flow/post_cts.tcl, which reads the SDC again so
+# that the port budgets follow the tree, and balances axil_clk to clk at the
+# register block first.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = flow/post_cts.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export BALANCE_TCL            = $(LEVEL_DIR)/balance.tcl

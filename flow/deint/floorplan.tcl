@@ -53,61 +53,135 @@ foreach inst [dict values $slices] {
 # Band regions
 # ============================================================================
 
-# The pair stages of the stream bus and the capture buffers and lane stages of
-# the decoder buses each serve one pair of slices. Left free, the placer spread
-# a capture buffer's read multiplexer 1 mm from its lane register, so each pair
-# gets a region in its band, centred on the pair. The regions hold for global
-# placement only: the legalizer stalled on them, so flow/deint/regions_off.tcl
-# removes them before it runs.
-set region_width 200.0
+# Left free, the placer spread a capture buffer's read multiplexer 1 mm from
+# its lane register (run 04). The stages of each band therefore get regions, which hold for global placement only: the legalizer
+# stalled on them, so flow/deint/regions_off.tcl removes them before it runs.
+#
+# Each band is split in height. The half next to the slices holds the stages
+# that serve one slice or one pair: the stream bus's pair stages in the north
+# band, the capture buffers and the decoder buses' lane stages in the south
+# band. The outer half, next to the pins, stays free for the stream's input
+# stages and for each decoder port's logic, which run 08 found kept from its
+# pins by full-height regions (-272.6 ps), and takes the reset stages on their
+# way along the strip (flow/deint/reset_stages.tcl).
 set units [$block getDbUnitsPerMicron]
 set slice_bottom [[[dict get $slices 0] getBBox] yMin]
 set slice_top    [[[dict get $slices 0] getBBox] yMax]
 set halo         [expr {round(1.08 * $units)}]
+set row_height   [expr {round(0.270 * $units)}]
+set north_inner  [list [expr {$slice_top + $halo}] [expr {($slice_top + $halo + [$core yMax]) / 2}]]
+set north_outer  [list [lindex $north_inner 1] [$core yMax]]
+set south_inner  [list [expr {([$core yMin] + $slice_bottom - $halo) / 2}] [expr {$slice_bottom - $halo}]]
+set south_outer  [list [$core yMin] [lindex $south_inner 0]]
 
-# Region edges on the site and row grid of the core, rounded inward
-proc band_region {name left right bottom top patterns} {
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A region on the site and row grid of the core, edges rounded inward, with
+# the instances given
+proc make_region {name left right bottom top instances} {
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
   set site  [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
   set row   [expr {round(0.270 * [$block getDbUnitsPerMicron])}]
+  set left   [expr {max([$core xMin], $left)}]
+  set right  [expr {min([$core xMax], $right)}]
   set left   [expr {[$core xMin] + int(ceil(double($left - [$core xMin]) / $site)) * $site}]
   set right  [expr {[$core xMin] + int(floor(double($right - [$core xMin]) / $site)) * $site}]
   set bottom [expr {[$core yMin] + int(ceil(double($bottom - [$core yMin]) / $row)) * $row}]
   set top    [expr {[$core yMin] + int(floor(double($top - [$core yMin]) / $row)) * $row}]
+  if {$right <= $left || $top <= $bottom} {
+    utl::error FLW 947 "region $name is empty"
+  }
+  if {[llength $instances] == 0} {
+    utl::error FLW 944 "region $name has no instance"
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $left $bottom $right $top
   set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
+  foreach inst $instances {
+    $group addInst $inst
+  }
+  utl::info FLW 945 [format "region %s: %d instances, x %.1f to %.1f um" $name [llength $instances] \
+    [ord::dbu_to_microns $left] [ord::dbu_to_microns $right]]
+}
+
+# A region of the instances whose names match one of the patterns
+proc band_region {name left right bottom top patterns} {
+  set instances {}
+  foreach inst [[ord::get_db_block] getInsts] {
     foreach pattern $patterns {
       if {[regexp $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr members
+        lappend instances $inst
         break
       }
     }
   }
-  if {$members == 0} {
-    utl::error FLW 944 "region $name matches no instance"
-  }
-  utl::info FLW 945 "region $name: $members instances"
+  make_region $name $left $right $bottom $top $instances
 }
 
-foreach pair {0 1 2} {
-  set west [[dict get $slices [expr {2 * $pair}]] getBBox]
-  set east [[dict get $slices [expr {2 * $pair + 1}]] getBBox]
-  set centre [expr {([$west xMin] + [$east xMax]) / 2}]
-  set left   [expr {$centre - round($region_width / 2 * $units)}]
-  set right  [expr {$centre + round($region_width / 2 * $units)}]
+# Centres of the slices and of the pairs, in database units
+set slice_centre {}
+foreach index [lsort -integer [dict keys $slices]] {
+  set box [[dict get $slices $index] getBBox]
+  dict set slice_centre $index [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set pair_count [expr {[dict size $slices] / 2}]
+
+# ----------------------------------------------------------------------------
+# Stages of a pair or a slice, next to the slices
+# ----------------------------------------------------------------------------
+
+set pair_width    [microns 200.0]
+set capture_width [microns 150.0]
+for {set pair 0} {$pair < $pair_count} {incr pair} {
   set first  [expr {2 * $pair}]
   set second [expr {2 * $pair + 1}]
+  set centre [expr {([dict get $slice_centre $first] + [dict get $slice_centre $second]) / 2}]
 
   # Instance names keep the escaped brackets of the netlist.
-  band_region stream_pair_$pair $left $right [expr {$slice_top + $halo}] [$core yMax] \
-    [list [format {^u_distributor/g_pair\\\[%d\\\]\.} $pair]]
-  band_region decoder_pair_$pair $left $right [$core yMin] [expr {$slice_bottom - $halo}] \
-    [list [format {^u_crossbar/g_pair\\\[%d\\\]\.} $pair] \
-          [format {^u_crossbar/g_capture\\\[(%d|%d)\\\]\.} $first $second]]
+  band_region stream_pair_$pair [expr {$centre - $pair_width / 2}] [expr {$centre + $pair_width / 2}] \
+    {*}$north_inner [list [format {^u_distributor/g_pair\\\[%d\\\]\.} $pair]]
+
+  # The lane stages sit between the pair's two capture buffers.
+  set lane_left  [expr {[dict get $slice_centre $first] + $capture_width / 2 + $halo}]
+  set lane_right [expr {[dict get $slice_centre $second] - $capture_width / 2 - $halo}]
+  band_region lane_pair_$pair $lane_left $lane_right {*}$south_inner \
+    [list [format {^u_crossbar/g_pair\\\[%d\\\]\.} $pair]]
+}
+
+foreach index [lsort -integer [dict keys $slices]] {
+  set centre [dict get $slice_centre $index]
+  band_region capture_$index [expr {$centre - $capture_width / 2}] [expr {$centre + $capture_width / 2}] \
+    {*}$south_inner [list [format {^u_crossbar/g_capture\\\[%d\\\]\.} $index]]
+}
+
+# ----------------------------------------------------------------------------
+# Decoder ports, next to their pins
+# ----------------------------------------------------------------------------
+
+# Each port's window of slots and its port registers sit above the port's
+# pins in the outer half of the south band. Left free, the placer drew each
+# window towards the lanes of one pair, up to 500 um from its pins (run 10).
+# The crossbar keeps the ports' registers in vectors, whose bits are counted
+# out here.
+set port_span [microns 100.0]
+set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+set port_widths {dec_data 64 dec_tag 8 read_pointer 5 dec_last 1 out_valid 1 port_taken 1 port_block_out 1 start_pulse 1}
+for {set port 0} {$port < 4} {incr port} {
+  set members {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp [format {^u_crossbar/g_port\\\[%d\\\]\.} $port] $name]} {
+      lappend members $inst
+    } elseif {[regexp {^u_crossbar/([a-z_]+)\\\[(\d+)\\\]} $name -> vector bit] && [dict exists $port_widths $vector]} {
+      if {$bit / [dict get $port_widths $vector] == $port} {
+        lappend members $inst
+      }
+    }
+  }
+  set left [expr {$die_middle + ($port - 2) * $port_span}]
+  make_region port_$port $left [expr {$left + $port_span}] {*}$south_outer $members
 }

@@ -11,11 +11,14 @@ set middle [expr {$width / 2}]
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - $stream_span / 2}] [expr {$middle + $stream_span / 2}]] \
   -pin_names [get_ports s_axis_*]
 
-# Decoder port k is centred at (2k + 1) / 8 of the width on the south edge.
-set port_span 12.0
+# The four decoder ports leave side by side at the middle of the south edge,
+# port 0 at the west. Each port takes beats from the lane stages of all three
+# pairs, and from ports spread at (2k + 1) / 8 of the width the lanes of the
+# far pair were 600 to 950 um away (run 10, -683 ps at placement).
+set port_span 100.0
 foreach port {0 1 2 3} {
-  set centre [expr {(2 * $port + 1) * $width / 8}]
-  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$centre - $port_span / 2}] [expr {$centre + $port_span / 2}]] \
+  set left [expr {$middle + ($port - 2) * $port_span}]
+  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" $left [expr {$left + $port_span}]] \
     -pin_names [get_ports dec${port}_*]
 }
 

@@ -1,0 +1,236 @@
+# ----------------------------------------------------------------------------
+# post_cts.tcl  Slice clock taps of the top, on the built tree
+# ----------------------------------------------------------------------------
+
+# flow/deint/pre_cts.tcl took the slices' clock pins off the tree builder's
+# sinks. A slice's port registers are clocked a slice latency L after its pin,
+# which the slice's view gives (midway between its minimum and maximum clock
+# tree path). Each slice now hangs on the register tree at a buffer near its
+# pin that comes a little ahead of the mean arrival at the top's registers
+# less L, at SS, and a chain at its tap makes up the rest.
+source /opt/signoff/sdc.tcl
+
+# The flow sources this file inside a procedure, so the names that the
+# procedures below share are global.
+global order latency slices
+
+set block      [ord::get_db_block]
+set units      [$block getDbUnitsPerMicron]
+set tap_cell   BUFx8_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
+
+# ============================================================================
+# Measures
+# ============================================================================
+
+# Slice latency L at a corner, in ps, from the slice's view
+proc view_latency {lib_file} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set found {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type\\s*:\\s*$type\\s*;\[^v\]*values\\s*\\(\\s*\"(\[0-9.eE+-\]+)\"" $text -> value]} {
+      utl::error FLW 974 "$lib_file has no $type"
+    }
+    lappend found $value
+  }
+  return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+
+# Mean arrival at the top's registers of clk, in ps, at each corner
+proc register_mean {} {
+  set latencies [::clock_arrival::latencies]
+  if {![dict exists $latencies clk]} {
+    utl::error FLW 975 "no register of clk has a clock arrival"
+  }
+  set sums {}
+  set count 0
+  dict for {pin corners} [dict get $latencies clk] {
+    dict for {corner seconds} $corners {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $seconds}]
+    }
+    incr count
+  }
+  return [dict map {corner total} $sums {expr {$total / $count * 1e12}}]
+}
+
+# Arrival of clk at a pin, in ps, at each corner; with quiet set, nothing
+# where clk does not reach
+proc pin_arrival {name {quiet 0}} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    utl::error FLW 976 "no pin $name"
+  }
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $found clk]} {
+    if {$quiet} {
+      return {}
+    }
+    utl::error FLW 977 "clk does not reach $name"
+  }
+  return [dict map {corner seconds} [dict get $found clk] {expr {$seconds * 1e12}}]
+}
+
+# ============================================================================
+# Slices and their latency
+# ============================================================================
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "deint_slice"} {
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} {
+      utl::error FLW 978 "[$inst getName]/clk is already connected"
+    }
+    set box [$pin getBBox]
+    dict set slices [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set order [lsort [dict keys $slices]]
+
+set latency {}
+foreach corner {slow fast} {
+  set file [lindex [glob -nocomplain $::env(SLICE_VIEWS)/deint_slice_$corner.lib] 0]
+  if {$file eq ""} {
+    utl::error FLW 980 "no slice view for corner $corner"
+  }
+  dict set latency $corner [view_latency $file]
+}
+
+proc report_branch {label} {
+  global order latency
+  set mean [register_mean]
+  dict for {corner value} $mean {
+    set line [format "%s, %s: registers %.1f ps, slice port registers" $label $corner $value]
+    foreach name $order {
+      set pin [dict get [pin_arrival $name/clk] $corner]
+      append line [format " %.0f" [expr {$pin + [dict get $latency $corner]}]]
+    }
+    utl::info FLW 981 $line
+  }
+}
+
+# ============================================================================
+# Taps on the register tree
+# ============================================================================
+
+# Each slice hangs on the tree builder's buffer within 150 um of its clock pin
+# (else up to 900 um) whose output, with the tap and a repeater every 100 um on
+# the way to the pin, comes latest but still 10 ps ahead of the target. The
+# slice then shares the trunk with the registers around it, so its clock
+# follows theirs from corner to corner.
+set tap_y [expr {[lindex [dict get $slices [lindex $order 0]] 1] + round(1.62 * $units)}]
+set mean [dict get [register_mean] slow]
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  lappend tree_buffers $inst
+}
+foreach name $order {
+  lassign [dict get $slices $name] pin_x pin_y
+  set target [expr {$mean - [dict get $latency slow] - 10.0}]
+  set best ""
+  set best_arrival -1e9
+  foreach reach {150.0 300.0 450.0 600.0 900.0} {
+    foreach inst $tree_buffers {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$distance > round($reach * $units)} continue
+      set arrivals [pin_arrival [$inst getName]/Y 1]
+      if {$arrivals eq ""} continue
+      # The tap and a repeater every 100 um take about 45 ps each at SS.
+      set ready [expr {[dict get $arrivals slow] + 45.0 * (1 + int($distance / round(100.0 * $units)))}]
+      if {$ready <= $target && $ready > $best_arrival} {
+        set best $inst
+        set best_arrival $ready
+      }
+    }
+    if {$best ne ""} break
+  }
+  if {$best eq ""} {
+    utl::error FLW 985 "no tree buffer near $name comes ahead of [format %.0f $target] ps"
+  }
+  set tree_net [[$best findITerm Y] getNet]
+  [[$block findInst $name] findITerm clk] connect $tree_net
+  estimate_parasitics -placement
+  set index [string map {u_slice_ ""} $name]
+  set box [$best getBBox]
+  set core [$block getCoreArea]
+  set from_x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set from_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set distance [expr {abs($from_x - $pin_x) + abs($from_y - $pin_y)}]
+  set hops [expr {int($distance / round(100.0 * $units))}]
+  set net [$tree_net getName]
+  utl::info FLW 986 [format "%s: tap from (%.1f, %.1f) to (%.1f, %.1f) um, %d repeaters" $name \
+    [ord::dbu_to_microns $from_x] [ord::dbu_to_microns $from_y] [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y] $hops]
+  for {set hop 0} {$hop <= $hops} {incr hop} {
+    # From the tree buffer along the band towards the pin, the last at the pin
+    set fraction [expr {$hops == 0 ? 1.0 : double($hop) / $hops}]
+    set x [expr {round($from_x + $fraction * ($pin_x - $from_x))}]
+    set y [expr {$hop == 0 ? $from_y : $tap_y}]
+    set buffer_name [expr {$hop == 0 ? "slice_clock_tap_$index" : "slice_clock_tap_${index}_$hop"}]
+    insert_buffer -net $net -load_pins [get_pins $name/clk] -buffer_cell $tap_cell \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer_name -net_name $buffer_name
+    set net $buffer_name
+  }
+  utl::info FLW 979 [format "%s: tap on %s, %.0f ps at the pin expected, target %.0f ps" $name [$best getName] $best_arrival $target]
+}
+estimate_parasitics -placement
+report_branch "slices tapped"
+
+# ============================================================================
+# Padding of each slice
+# ============================================================================
+
+# Each tap drives its slice's pin through a chain sized by the gap, measured
+# again after each round, until the slice's port registers are within 10 ps
+# of the top's registers at SS.
+# The slices' pins are no registers, so the padding leaves the mean alone.
+set mean [dict get [register_mean] slow]
+foreach name $order {
+  set index [string map {u_slice_ ""} $name]
+  set tap_net [[[[$block findInst $name] findITerm clk] getNet] getName]
+  set pin_x [ord::dbu_to_microns [lindex [dict get $slices $name] 0]]
+  set padded 0
+  set per_buffer 20.0
+  for {set round 0} {$round < 5} {incr round} {
+    set ready [expr {[dict get [pin_arrival $name/clk] slow] + [dict get $latency slow]}]
+    set gap [expr {$mean - $ready}]
+    if {$gap < 10.0} break
+    # The first round goes 70% of the way, since a chain cannot be shortened.
+    set share [expr {$round == 0 ? 0.7 : 1.0}]
+    set count [expr {max(1, int(floor($share * $gap / $per_buffer)))}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -net $tap_net -load_pins [get_pins $name/clk] -buffer_cell $delay_cell \
+        -location [list $pin_x [ord::dbu_to_microns $tap_y]] \
+        -buffer_name slice_clock_pad_${index}_$padded -net_name slice_clock_pad_${index}_$padded
+      set tap_net slice_clock_pad_${index}_$padded
+      incr padded
+    }
+    estimate_parasitics -placement
+    set after [expr {$mean - ([dict get [pin_arrival $name/clk] slow] + [dict get $latency slow])}]
+    if {$gap > $after} {
+      set per_buffer [expr {($gap - $after) / $count}]
+    }
+  }
+  utl::info FLW 984 "$name: $padded delay buffers at its tap"
+}
+report_branch "slices padded"
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+
+# The lane-to-port and allocator paths miss by 300 to 530 ps at placement
+# (run 10), which no repair can mend. The repair after the tree works on the
+# worst path alone and then on hold, so that it ends; in run 08 its full
+# setup pass had not moved after 15 minutes.
+set ::env(TNS_END_PERCENT) 0
