@@ -206,3 +206,28 @@ yet.
        each corner, and the specification gives the neighbours the insertion
        they must match at SS and FF (section 5).
      - ``signoff`` timing in both modes, port items.
+   * - DR-23
+     - The lane stage of each pair feeds every port's window and port
+       register in one cycle, and each slice's capture state feeds the
+       allocator in the middle of the north band in one cycle. With the ports
+       anywhere on the south edge, the far pair's lanes are 430 to 600 um from
+       a port, and slice 5's reset stage is 700 um from ``block_finished[5]``.
+     - high
+     - Open. Both paths need a register stage across the strip, as the
+       distributor has: one between the lanes and the port windows, and one
+       on the allocator's per-slice events and grants. Both add a cycle to
+       the output latency and to the allocator's grant lead, so the bench
+       must cover them again.
+     - Top placement, run 10: -532.9 ps (allocator) and -311.0 ps (lanes) at
+       SS with ideal clocks.
+   * - DR-24
+     - The clock insertion budget of 0.8 ns at SS cannot hold on a 1.3 mm
+       strip fed at its west end: the tree builder's tree over the top's own
+       registers reaches them at about 1.6 ns.
+     - medium
+     - Open. The budget is a plan figure, not a limit. The slices hang on the
+       register tree (``flow/deint/post_cts.tcl``), so insertion counts once
+       at the block's pins, and the port budgets count from the mean arrival
+       at the port registers (DR-22). A tree of wider wires on M6 and M7 is
+       the next step.
+     - Run 12, clock latencies at SS and FF.

@@ -418,10 +418,25 @@ the slice outline (``flow/deint/outline.py``). The six slices sit in one row,
 ``u_slice_0`` at the west, with channels of 8.63 um between them. A north band
 of 25.4 um carries the stream broadcast and a south band of 25.7 um the decoder
 port buses. The west end of 40 um holds the register block and the entry of
-clock, AXI4-Lite and scan. The stream enters at the middle of the north edge,
-and decoder port k leaves at (2k+1)/8 of the width on the south edge. Over a
-slice the top routes only on M7, so every east-west signal and the clock trunk
-run in the bands. M8 and M9 carry power.
+clock, AXI4-Lite and scan. Over a slice the top routes only on M7, so every
+east-west signal and the clock trunk run in the bands. M8 and M9 carry power.
+
+The stream enters at the middle of the north edge. The four decoder ports
+leave side by side at the middle of the south edge, 100 um each, port 0 at the
+west, because each port takes beats from the lanes of all three pairs. Each
+band is split in height for placement. The half next to the slices holds the
+stages that serve one pair or one slice: the stream bus's pair stages (200 um
+wide, centred on the pair) in the north band, and the capture buffers (150 um,
+centred on the slice) and lane stages (between a pair's two capture buffers)
+in the south band. The outer half holds the stream's input stages and each
+port's window and port registers above the port's pins. The reset stages of
+each slice and port are set at equal steps between the west end and their
+slice's reset pin or their port.
+
+The clock tree is built over the top's own registers and clock gates. Each
+slice then hangs on that tree at a buffer near its clock pin, and a chain at
+the tap delays the slice's pin to the registers' mean arrival less the slice's
+own latency to its port registers, at SS.
 
 6.4 RTL freeze
 --------------
