@@ -16,41 +16,49 @@ with the per-bank registers in the channels and the read logic in the centre.
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS at 943 ps and has had
-its first whole sign-off run. The top is synthesized and placed on the slice's
-views and has its first clock tree, which misses its budget by far, so it has
-no routed layout yet. The table gives the targets against the measured
-results, each with the run that gave it.
+The design is not signed off. The slice is routed to GDS at 943 ps, with setup
+and hold met at every corner, and its whole sign-off run leaves three items
+open (run 11). The top is synthesized, placed on a floorplan built from the
+data flow and given its clock tree on the routed slice's views. Its placed
+timing misses by about 0.5 ns on paths that cross half the strip in one cycle,
+which need RTL pipelining (design review DR-23). The table gives the targets
+against the measured results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit de05301 |
-| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit de05301 |
-| Harsh mix (one 8,192 block in eight) | stated, no bar | 32,000 in, 28,638 out | `+test=harsh`, commit de05301 |
-| Saturated ports, N = 4,608 back to back | no gap | 8 gap cycles in 12 blocks (open, DR-19) | `+test=cases`, commit de05301 |
-| Testbench, 12 runs | all pass, under 40 s | 11 pass, cases fails (listed), 25.8 s of simulation | commit de05301 |
-| Mutants, all and control | 26 of 30, 14 of 20 | slice 29 and 20; top not measured while cases fails | slice run 09 |
-| Coverage, lines and branches | 90% | slice 100% and 99.6%; top not measured while cases fails | slice run 09 |
-| Slice cells at synthesis | about 22,000 | 46,564 | run 07 |
-| Top cells at synthesis | about 14,000 | 48,317 | run 08 |
-| Slice setup at SS, routed, end of life | met | met in both modes | run 09 |
-| Slice hold at SS and FF, routed | met | -2.4 ps, 2 SRAM data inputs (open) | run 09 |
-| Top setup WNS at SS, placed, ideal clock | -47 ps or better | -272.6 ps (open) | run 08 |
-| Clock insertion, top | 0.8 ns at SS | 1.00 to 2.26 ns, skew 1.26 ns (open) | run 08 |
-| Clock trunk on M5 and M6, slice | at least 95% of length | 86.8% (open) | run 09 |
-| Slice utilization | 52% | 52.2% placed, 57.7% routed | runs 07 and 09 |
+| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit 81b3379 |
+| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit 81b3379 |
+| Harsh mix (one 8,192 block in eight) | stated, no bar | 32,000 in, 28,638 out | `+test=harsh`, commit 81b3379 |
+| Saturated ports, N = 4,608 back to back | no gap | 8 gap cycles in 12 blocks (open, DR-19) | `+test=cases`, commit 81b3379 |
+| Testbench, 12 runs | all pass, under 40 s | 11 pass, cases fails (listed) | commit 81b3379 |
+| Mutants, all and control | 26 of 30, 14 of 20 | slice 29 and 20; top not measured while cases fails | run 11 |
+| Coverage, lines and branches | 90% | slice passes; top not measured while cases fails | run 11 |
+| Slice cells at synthesis | about 22,000 | 46,548, 42,760 without buffers (sign-off's size check passes) | run 11 |
+| Top cells at synthesis | about 14,000 | 48,317, not yet judged by sign-off | run 08 |
+| Slice setup at SS, routed, end of life | met | +9.1 ps | run 11 |
+| Slice hold, routed | met | +5.0 ps at FF | run 11 |
+| Slice clock-pin slew | 60 ps | 162 ps at SS on 83 leaf pins (open) | run 11 |
+| Slice IR drop | 0.6% | 0.30% | run 11 |
+| Slice power at TT | stated | 29.3 mW | run 11 |
+| Top setup WNS at SS, placed, ideal clock | -47 ps or better | -532.9 ps (open, DR-23) | run 10 |
+| Clock insertion, top, at SS | 0.8 ns (plan) | 1.66 ns at the registers (open, DR-24) | run 12 |
+| axil_clk to clk at the register block | within 50 ps | 5.6 ps at SS, 1.1 ps at FF | run 12 |
+| Slice port registers against the top's | balanced | -9 to +42 ps at SS, +8 to +43 ps at FF | run 12 |
+| Clock trunk on M5 and M6, slice | at least 95% of length | 87.7% (open) | run 11 |
+| Slice utilization | 52% | 47.6% placed cells, 57.7% with macros and halos | run 11 |
 | Channels between slices | at most 10 um | 8.63 um | run 08 |
 | Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
-| SLVT share | at most 35% | slice 16.9% | run 09 |
-| Slice sign-off | SIGNOFF PASS | not passed, see run 09 and signoff/pending | run 09 |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not run | |
+| SLVT share | at most 35% | slice 17.0% | run 11 |
+| Slice sign-off | SIGNOFF PASS | 22 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | run 11 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | not yet run | |
 
-Closed: the function of the slice (bench, mutants, coverage), the sustained
-rate in both directions, and the slice's setup at 943 ps after routing. Open:
-the port gaps of design review DR-19, which keep the top's bench, coverage and
-mutants from passing; the cell counts at both levels; the slice's clock slews
-at its SRAM clock gates, its trunk layers and its last hold misses; the top's
-clock tree, routing and sign-off.
+Closed: the function of the slice (bench, gate-level runs, mutants,
+coverage), its timing at every corner after routing, its IR drop, and the
+sustained rate in both directions. Open: the port gaps of design review DR-19,
+which keep the top's bench, coverage and mutants from passing; the top's
+half-strip paths (DR-23) and clock insertion (DR-24); the slice's clock-pin
+slew, trunk layers and last spacing faults; the cell counts at both levels;
+the top's routing and sign-off.
 
 ## Documents
 
@@ -78,6 +86,7 @@ from `signoff` counts as signed off.
 | `make slice-final` | the slice to GDS, with its layout picture |
 | `make slice-abstract` | the slice's LEF and its Liberty view for each corner, each corner in a session of its own |
 | `make top-final` | the top to GDS on the slice's views |
+| `make power-sources` | writes the top's bump feed points for sign-off's IR analysis (signoff/deint.power.toml) |
 | `make slice-placed-report`, `make top-placed-report` | placed timing, congestion and picture |
 
 `build/` holds every result and is rebuilt from the committed files. A flow
