@@ -50,3 +50,30 @@ clock gate, whose clock comes about 300 ps after the mean arrival at the port
 registers, which the input budgets count from. The tree builder balances the
 gated branches coarsely; the port registers behind gates need a tap of their
 own, as the slices have.
+
+Global routing
+==============
+
+Global routing did not converge and was stopped after 10 of its 30 extra
+passes. The overflow listed in the congestion report (its first 20,000
+places) grew from 173,107 at the 5th pass to 259,717 at the 10th. At the 5th
+pass it lay here:
+
+=================================== ==================
+Place                               Overflow
+=================================== ==================
+south band, x = 400 to 900 um       horizontal, 84,149 in the band as a whole
+channels between slices 1 to 4      vertical, 47,239 over the slice row
+north band                          11,928
+=================================== ==================
+
+The four ports' windows at the middle of the south band take the lanes of all
+three pairs, about 240 wires a port, and the allocator in the north band talks
+to every capture buffer through the channels between the middle slices. A band
+of 25.7 um has about 960 horizontal tracks after the derating, and the middle
+of the south band needs more. The same crossbar structure that misses timing
+(DR-23) cannot be routed with the ports at the middle; a register stage per
+pair and windows spread along the band would lower both the wire count at the
+middle and the path length.
+
+Not run: detailed routing, GDS and sign-off of the top.
