@@ -28,7 +28,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 09    slice sign-off            sign-off       met       0           -2.4      n/a      12    28,162 (die)
 10    top floorplan variants    placement      -532.9    -353.8      -0.9      n/a      n/a   256,415 (die)
 11    slice clock gates, hold   sign-off       +9.1      0           +5.0      0        12    28,162 (die)
-12    top clock tree, routing   clock tree     -739.7    -279.3      -298.7    n/a      n/a   256,415 (die)
+12    top clock tree, routing   global route   -739.7    -279.3      -298.7    open     n/a   256,415 (die)
 ===== ========================= ============== ========= =========== ========= ======== ===== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:

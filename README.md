@@ -21,7 +21,9 @@ and hold met at every corner, and its whole sign-off run leaves three items
 open (run 11). The top is synthesized, placed on a floorplan built from the
 data flow and given its clock tree on the routed slice's views. Its placed
 timing misses by about 0.5 ns on paths that cross half the strip in one cycle,
-which need RTL pipelining (design review DR-23). The table gives the targets
+and its global routing overflows where those paths converge, in the middle of
+the south band. Both need RTL pipelining of the crossbar and allocator (design
+review DR-23). The table gives the targets
 against the measured results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
@@ -50,7 +52,7 @@ against the measured results, each with the run that gave it.
 | Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
 | SLVT share | at most 35% | slice 17.0% | run 11 |
 | Slice sign-off | SIGNOFF PASS | 22 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | run 11 |
-| Top routing, GDS, sign-off | SIGNOFF PASS | not yet run | |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing does not converge (overflow in the south band's middle); not routed | run 12 |
 
 Closed: the function of the slice (bench, gate-level runs, mutants,
 coverage), its timing at every corner after routing, its IR drop, and the
