@@ -23,7 +23,12 @@ if {[info exists ::env(BALANCE_TCL)]} {
   estimate_parasitics -placement
 }
 
-repair_timing_helper
+# A level may hold the repair to some of its kinds (post_cts_repair_args).
+if {[info exists ::post_cts_repair_args]} {
+  repair_timing_helper {*}$::post_cts_repair_args
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 global_connect

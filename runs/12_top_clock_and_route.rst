@@ -10,8 +10,9 @@ Run 12: Top Clock Tree with Slice Taps, and Routing
 The top of commit 8b2022f was synthesized and placed on variant D of run 10,
 on the views of the routed slice of run 11, with 8 threads to placement and
 12 from the clock tree on. Setup is repaired at placement ahead of the tree
-(``flow/deint/pre_cts.tcl``); after the tree and at global routing only hold
-is repaired.
+(``flow/deint/pre_cts.tcl``), and after the tree only hold is repaired. Global
+routing is set to repair hold alone too (``flow/deint/pre_grt.tcl``), but did
+not reach its repair, so that setting is untried.
 
 Clock tree
 ==========

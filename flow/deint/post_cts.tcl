@@ -230,7 +230,8 @@ report_branch "slices padded"
 # ============================================================================
 
 # The lane-to-port and allocator paths miss by 300 to 530 ps at placement
-# (run 10), which no repair can mend. The repair after the tree works on the
-# worst path alone and then on hold, so that it ends; in run 08 its full
-# setup pass had not moved after 15 minutes.
-set ::env(TNS_END_PERCENT) 0
+# (run 10), which no repair can mend, and the setup repair ahead of the tree
+# (flow/deint/pre_cts.tcl) has done what it can. After the tree only hold is
+# repaired: a setup repair held to the worst path alone was still at it after
+# 15 minutes (run 12), as a full one was in run 08.
+set ::post_cts_repair_args {-hold}

@@ -1,6 +1,13 @@
 # ----------------------------------------------------------------------------
-# pre_grt.tcl  Repair effort at global routing of the top
+# pre_grt.tcl  Hold repair alone at global routing of the top
 # ----------------------------------------------------------------------------
 
-# As after the tree: the worst setup path alone, then hold (run 10).
-set ::env(TNS_END_PERCENT) 0
+# As after the tree (flow/deint/post_cts.tcl), the repair at global routing
+# mends hold only. The flow's step calls repair_timing_helper without
+# arguments, so the helper is wrapped here.
+if {[info commands ::flow_repair_timing_helper] eq ""} {
+  rename ::repair_timing_helper ::flow_repair_timing_helper
+  proc ::repair_timing_helper {args} {
+    ::flow_repair_timing_helper -hold {*}$args
+  }
+}
