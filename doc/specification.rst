@@ -219,8 +219,9 @@ R2     SRAM read, lane select, register                                  2
 R3     reorder buffer write                                              3
 R4     in-order retire to the slice output register                      4
 T1     top capture buffer                                                5
-T2     crossbar bus                                                      6
-T3     decoder port register                                             7
+T2     crossbar lane next to the pair                                    6
+T3     crossbar bus stage next to the port                               7
+T4     decoder port register                                             8
 ====== ================================================================= =======================
 
 R0 looks at the 16 linear addresses from the pointer, modulo M, marks those
@@ -243,7 +244,7 @@ and two queue heads), so a queue head can wait one more cycle. The reorder
 buffer holds ``REORDER_GROUPS`` groups and retires them in order.
 
 A group that met no busy bank reaches the slice output register 4 cycles after
-issue and the decoder port register 7 cycles after issue, within the limit of
+issue and the decoder port register 8 cycles after issue, within the limit of
 10. An assertion in the read unit checks the first figure on every such group
 whose older groups have retired and which has an output credit. A group that
 waited is later by its wait, at most ``QUEUE_DEPTH`` cycles.
@@ -270,7 +271,7 @@ is taken at the pins and returned if the beat is discarded.
 
 The allocator gives a decoder port to a whole block. The top counts the beats
 left of each port's block. A port is free when that count, which lags by two
-cycles, is at most the free level of 18: the 13 cycles from grant to the first
+cycles, is at most the free level of 19: the 14 cycles from grant to the first
 beat at the port, the lag, and 3 beats of margin that let the capture buffer
 fill ahead of the switch. A free port goes to the oldest ready block whose slice
 can start reading it soon, lowest port first, one grant a cycle. A slice can
@@ -283,7 +284,10 @@ passed only by older blocks from then on, so no block waits without bound. The
 waiting blocks, at most two a slice, are ordered by an age matrix.
 
 Each port has a pipelined AND-OR bus along the south band, with one lane for
-each pair of slices. Blocks must start on the ports in grant order, which is
+each pair of slices. The lane register sits next to its pair and a bus stage
+next to the port, so that the wire across the band carries no logic in its
+cycle. Each capture buffer takes the allocator's grants through a register
+stage of its own. Blocks must start on the ports in grant order, which is
 arrival order among the blocks whose slices can start, although the slices sit
 at different distances. Each beat therefore carries its position along the
 port, and the port register takes beats in position order from 8 slots. The
@@ -300,8 +304,8 @@ slice and port.
 Path                                      Latency
 ========================================= ==========================================
 stream pins to slice input register       3 cycles
-slice output register to port register    3 cycles
-grant to first beat at the port           13 cycles
+slice output register to port register    4 cycles
+grant to first beat at the port           14 cycles
 status and events to registers            3 cycles
 ``CTRL`` to the distributor               2 cycles
 core reset release to slices              5 cycles, and 2 more inside the slice

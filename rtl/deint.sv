@@ -92,9 +92,9 @@ module deint
   // Cycles from the grant register to the first beat in the port register:
   // slice stage, the slice from blk_grant to rd_valid at its pins (input
   // register, R0 to R4, output register, one cycle more when the first group
-  // waits for the previous block's reads), then T1 to T3
+  // waits for the previous block's reads), then T1 to T3 with the bus stage
   localparam int SLICE_GRANT_LATENCY = 8;
-  localparam int GRANT_LEAD          = 1 + SLICE_GRANT_LATENCY + 3;
+  localparam int GRANT_LEAD          = 1 + SLICE_GRANT_LATENCY + 4;
 
   // A port is free once the beats it owes cover the lead. The last beat of a
   // block is taken at the edge that loads the next one, and port_left leaves
@@ -634,11 +634,7 @@ module deint
   logic [NUM_SLICES-1:0] grant_valid;
   logic [1:0]            grant_port;
   logic [4:0]            grant_position;
-  logic [NUM_SLICES-1:0] crossbar_grant_valid;
-  logic [1:0]            crossbar_grant_port;
-  logic [4:0]            crossbar_grant_position;
   logic [5:0]            grant_sequence;
-  logic [5:0]            crossbar_grant_sequence;
 
   deint_stage #(.WIDTH(NUM_SLICES + NUM_PORTS), .DEPTH(RETURN_STAGES)) u_progress (
     .clk      (clk),
@@ -666,12 +662,6 @@ module deint
     .grant_sequence (grant_sequence)
   );
 
-  deint_stage #(.WIDTH(NUM_SLICES + 2 + 5 + 6), .DEPTH(GRANT_STAGES)) u_grant (
-    .clk      (clk),
-    .data_in  ({grant_valid, grant_port, grant_position, grant_sequence}),
-    .data_out ({crossbar_grant_valid, crossbar_grant_port, crossbar_grant_position, crossbar_grant_sequence})
-  );
-
   // ==========================================================================
   // Crossbar
   // ==========================================================================
@@ -683,9 +673,10 @@ module deint
   logic [NUM_PORTS-1:0]             dec_ready;
 
   deint_crossbar #(
-    .NUM_SLICES  (NUM_SLICES),
-    .RD_CREDITS  (RD_CREDITS),
-    .VIEW_STAGES (VIEW_STAGES)
+    .NUM_SLICES   (NUM_SLICES),
+    .RD_CREDITS   (RD_CREDITS),
+    .VIEW_STAGES  (VIEW_STAGES),
+    .GRANT_STAGES (GRANT_STAGES)
   ) u_crossbar (
     .clk            (clk),
     .rst_n          (allocator_rst_n),
@@ -698,10 +689,10 @@ module deint
     .rd_tag         (rd_tag),
     .rd_last        (rd_last),
     .rd_credit      (rd_credit),
-    .grant_valid    (crossbar_grant_valid),
-    .grant_port     (crossbar_grant_port),
-    .grant_position (crossbar_grant_position),
-    .grant_sequence (crossbar_grant_sequence),
+    .grant_valid    (grant_valid),
+    .grant_port     (grant_port),
+    .grant_position (grant_position),
+    .grant_sequence (grant_sequence),
     .beat_captured  (beat_captured),
     .block_finished (block_finished),
     .port_taken     (port_taken),

@@ -5,9 +5,10 @@
 module deint_crossbar
   import deint_pkg::*;
 #(
-  parameter int NUM_SLICES  = 6,
-  parameter int RD_CREDITS  = 8,
-  parameter int VIEW_STAGES = 2
+  parameter int NUM_SLICES   = 6,
+  parameter int RD_CREDITS   = 8,
+  parameter int VIEW_STAGES  = 2,
+  parameter int GRANT_STAGES = 1
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,
@@ -69,6 +70,9 @@ module deint_crossbar
   logic [NUM_PAIRS-1:0][NUM_PORTS-1:0]                 lane_valid;
   logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][POSITION_W-1:0] lane_position;
   logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][ITEM_W-1:0]     lane_item;
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0]                 bus_valid;
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][POSITION_W-1:0] bus_position;
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][ITEM_W-1:0]     bus_item;
 
   logic [NUM_PORTS-1:0][POSITION_W-1:0]  read_pointer;
   logic [NUM_PORTS-1:0]                  out_valid;
@@ -101,15 +105,25 @@ module deint_crossbar
     logic                  head_last;
     logic [NUM_PORTS-1:0]  window_open;
 
+    // The entries and slots below keep their flops in this module, so that
+    // synthesis can fold each flop's output inverter into the read multiplexer
     for (genvar entry = 0; entry < RD_CREDITS; entry++) begin : g_entry
-      deint_data_register #(.WIDTH(BEAT_W)) u_entry (
-        .clk      (clk),
-        .in_reset (!slice_rst_n[s]),
-        .scan_en  (scan_en),
-        .enable   (rd_valid[s] && (write_index == ENTRY_W'(entry))),
-        .data_in  ({rd_last[s], rd_tag[s], rd_data[s]}),
-        .data_out (entries[entry])
+      logic              entry_clk;
+      logic [BEAT_W-1:0] value;
+
+      deint_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (rd_valid[s] && (write_index == ENTRY_W'(entry))),
+        .force_on  (!slice_rst_n[s]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
       );
+
+      always_ff @(posedge entry_clk) begin
+        value <= {rd_last[s], rd_tag[s], rd_data[s]};
+      end
+
+      assign entries[entry] = value;
     end
 
     assign head_beat        = entries[read_index];
@@ -132,11 +146,23 @@ module deint_crossbar
                   && (info_fill != 2'd0)
                   && window_open[head_port[s]];
 
+    // Grant stage next to the capture buffer
+    logic                  slice_granted;
+    logic [1:0]            slice_grant_port;
+    logic [POSITION_W-1:0] slice_grant_position;
+    logic [SEQUENCE_W-1:0] slice_grant_sequence;
+
+    deint_stage #(.WIDTH(1 + 2 + POSITION_W + SEQUENCE_W), .DEPTH(GRANT_STAGES)) u_grant (
+      .clk      (clk),
+      .data_in  ({grant_valid[s], grant_port, grant_position, grant_sequence}),
+      .data_out ({slice_granted, slice_grant_port, slice_grant_position, slice_grant_sequence})
+    );
+
     always_ff @(posedge clk) begin
-      if (grant_valid[s]) begin
-        info_port[info_write]     <= grant_port;
-        info_position[info_write] <= grant_position;
-        info_sequence[info_write] <= grant_sequence;
+      if (slice_granted) begin
+        info_port[info_write]     <= slice_grant_port;
+        info_position[info_write] <= slice_grant_position;
+        info_sequence[info_write] <= slice_grant_sequence;
       end
     end
 
@@ -157,9 +183,9 @@ module deint_crossbar
         write_index       <= write_index + ENTRY_W'(rd_valid[s]);
         read_index        <= read_index + ENTRY_W'(pop[s]);
         buffer_fill[s]    <= buffer_fill[s] + (ENTRY_W + 1)'(rd_valid[s]) - (ENTRY_W + 1)'(pop[s]);
-        info_write        <= info_write ^ grant_valid[s];
+        info_write        <= info_write ^ slice_granted;
         info_read         <= info_read ^ (pop[s] && head_last);
-        info_fill         <= info_fill + 2'(grant_valid[s]) - 2'(pop[s] && head_last);
+        info_fill         <= info_fill + 2'(slice_granted) - 2'(pop[s] && head_last);
         rd_credit[s]      <= pop[s];
         beat_captured[s]  <= rd_valid[s];
         block_finished[s] <= pop[s] && head_last;
@@ -171,8 +197,8 @@ module deint_crossbar
           position <= position + POSITION_W'(1);
         end else if (pop[s] && (info_fill == 2'd2)) begin
           position <= info_position[!info_read];
-        end else if (grant_valid[s] && ((info_fill == 2'd0) || (pop[s] && (info_fill == 2'd1)))) begin
-          position <= grant_position;
+        end else if (slice_granted && ((info_fill == 2'd0) || (pop[s] && (info_fill == 2'd1)))) begin
+          position <= slice_grant_position;
         end
       end
     end
@@ -181,7 +207,7 @@ module deint_crossbar
                      !(rd_valid[s] && (buffer_fill[s] == (ENTRY_W + 1)'(RD_CREDITS))))
       else $error("capture buffer of slice %0d overrun", s);
     assert property (@(posedge clk) disable iff (!slice_rst_n[s])
-                     !(grant_valid[s] && (info_fill == 2'd2)))
+                     !(slice_granted && (info_fill == 2'd2)))
       else $error("third granted block in capture buffer of slice %0d", s);
     assert property (@(posedge clk) disable iff (!slice_rst_n[s])
                      !((buffer_fill[s] != '0) && (info_fill == 2'd0)))
@@ -189,7 +215,7 @@ module deint_crossbar
   end
 
   // ==========================================================================
-  // Pair arbitration and T2 bus stage
+  // Pair arbitration, T2 lane and bus stages
   // ==========================================================================
 
   // The two slices of a pair share one lane to each port. When both offer a
@@ -295,14 +321,48 @@ module deint_crossbar
 
     assign bypass_load[k] = load && !slot_ready;
 
+    // Bus stage next to the port, so that no lane crosses the band with logic
+    // in the same cycle
+    for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_bus
+      logic                  stage_valid;
+      logic [POSITION_W-1:0] stage_position;
+      logic [ITEM_W-1:0]     stage_item;
+      logic                  stage_clk;
+
+      always_ff @(posedge clk) begin
+        if (!port_rst_n[k]) begin
+          stage_valid <= 1'b0;
+        end else begin
+          stage_valid <= lane_valid[p][k];
+        end
+      end
+
+      deint_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (lane_valid[p][k]),
+        .force_on  (!port_rst_n[k]),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+      );
+
+      always_ff @(posedge stage_clk) begin
+        stage_position <= lane_position[p][k];
+        stage_item     <= lane_item[p][k];
+      end
+
+      assign bus_valid[p][k]    = stage_valid;
+      assign bus_position[p][k] = stage_position;
+      assign bus_item[p][k]     = stage_item;
+    end
+
     // Every lane beat is written to the slot of its position. The beat at the
     // read pointer also goes straight to the port register when it may, and
     // its slot then stays empty.
     for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_lane_in
-      assign port_lane_valid[p]    = lane_valid[p][k];
-      assign port_lane_position[p] = lane_position[p][k];
-      assign port_lane_slot[p]     = lane_position[p][k][SLOT_W-1:0];
-      assign port_lane_item[p]     = lane_item[p][k];
+      assign port_lane_valid[p]    = bus_valid[p][k];
+      assign port_lane_position[p] = bus_position[p][k];
+      assign port_lane_slot[p]     = bus_position[p][k][SLOT_W-1:0];
+      assign port_lane_item[p]     = bus_item[p][k];
     end
 
     always_comb begin
@@ -345,14 +405,22 @@ module deint_crossbar
     end
 
     for (genvar slot = 0; slot < WINDOW; slot++) begin : g_slot
-      deint_data_register #(.WIDTH(ITEM_W)) u_slot (
-        .clk      (clk),
-        .in_reset (!port_rst_n[k]),
-        .scan_en  (scan_en),
-        .enable   (slot_write[slot]),
-        .data_in  (slot_in[slot]),
-        .data_out (slots[slot])
+      logic              slot_clk;
+      logic [ITEM_W-1:0] value;
+
+      deint_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (slot_write[slot]),
+        .force_on  (!port_rst_n[k]),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
       );
+
+      always_ff @(posedge slot_clk) begin
+        value <= slot_in[slot];
+      end
+
+      assign slots[slot] = value;
     end
 
     // The port register has a plain load enable, as dec_ready is on its path,
@@ -406,7 +474,7 @@ module deint_crossbar
 
     for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_check
       assert property (@(posedge clk) disable iff (!port_rst_n[k])
-                       !(lane_valid[p][k] && ((lane_position[p][k] - read_pointer[k]) >= POSITION_W'(WINDOW))))
+                       !(bus_valid[p][k] && ((bus_position[p][k] - read_pointer[k]) >= POSITION_W'(WINDOW))))
         else $error("beat for port %0d outside its window", k);
     end
     assert property (@(posedge clk) disable iff (!port_rst_n[k]) (slot_write & slot_full) == '0)
@@ -439,40 +507,47 @@ module deint_crossbar
 
   // A beat that finds no other beat ahead of it in the capture buffer, wins
   // its lane and is taken by the port register on arrival is in the port
-  // register three cycles after it left the slice output register. The probe
+  // register four cycles after it left the slice output register. The probe
   // registers only feed the assertion.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_latency
     localparam int PAIR = s / 2;
 
     logic                   probe_captured;
     logic                   probe_popped;
+    logic                   probe_staged;
     logic                   probe_arrived;
     logic [1:0]             probe_port;
+    logic [1:0]             probe_staged_port;
     logic [1:0]             probe_arrival_port;
     logic [POSITION_W-1:0]  probe_position;
-    logic [2:0][BEAT_W-1:0] probe_beat;
+    logic [POSITION_W-1:0]  probe_staged_position;
+    logic [3:0][BEAT_W-1:0] probe_beat;
 
     always_ff @(posedge clk) begin
       probe_captured <= rd_valid[s]
                      && ((buffer_fill[s] == '0) || ((buffer_fill[s] == (ENTRY_W + 1)'(1)) && pop[s]));
       probe_popped   <= probe_captured && pop[s];
-      probe_arrived  <= probe_popped
-                     && bypass_load[probe_port]
-                     && (read_pointer[probe_port] == probe_position)
-                     && (lane_position[PAIR][probe_port] == probe_position);
+      probe_staged   <= probe_popped;
+      probe_arrived  <= probe_staged
+                     && bypass_load[probe_staged_port]
+                     && (read_pointer[probe_staged_port] == probe_staged_position)
+                     && (bus_position[PAIR][probe_staged_port] == probe_staged_position);
       if (pop[s]) begin
         probe_port     <= head_port[s];
         probe_position <= head_position[s];
       end
-      probe_arrival_port <= probe_port;
-      probe_beat[0]      <= {rd_last[s], rd_tag[s], rd_data[s]};
-      probe_beat[1]      <= probe_beat[0];
-      probe_beat[2]      <= probe_beat[1];
+      probe_staged_port     <= probe_port;
+      probe_staged_position <= probe_position;
+      probe_arrival_port    <= probe_staged_port;
+      probe_beat[0]         <= {rd_last[s], rd_tag[s], rd_data[s]};
+      probe_beat[1]         <= probe_beat[0];
+      probe_beat[2]         <= probe_beat[1];
+      probe_beat[3]         <= probe_beat[2];
     end
 
     assert property (@(posedge clk) disable iff (!slice_rst_n[s] || !port_rst_n[probe_arrival_port])
                      !probe_arrived
-                     || (out_valid[probe_arrival_port] && (out_beat[probe_arrival_port] == probe_beat[2])))
+                     || (out_valid[probe_arrival_port] && (out_beat[probe_arrival_port] == probe_beat[3])))
       else $error("beat of slice %0d late at port %0d", s, probe_arrival_port);
   end
 
