@@ -289,7 +289,8 @@ ready again. A transfer can still complete at the first two edges, and its data
 is then dropped with the rest. No transfer completes from the third edge.
 The registers keep their
 values, counters and sticky bits included, and the AXI4-Lite port keeps
-working. ``STATUS`` bit 0 reads 1 while the core is in reset.
+working. ``STATUS`` bit 0 reads 1 while the core is in reset, five ``clk``
+cycles late (the synchronizer and three stages).
 
 An AXI4-Lite reset alone (``axil_rst_n``) returns every register, counter and
 sticky bit to its reset value. From just after the second ``axil_clk`` edge

@@ -80,7 +80,7 @@ module deint
   // every path between the west end, the centre and a slice has its stages
   localparam int RESET_STAGES   = 3;
   localparam int RETURN_STAGES  = 1;
-  localparam int EVENT_STAGES   = 2;
+  localparam int EVENT_STAGES   = 4;
   localparam int CONTROL_STAGES = 2;
   localparam int GRANT_STAGES   = 1;
   localparam int VIEW_STAGES    = 2;
@@ -165,6 +165,16 @@ module deint
     .clk      (clk),
     .data_in  (core_sync_n),
     .data_out (allocator_rst_n)
+  );
+
+  // The register block at the west end reads the core reset through stages
+  // of its own
+  logic register_rst_n;
+
+  deint_stage #(.WIDTH(1), .DEPTH(RESET_STAGES)) u_register_reset_stage (
+    .clk      (clk),
+    .data_in  (core_sync_n),
+    .data_out (register_rst_n)
   );
 
   // Registers use the AXI4-Lite reset, and so do counters and sticky bits
@@ -497,7 +507,7 @@ module deint
     .s_axil_rresp       (s_axil_rresp),
     .s_axil_rvalid      (s_axil_rvalid),
     .s_axil_rready      (s_axil_rready),
-    .core_in_reset      (!core_sync_n),
+    .core_in_reset      (!register_rst_n),
     .slice_busy         (slice_busy),
     .error_bits         (error_bits),
     .blocks_in          (blocks_in),

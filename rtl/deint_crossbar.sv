@@ -104,6 +104,13 @@ module deint_crossbar
     logic [BEAT_W-1:0]     head_beat;
     logic                  head_last;
     logic [NUM_PORTS-1:0]  window_open;
+    logic                  capture_rst_n;
+
+    // Local reset register, so that the reset's fanout has a cycle of its own
+    // inside the capture buffer's region
+    always_ff @(posedge clk) begin
+      capture_rst_n <= slice_rst_n[s];
+    end
 
     // The entries and slots below keep their flops in this module, so that
     // synthesis can fold each flop's output inverter into the read multiplexer
@@ -114,7 +121,7 @@ module deint_crossbar
       deint_clock_gate u_clock_gate (
         .clk       (clk),
         .enable    (rd_valid[s] && (write_index == ENTRY_W'(entry))),
-        .force_on  (!slice_rst_n[s]),
+        .force_on  (!capture_rst_n),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -167,7 +174,7 @@ module deint_crossbar
     end
 
     always_ff @(posedge clk) begin
-      if (!slice_rst_n[s]) begin
+      if (!capture_rst_n) begin
         write_index       <= '0;
         read_index        <= '0;
         buffer_fill[s]    <= '0;
@@ -203,13 +210,13 @@ module deint_crossbar
       end
     end
 
-    assert property (@(posedge clk) disable iff (!slice_rst_n[s])
+    assert property (@(posedge clk) disable iff (!capture_rst_n)
                      !(rd_valid[s] && (buffer_fill[s] == (ENTRY_W + 1)'(RD_CREDITS))))
       else $error("capture buffer of slice %0d overrun", s);
-    assert property (@(posedge clk) disable iff (!slice_rst_n[s])
+    assert property (@(posedge clk) disable iff (!capture_rst_n)
                      !(slice_granted && (info_fill == 2'd2)))
       else $error("third granted block in capture buffer of slice %0d", s);
-    assert property (@(posedge clk) disable iff (!slice_rst_n[s])
+    assert property (@(posedge clk) disable iff (!capture_rst_n)
                      !((buffer_fill[s] != '0) && (info_fill == 2'd0)))
       else $error("beat from slice %0d without a granted block", s);
   end
@@ -228,6 +235,12 @@ module deint_crossbar
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
     localparam int FIRST_SLICE = 2 * p;
     localparam int PAIR_SIZE   = (NUM_SLICES - FIRST_SLICE >= 2) ? 2 : 1;
+
+    logic lane_rst_n;
+
+    always_ff @(posedge clk) begin
+      lane_rst_n <= &slice_rst_n[FIRST_SLICE +: PAIR_SIZE];
+    end
 
     if (PAIR_SIZE == 2) begin : g_arbiter
       logic clash;
@@ -261,7 +274,7 @@ module deint_crossbar
       end
 
       always_ff @(posedge clk) begin
-        if (!slice_rst_n[FIRST_SLICE]) begin
+        if (!lane_rst_n) begin
           lane_valid[p][k] <= 1'b0;
         end else begin
           lane_valid[p][k] <= |hit;
@@ -270,7 +283,7 @@ module deint_crossbar
 
       deint_data_register #(.WIDTH(POSITION_W + ITEM_W)) u_lane (
         .clk      (clk),
-        .in_reset (!slice_rst_n[FIRST_SLICE]),
+        .in_reset (!lane_rst_n),
         .scan_en  (scan_en),
         .enable   (|hit),
         .data_in  (lane_in),
@@ -309,6 +322,11 @@ module deint_crossbar
     logic                                 in_turn;
     logic                                 take;
     logic                                 load;
+    logic                                 port_reset_n;
+
+    always_ff @(posedge clk) begin
+      port_reset_n <= port_rst_n[k];
+    end
 
     assign slot_ready  = |(slot_full & read_slot);
     assign next_item   = slot_ready ? slot_item : bypass_item;
@@ -330,7 +348,7 @@ module deint_crossbar
       logic                  stage_clk;
 
       always_ff @(posedge clk) begin
-        if (!port_rst_n[k]) begin
+        if (!port_reset_n) begin
           stage_valid <= 1'b0;
         end else begin
           stage_valid <= lane_valid[p][k];
@@ -340,7 +358,7 @@ module deint_crossbar
       deint_clock_gate u_clock_gate (
         .clk       (clk),
         .enable    (lane_valid[p][k]),
-        .force_on  (!port_rst_n[k]),
+        .force_on  (!port_reset_n),
         .scan_en   (scan_en),
         .gated_clk (stage_clk)
       );
@@ -411,7 +429,7 @@ module deint_crossbar
       deint_clock_gate u_clock_gate (
         .clk       (clk),
         .enable    (slot_write[slot]),
-        .force_on  (!port_rst_n[k]),
+        .force_on  (!port_reset_n),
         .scan_en   (scan_en),
         .gated_clk (slot_clk)
       );
@@ -426,7 +444,7 @@ module deint_crossbar
     // The port register has a plain load enable, as dec_ready is on its path,
     // and a reset, so that no decoder output is unknown after reset
     always_ff @(posedge clk) begin
-      if (!port_rst_n[k]) begin
+      if (!port_reset_n) begin
         out_beat[k] <= '0;
       end else if (load) begin
         out_beat[k] <= next_item[BEAT_W-1:0];
@@ -434,7 +452,7 @@ module deint_crossbar
     end
 
     always_ff @(posedge clk) begin
-      if (!port_rst_n[k]) begin
+      if (!port_reset_n) begin
         slot_full         <= '0;
         out_valid[k]      <= 1'b0;
         read_pointer[k]   <= '0;
@@ -473,13 +491,13 @@ module deint_crossbar
     assign dec_last[k]  = out_beat[k][LAST_BIT];
 
     for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_check
-      assert property (@(posedge clk) disable iff (!port_rst_n[k])
+      assert property (@(posedge clk) disable iff (!port_reset_n)
                        !(bus_valid[p][k] && ((bus_position[p][k] - read_pointer[k]) >= POSITION_W'(WINDOW))))
         else $error("beat for port %0d outside its window", k);
     end
-    assert property (@(posedge clk) disable iff (!port_rst_n[k]) (slot_write & slot_full) == '0)
+    assert property (@(posedge clk) disable iff (!port_reset_n) (slot_write & slot_full) == '0)
       else $error("slot of port %0d written twice", k);
-    assert property (@(posedge clk) disable iff (!port_rst_n[k])
+    assert property (@(posedge clk) disable iff (!port_reset_n)
                      read_slot == (WINDOW'(1) << read_pointer[k][SLOT_W-1:0]))
       else $error("read slot of port %0d out of step", k);
   end

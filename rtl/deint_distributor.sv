@@ -100,23 +100,17 @@ module deint_distributor
     end
   end
 
-  deint_data_register #(.WIDTH(DATA_W)) u_s0_data (
-    .clk      (clk),
-    .in_reset (!rst_n),
-    .scan_en  (scan_en),
-    .enable   (accept),
-    .data_in  (s_axis_tdata),
-    .data_out (s0_data)
-  );
-
-  deint_data_register #(.WIDTH(DESC_W)) u_s0_desc (
-    .clk      (clk),
-    .in_reset (!rst_n),
-    .scan_en  (scan_en),
-    .enable   (accept && first_at_pins),
-    .data_in  (s_axis_tuser),
-    .data_out (s0_desc)
-  );
+  // The input registers stay on the free clock, so that their hold at the
+  // pins counts from the same clock arrival as the other port registers. A
+  // clock gate's branch came about 300 ps late at the top (run 12).
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      s0_data <= s_axis_tdata;
+    end
+    if (accept && first_at_pins) begin
+      s0_desc <= s_axis_tuser;
+    end
+  end
 
   // ==========================================================================
   // Descriptor check
