@@ -132,7 +132,8 @@ TOP_STAGE_INPUTS = \
               flow/grade.py $(SLICE_VIEWS) \
   --floorplan flow/deint/floorplan.tcl flow/deint/outline.py flow/deint/pdn.tcl flow/deint/setup.tcl \
               flow/scan_replace.tcl flow/pdn_check.tcl \
-  --place     flow/deint/pins.tcl flow/deint/regions_off.tcl flow/deint/reset_stages.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+  --place     flow/deint/pins.tcl flow/deint/regions_off.tcl flow/deint/stage_chains.tcl flow/deint/scan_order.tcl \
+              flow/supplies.tcl \
   --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/pre_grt.tcl
 
 .PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-final clean-top

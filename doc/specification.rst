@@ -306,7 +306,7 @@ Path                                      Latency
 stream pins to slice input register       3 cycles
 slice output register to port register    4 cycles
 grant to first beat at the port           14 cycles
-status and events to registers            3 cycles
+status and events to registers            5 cycles
 ``CTRL`` to the distributor               2 cycles
 core reset release to slices              5 cycles, and 2 more inside the slice
 ========================================= ==========================================
@@ -430,12 +430,20 @@ leave side by side at the middle of the south edge, 100 um each, port 0 at the
 west, because each port takes beats from the lanes of all three pairs. Each
 band is split in height for placement. The half next to the slices holds the
 stages that serve one pair or one slice: the stream bus's pair stages (200 um
-wide, centred on the pair) in the north band, and the capture buffers (150 um,
-centred on the slice) and lane stages (between a pair's two capture buffers)
-in the south band. The outer half holds the stream's input stages and each
-port's window and port registers above the port's pins. The reset stages of
-each slice and port are set at equal steps between the west end and their
-slice's reset pin or their port.
+wide, centred on the pair) in the north band, and each pair's two capture
+buffers and lane stages (from 75 um west of the first slice's centre to 75 um
+east of the second's) in the south band. The outer half holds the stream's
+input stages and each port's window and port registers above the port's pins,
+with the bus stages that feed them. The logic that feeds the registers of one
+of these regions alone joins that region. The channels between the slices have
+no rows, so they carry wires between the bands but no cells.
+
+The core reset synchronizer sits at the middle of the south band. The last
+reset stage of each slice and port is set at the middle of the registers it
+resets, in the band that holds most of them, and the others at equal steps
+between the synchronizer and it. Each capture buffer, pair and port then
+resets its own registers from a local register. The top's scan chains are
+stitched in columns 20 um wide along the strip, once the stages are in place.
 
 The clock tree is built over the top's own registers and clock gates. Each
 slice then hangs on that tree at a buffer near its clock pin, and a chain at
@@ -450,6 +458,25 @@ above. A later RTL change needs a reason from a report, a review finding or a
 failing test. Two such reasons stand open at the freeze: the port gaps of
 design review DR-19, which the bench's cases run shows, and the cell counts of
 section 6.1, which lie above their ceilings at both levels.
+
+The top's RTL changed after the freeze for these reasons:
+
+- A bus stage next to each port and a grant stage next to each capture buffer,
+  for the half-strip paths of design review DR-23 (run 10 and run 12). Both
+  add a cycle, and the latencies of section 4.4 include it.
+- The capture entries and window slots keep their flops in the crossbar
+  module, so that synthesis folds the flops' output inverters into the read
+  multiplexers. Sign-off's size check failed at 42,430 cells against 42,000.
+- The stream input registers run on the free clock. Behind a clock gate they
+  were clocked about 300 ps after the other port registers, which broke hold
+  at the stream pins (run 12).
+- Each capture buffer, lane pair and port resets its registers from a local
+  register, so that a reset's fanout has a cycle of its own next to its
+  registers (run 14). The crossbar leaves reset one cycle after the slices.
+- Status and events reach the counters and registers through four stages in
+  place of two, and the register block reads the core reset through three
+  stages of its own, because the west end lies up to 1.2 mm from a slice
+  (run 16).
 
 7 Budgets
 =========

@@ -44,7 +44,7 @@ fast    = "build/deint_slice/results/asap7/deint_slice/base/deint_slice_fast.lib
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after floorplanning and the chains stitched after global placement (flow/scan_replace.tcl, flow/scan_stitch.tcl)"
+reason = "scan flops are swapped in after floorplanning and the chains stitched after global placement (flow/scan_replace.tcl, flow/deint/scan_order.tcl)"
 
 # ----------------------------------------------------------------------------
 # Layout

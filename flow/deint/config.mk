@@ -64,8 +64,13 @@ export POST_FLOORPLAN_TCL  = flow/scan_replace.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL        = flow/pdn_check.tcl
 
+# The channels between the slices carry wires between the bands, not cells:
+# their rows are cut. Left with rows, they took the pair arbitration of the
+# crossbar halfway up the slice row, 210 um apart, and the path from a capture
+# buffer to its lane ran between two of them (run 13, -467 ps). Placement
+# blockages there made the placer diverge (GPL-0305).
 export MACRO_PLACE_HALO  = 1.08 1.08
-export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_X = 4.40
 export MACRO_ROWS_HALO_Y = 1.08
 
 # ============================================================================
@@ -75,9 +80,9 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Scan port indices of the top's own chains; the slices' chains pass through.
 export SCAN_CHAINS = clk {24 25 26} axil_clk {27}
 
-export POST_GLOBAL_PLACE_SKIP_IO_TCL     = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL     = flow/deint/scan_order.tcl
 export PRE_IO_PLACEMENT_TCL              = $(LEVEL_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_TCL             = $(LEVEL_DIR)/reset_stages.tcl
+export POST_GLOBAL_PLACE_TCL             = $(LEVEL_DIR)/stage_chains.tcl
 export PRE_DETAIL_PLACE_TCL              = $(LEVEL_DIR)/regions_off.tcl
 export POST_RESIZE_TCL                   = flow/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/supplies.tcl
@@ -87,6 +92,10 @@ export IO_PLACER_V                       = M5
 # The crossbar and distributor gather at the middle of the thin bands, so the
 # cells are spread and the congested ones inflated.
 export PLACE_DENSITY          = 0.40
+
+# With the bus stages the placer diverged late (GPL-0307, overflow rising
+# again while the wire length grew). Its message advises a smaller step bound.
+export MAX_PLACE_STEP_COEF    = 1.03
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -63,7 +63,7 @@ foreach inst [dict values $slices] {
 # band. The outer half, next to the pins, stays free for the stream's input
 # stages and for each decoder port's logic, which run 08 found kept from its
 # pins by full-height regions (-272.6 ps), and takes the reset stages on their
-# way along the strip (flow/deint/reset_stages.tcl).
+# way along the strip (flow/deint/stage_chains.tcl).
 set units [$block getDbUnitsPerMicron]
 set slice_bottom [[[dict get $slices 0] getBBox] yMin]
 set slice_top    [[[dict get $slices 0] getBBox] yMax]
@@ -108,9 +108,25 @@ proc make_region {name left right bottom top instances} {
     [ord::dbu_to_microns $left] [ord::dbu_to_microns $right]]
 }
 
-# A region of the instances whose names match one of the patterns
-proc band_region {name left right bottom top patterns} {
+# The crossbar keeps some registers of each slice, pair or port in vectors,
+# whose bits are counted out here: the registers of group index in vectors
+# of the given widths a group.
+proc vector_instances {widths index} {
   set instances {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_crossbar/([a-z_]+)\\\[(\d+)\\\]} [$inst getName] -> vector bit] && [dict exists $widths $vector]} {
+      if {$bit / [dict get $widths $vector] == $index} {
+        lappend instances $inst
+      }
+    }
+  }
+  return $instances
+}
+
+# A region of the instances whose names match one of the patterns, and of
+# the instances given
+proc band_region {name left right bottom top patterns {extra {}}} {
+  set instances $extra
   foreach inst [[ord::get_db_block] getInsts] {
     foreach pattern $patterns {
       if {[regexp $pattern [$inst getName]]} {
@@ -145,17 +161,15 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
   band_region stream_pair_$pair [expr {$centre - $pair_width / 2}] [expr {$centre + $pair_width / 2}] \
     {*}$north_inner [list [format {^u_distributor/g_pair\\\[%d\\\]\.} $pair]]
 
-  # The lane stages sit between the pair's two capture buffers.
-  set lane_left  [expr {[dict get $slice_centre $first] + $capture_width / 2 + $halo}]
-  set lane_right [expr {[dict get $slice_centre $second] - $capture_width / 2 - $halo}]
-  band_region lane_pair_$pair $lane_left $lane_right {*}$south_inner \
-    [list [format {^u_crossbar/g_pair\\\[%d\\\]\.} $pair]]
-}
-
-foreach index [lsort -integer [dict keys $slices]] {
-  set centre [dict get $slice_centre $index]
-  band_region capture_$index [expr {$centre - $capture_width / 2}] [expr {$centre + $capture_width / 2}] \
-    {*}$south_inner [list [format {^u_crossbar/g_capture\\\[%d\\\]\.} $index]]
+  # The pair's two capture buffers and its lane stages share one region, which
+  # spans both slices.
+  set left  [expr {[dict get $slice_centre $first] - $capture_width / 2}]
+  set right [expr {[dict get $slice_centre $second] + $capture_width / 2}]
+  band_region capture_pair_$pair $left $right {*}$south_inner \
+    [list [format {^u_crossbar/g_pair\\\[%d\\\]\.} $pair] \
+          [format {^u_crossbar/g_capture\\\[(%d|%d)\\\]\.} $first $second]] \
+    [concat [vector_instances {lane_valid 4} $pair] \
+            [vector_instances {rd_credit 2 beat_captured 2 block_finished 2 buffer_fill 8} $pair]]
 }
 
 # ----------------------------------------------------------------------------
@@ -171,17 +185,70 @@ set port_span [microns 100.0]
 set die_middle [expr {[[$block getDieArea] xMax] / 2}]
 set port_widths {dec_data 64 dec_tag 8 read_pointer 5 dec_last 1 out_valid 1 port_taken 1 port_block_out 1 start_pulse 1}
 for {set port 0} {$port < 4} {incr port} {
-  set members {}
+  set members [vector_instances $port_widths $port]
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[regexp [format {^u_crossbar/g_port\\\[%d\\\]\.} $port] $name]} {
+    if {[regexp [format {^u_crossbar/g_port\\\[%d\\\]\.} $port] [$inst getName]]} {
       lappend members $inst
-    } elseif {[regexp {^u_crossbar/([a-z_]+)\\\[(\d+)\\\]} $name -> vector bit] && [dict exists $port_widths $vector]} {
-      if {$bit / [dict get $port_widths $vector] == $port} {
-        lappend members $inst
-      }
     }
   }
   set left [expr {$die_middle + ($port - 2) * $port_span}]
   make_region port_$port $left [expr {$left + $port_span}] {*}$south_outer $members
 }
+
+# ----------------------------------------------------------------------------
+# Logic of each region
+# ----------------------------------------------------------------------------
+
+# The regions above hold registers, found by name. Left free, the logic
+# between them gathered at the middle of the north band, away from the
+# capture buffers and lanes it joins (run 15, -462 ps). Each cell of the
+# crossbar and distributor that feeds the registers of one region alone, through
+# logic, joins that region.
+proc sequential {inst} {
+  return [expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]}]
+}
+
+set owner {}
+foreach group [$block getGroups] {
+  set name [$group getName]
+  set queue {}
+  foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+        lappend queue $iterm
+      }
+    }
+  }
+  set seen {}
+  while {[llength $queue] > 0} {
+    set iterm [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen $inst] || [sequential $inst] || [$inst getGroup] ne "NULL"} continue
+      if {![regexp {^u_(crossbar|distributor)/} [$inst getName]]} continue
+      dict set seen $inst 1
+      dict lappend owner $inst $name
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue $input
+        }
+      }
+    }
+  }
+}
+
+set joined {}
+dict for {inst names} $owner {
+  if {[llength $names] == 1} {
+    [$block findGroup [lindex $names 0]] addInst $inst
+    dict incr joined [lindex $names 0]
+  }
+}
+dict for {name count} $joined {
+  utl::info FLW 958 "region $name: $count cells of logic joined"
+}
+

@@ -229,9 +229,5 @@ report_branch "slices padded"
 # Repair after the tree
 # ============================================================================
 
-# The lane-to-port and allocator paths miss by 300 to 530 ps at placement
-# (run 10), which no repair can mend, and the setup repair ahead of the tree
-# (flow/deint/pre_cts.tcl) has done what it can. After the tree only hold is
-# repaired: a setup repair held to the worst path alone was still at it after
-# 15 minutes (run 12), as a full one was in run 08.
-set ::post_cts_repair_args {-hold}
+# The shared step repairs setup and hold after this file. Global routing then
+# mends hold only (flow/deint/pre_grt.tcl).

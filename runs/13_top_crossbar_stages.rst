@@ -1,0 +1,99 @@
+..
+   ---------------------------------------------------------------------------
+   13_top_crossbar_stages.rst  Top placement after the crossbar's stages
+   ---------------------------------------------------------------------------
+
+===================================================
+Run 13: Top Placement after the Crossbar's Stages
+===================================================
+
+Run 12 placed the top with lanes that reached every port's window in one
+cycle and an allocator that served all six capture buffers from the middle of
+the north band (design review DR-23). This run added the register stages of
+DR-23 to the RTL and placed the top five times on the views of the routed
+slice of run 11, with 8 threads. Each step kept the fixes of the one before.
+Timing is at SS with ideal clocks, ``scan_en`` and ``test_mode`` at 0, after
+detailed placement and before the placement repair.
+
+Steps
+=====
+
+==== ================================================================ ========== ========== =========
+Step Change                                                           WNS (ps)   TNS (ns)   Failing
+==== ================================================================ ========== ========== =========
+a    bus stage next to each port, grant stage next to each capture     -800.3     -138.7     753
+     buffer, stream input registers ungated
+b    channels between the slices without rows, scan chains in columns  -1,475.0   -346.3     1,237
+     along the strip, reset synchronizer at the west end
+c    local reset register in each capture buffer, lane pair and port;  -702.8     -153.9     n/a
+     capture registers kept in vectors joined to their regions;
+     synchronizer in the middle of the south band
+d    one region for each pair's capture buffers and lanes; the logic   -643.8     -22.1      89
+     that feeds one region alone joins it
+e    stage chains for status and events (four stages), the register    RESULT_E
+     block's own reset stages, and the placer's buffers removed from
+     moved chains
+==== ================================================================ ========== ========== =========
+
+Step a removed the lane-to-port paths of run 12. Its worst path was a scan
+link: the chains were stitched by rows, as in the slice, and a chain jumped
+from the end of one sparse row to the start of the next.
+
+::
+
+   Startpoint: u_crossbar/lane_valid[9]$_SDFF_PN0_ (QN)
+   Endpoint: g_capture[0].u_capture/g_registers.stages[0][3]$_DFF_P_ (SI)
+                            -800.3   slack (VIOLATED)
+
+SI is timed in operation as well, so the top's chains are now stitched in
+columns of 20 um, west to east (``flow/deint/scan_order.tcl``).
+
+The path from a capture buffer to its lane ran through two of the channels
+between the slices in steps a and b, and through the middle of the north band
+in step c, where the placer had put the pair arbitration, 150 um from both:
+
+::
+
+   u_crossbar/g_capture[2].position[1]$_SDFFE_PN0P_/QN                 (503, 26)
+   u_crossbar/_32749_/Y  OA21x2, window compare                        (668, 178)
+   u_crossbar/_39576_/Y                                                (653, 26)
+                            -461.6   slack (VIOLATED)
+
+The regions held only the registers, which are found by name. Step d gave the
+logic to the regions: each cell of the crossbar and distributor whose outputs
+reach the registers of one region alone joins it (3,900 cells a pair region,
+2,650 a port region). That took the failing endpoints from several hundred to
+89 and the total negative slack from -153.9 to -22.1 ns.
+
+The reset stages moved along the strip after global placement kept the
+buffers that the placer's timing mode had put between a stage and its
+inverter, 320 um away, at their old places:
+
+::
+
+   g_port_reset[2].u_port_reset_stage/g_registers.stages[0][2] (QN)    (719, 12)
+   place82692/Y                                                        (1044, 13)
+   g_port_reset[2].u_port_reset_stage/_3_/Y                            (721, 12)
+                            -643.8   slack (VIOLATED)
+
+In step d the other misses were the status and event chains into the
+counters (-337.2 ps), whose last stage stayed next to its slice, 880 um from
+the counters, and the slices' reset pins (-313.6 ps), which the stage chains
+reached from the south band. Step e spreads every such chain between its
+source and what it drives (``flow/deint/stage_chains.tcl``) and ends each
+slice's reset chain at its reset pin.
+
+Cells
+=====
+
+The capture entries and window slots keep their flops in the crossbar, so
+that synthesis folds each flop's output inverter into the read multiplexer.
+Sign-off's size check had failed on the synthesized netlist of run 12:
+
+::
+
+   fail cells: 42430 cells (at most 42000), buffers and ties aside; 28000 planned
+
+With the stages of this run it passes at 41,502 cells (12,027 registers).
+
+Not run: the clock tree, routing and sign-off on the placed top of this run.
