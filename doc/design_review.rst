@@ -213,13 +213,13 @@ yet.
        anywhere on the south edge, the far pair's lanes are 430 to 600 um from
        a port, and slice 5's reset stage is 700 um from ``block_finished[5]``.
      - high
-     - Open. Both paths need a register stage across the strip, as the
-       distributor has: one between the lanes and the port windows, and one
-       on the allocator's per-slice events and grants. Both add a cycle to
-       the output latency and to the allocator's grant lead, so the bench
-       must cover them again.
-     - Top placement, run 10: -532.9 ps (allocator) and -311.0 ps (lanes) at
-       SS with ideal clocks.
+     - Fixed. A bus stage next to each port and a grant stage next to each
+       capture buffer take the wire across the band in a cycle of its own.
+       Both add a cycle to the output latency and the grant lead (free level
+       19). Local reset registers, region-bound logic and stage chains along
+       the strip closed the rest.
+     - Top placement, run 13: +33.2 ps at SS with ideal clocks (from -532.9
+       ps in run 10); bench runs as before.
    * - DR-24
      - The clock insertion budget of 0.8 ns at SS cannot hold on a 1.3 mm
        strip fed at its west end: the tree builder's tree over the top's own
@@ -230,4 +230,5 @@ yet.
        at the block's pins, and the port budgets count from the mean arrival
        at the port registers (DR-22). A tree of wider wires on M6 and M7 is
        the next step.
-     - Run 12, clock latencies at SS and FF.
+     - Runs 12 and 13, clock latencies at SS and FF (1,488 ps at SS in run
+       13).

@@ -50,9 +50,9 @@ left ideal in the session that writes them. Until then the top's slack on slice
 pins is not meaningful. Without the 960 ps term, the path above would have
 about +235 ps of slack (an estimate, not a run).
 
-The second cause is the placement of the band stages. The layout picture
-(``doc/pictures/top_placed.png``) shows the top's cells in two clumps at the
-middle of the north and south bands, although each pair register stage belongs
+The second cause is the placement of the band stages. The layout picture of
+this run, since replaced by that of run 13, showed the top's cells in two
+clumps at the middle of the north and south bands, although each pair register stage belongs
 beside its pair of slices. The path above takes 490 ps of buffered wire from the
 middle of the north band to ``u_slice_5`` at the east end. The next run fences
 each pair stage and each capture buffer into its own region of the band.

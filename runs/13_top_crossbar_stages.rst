@@ -30,7 +30,7 @@ c    local reset register in each capture buffer, lane pair and port;  -702.8   
      synchronizer in the middle of the south band
 d    one region for each pair's capture buffers and lanes; the logic   -643.8     -22.1      89
      that feeds one region alone joins it
-e    stage chains for status and events (four stages), the register    RESULT_E
+e    stage chains for status and events (four stages), the register    +33.2      0          0
      block's own reset stages, and the placer's buffers removed from
      moved chains
 ==== ================================================================ ========== ========== =========
@@ -83,6 +83,46 @@ reached from the south band. Step e spreads every such chain between its
 source and what it drives (``flow/deint/stage_chains.tcl``) and ends each
 slice's reset chain at its reset pin.
 
+Step e at placement
+===================
+
+The placed top of step e is ``doc/pictures/top_placed.png``. Its cells fill
+the two bands, and the channels between the slices are empty.
+
+The placement report of step e (``make top-placed-report``) gives +24.7 ps of
+setup at SS and +10.5 ps of hold at FF, with ideal clocks. Its global routing,
+held to 10 passes against overflow, ends with an overflow of 33,699 (run 12's
+flow global routing: 173,107 at its 5th pass). In the first 20,000 overflowing
+places of its report, the overflow lies here:
+
+=================================== ============
+Place                               Overflow
+=================================== ============
+south band, x = 500 to 900 um       10,216 (horizontal)
+over the slices, one strap wide     7,723 (vertical, one track each)
+north band, x = 500 to 700 um       3,492
+=================================== ============
+
+Clock tree
+==========
+
+The tree reaches the top's registers at 1,488 ps at SS and 865 ps at FF, from
+1,663 and 976 ps in run 12. The slices' port registers lie within -8 to +41
+ps of them at SS, and ``axil_clk`` meets ``clk`` at the register block within
+1.1 ps:
+
+::
+
+   [INFO FLW-0981] slices padded, slow: registers 1488.0 ps, slice port registers 1501 1497 1480 1485 1514 1529
+   [INFO FLW-0981] slices padded, fast: registers 865.3 ps, slice port registers 896 887 874 884 891 905
+   [INFO FLW-0955] axil_clk root: 61 delay buffers, gap 1.1 ps
+
+With the port budgets counted from the mean arrival at the port registers,
+991 endpoints then missed setup by up to 213 ps, the worst on the stream input
+registers (TNS -95.3 ns). A setup repair brought
+the worst to -130 ps in about 8 minutes and was stopped. The tree step repairs
+hold alone again (``flow/deint/post_cts.tcl``).
+
 Cells
 =====
 
@@ -96,4 +136,4 @@ Sign-off's size check had failed on the synthesized netlist of run 12:
 
 With the stages of this run it passes at 41,502 cells (12,027 registers).
 
-Not run: the clock tree, routing and sign-off on the placed top of this run.
+GLOBAL_ROUTE_RESULT

@@ -229,5 +229,7 @@ report_branch "slices padded"
 # Repair after the tree
 # ============================================================================
 
-# The shared step repairs setup and hold after this file. Global routing then
-# mends hold only (flow/deint/pre_grt.tcl).
+# After the tree, 991 endpoints missed setup by up to 213 ps, the worst on the
+# stream input registers. A setup repair had brought the worst to -130 ps after
+# about 8 minutes and was stopped (run 13). Only hold is repaired here.
+set ::post_cts_repair_args {-hold}

@@ -18,34 +18,34 @@ with the per-bank registers in the channels and the read logic in the centre.
 
 The design is not signed off. The slice is routed to GDS at 943 ps, with setup
 and hold met at every corner, and its whole sign-off run leaves three items
-open (run 11). The top is synthesized, placed on a floorplan built from the
-data flow and given its clock tree on the routed slice's views. Its placed
-timing misses by about 0.5 ns on paths that cross half the strip in one cycle,
-and its global routing overflows where those paths converge, in the middle of
-the south band. Both need RTL pipelining of the crossbar and allocator (design
-review DR-23). The table gives the targets
-against the measured results, each with the run that gave it.
+open (run 11). The top meets its timing at placement, +33.2 ps at SS with
+ideal clocks (run 13), after the crossbar's lanes and grants got register
+stages of their own (design review DR-23) and its logic, reset, status and
+event chains were placed along the data flow. TOP_CTS_SENTENCE The table gives
+the targets against the measured results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit 81b3379 |
-| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit 81b3379 |
-| Harsh mix (one 8,192 block in eight) | stated, no bar | 32,000 in, 28,638 out | `+test=harsh`, commit 81b3379 |
-| Saturated ports, N = 4,608 back to back | no gap | 8 gap cycles in 12 blocks (open, DR-19) | `+test=cases`, commit 81b3379 |
-| Testbench, 12 runs | all pass, under 40 s | 11 pass, cases fails (listed) | commit 81b3379 |
+| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed0cf3e |
+| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed0cf3e |
+| Harsh mix (one 8,192 block in eight) | stated, no bar | 32,000 in, 28,638 out | `+test=harsh`, commit ed0cf3e |
+| Saturated ports, N = 4,608 back to back | no gap | 8 gap cycles in 12 blocks (open, DR-19) | `+test=cases`, commit ed0cf3e |
+| Testbench, 12 runs | all pass, under 40 s | 11 pass, cases fails (listed) | commit ed0cf3e |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 29 and 20; top not measured while cases fails | run 11 |
 | Coverage, lines and branches | 90% | slice passes; top not measured while cases fails | run 11 |
 | Slice cells at synthesis | about 22,000 | 46,548, 42,760 without buffers (sign-off's size check passes) | run 11 |
-| Top cells at synthesis | about 14,000 | 48,317, not yet judged by sign-off | run 08 |
+| Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 41,502 without buffers and ties (sign-off's size check passes) | run 13 |
 | Slice setup at SS, routed, end of life | met | +9.1 ps | run 11 |
 | Slice hold, routed | met | +5.0 ps at FF | run 11 |
 | Slice clock-pin slew | 60 ps | 162 ps at SS on 83 leaf pins (open) | run 11 |
 | Slice IR drop | 0.6% | 0.30% | run 11 |
 | Slice power at TT | stated | 29.3 mW | run 11 |
-| Top setup WNS at SS, placed, ideal clock | -47 ps or better | -532.9 ps (open, DR-23) | run 10 |
-| Clock insertion, top, at SS | 0.8 ns (plan) | 1.66 ns at the registers (open, DR-24) | run 12 |
-| axil_clk to clk at the register block | within 50 ps | 5.6 ps at SS, 1.1 ps at FF | run 12 |
-| Slice port registers against the top's | balanced | -9 to +42 ps at SS, +8 to +43 ps at FF | run 12 |
+| Top setup WNS at SS, placed, ideal clock | -47 ps or better | +33.2 ps, TNS 0 | run 13 |
+| Top hold at FF, placed | met | +10.5 ps | run 13 |
+| Clock insertion, top, at SS | 0.8 ns (plan) | 1.49 ns at the registers (open, DR-24) | run 13 |
+| Top setup after the clock tree, SS | met | -213 ps on 991 endpoints before repair (open) | run 13 |
+| axil_clk to clk at the register block | within 50 ps | 1.1 ps | run 13 |
+| Slice port registers against the top's | balanced | -8 to +41 ps at SS, +9 to +40 ps at FF | run 13 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 87.7% (open) | run 11 |
 | Slice utilization | 52% | 47.6% placed cells, 57.7% with macros and halos | run 11 |
 | Channels between slices | at most 10 um | 8.63 um | run 08 |
@@ -55,12 +55,12 @@ against the measured results, each with the run that gave it.
 | Top routing, GDS, sign-off | SIGNOFF PASS | global routing does not converge (overflow in the south band's middle); not routed | run 12 |
 
 Closed: the function of the slice (bench, gate-level runs, mutants,
-coverage), its timing at every corner after routing, its IR drop, and the
-sustained rate in both directions. Open: the port gaps of design review DR-19,
-which keep the top's bench, coverage and mutants from passing; the top's
-half-strip paths (DR-23) and clock insertion (DR-24); the slice's clock-pin
-slew, trunk layers and last spacing faults; the cell counts at both levels;
-the top's routing and sign-off.
+coverage), its timing at every corner after routing, its IR drop, the
+sustained rate in both directions, the top's placed timing and the cell count
+of both levels. Open: the port gaps of design review DR-19, which keep the
+top's bench, coverage and mutants from passing; the top's clock insertion
+(DR-24); the slice's clock-pin slew, trunk layers and last spacing faults; the
+top's routing and sign-off.
 
 ## Documents
 
