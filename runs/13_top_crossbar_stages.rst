@@ -136,4 +136,5 @@ Sign-off's size check had failed on the synthesized netlist of run 12:
 
 With the stages of this run it passes at 41,502 cells (12,027 registers).
 
-GLOBAL_ROUTE_RESULT
+Not run: the flow's global routing after the tree, detailed routing, GDS and
+sign-off of the top.

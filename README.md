@@ -21,7 +21,9 @@ and hold met at every corner, and its whole sign-off run leaves three items
 open (run 11). The top meets its timing at placement, +33.2 ps at SS with
 ideal clocks (run 13), after the crossbar's lanes and grants got register
 stages of their own (design review DR-23) and its logic, reset, status and
-event chains were placed along the data flow. TOP_CTS_SENTENCE The table gives
+event chains were placed along the data flow. After its clock tree, setup
+misses by up to 213 ps on 991 endpoints, and its global routing still
+overflows in the middle of the south band. The table gives
 the targets against the measured results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
@@ -52,7 +54,7 @@ the targets against the measured results, each with the run that gave it.
 | Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
 | SLVT share | at most 35% | slice 17.0% | run 11 |
 | Slice sign-off | SIGNOFF PASS | 22 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | run 11 |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing does not converge (overflow in the south band's middle); not routed | run 12 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | placed global routing overflows (33,699 after 10 passes, most in the south band's middle); not routed | run 13 |
 
 Closed: the function of the slice (bench, gate-level runs, mutants,
 coverage), its timing at every corner after routing, its IR drop, the
