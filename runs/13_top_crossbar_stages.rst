@@ -25,10 +25,10 @@ a    bus stage next to each port, grant stage next to each capture     -800.3   
      buffer, stream input registers ungated
 b    channels between the slices without rows, scan chains in columns  -1,475.0   -346.3     1,237
      along the strip, reset synchronizer at the west end
-c    local reset register in each capture buffer, lane pair and port;  -702.8     -153.9     n/a
+c    local reset register in each capture buffer, lane pair and port;  -702.8     -153.9     1,047
      capture registers kept in vectors joined to their regions;
      synchronizer in the middle of the south band
-d    one region for each pair's capture buffers and lanes; the logic   -643.8     -22.1      89
+d    one region for each pair's capture buffers and lanes; the logic   -643.8     -22.1      91
      that feeds one region alone joins it
 e    stage chains for status and events (four stages), the register    +33.2      0          0
      block's own reset stages, and the placer's buffers removed from
@@ -62,8 +62,8 @@ in step c, where the placer had put the pair arbitration, 150 um from both:
 The regions held only the registers, which are found by name. Step d gave the
 logic to the regions: each cell of the crossbar and distributor whose outputs
 reach the registers of one region alone joins it (3,900 cells a pair region,
-2,650 a port region). That took the failing endpoints from several hundred to
-89 and the total negative slack from -153.9 to -22.1 ns.
+2,650 a port region). That took the failing endpoints from 1,047 to 91 and
+the total negative slack from -153.9 to -22.1 ns.
 
 The reset stages moved along the strip after global placement kept the
 buffers that the placer's timing mode had put between a stage and its
@@ -121,7 +121,9 @@ With the port budgets counted from the mean arrival at the port registers,
 991 endpoints then missed setup by up to 213 ps, the worst on the stream input
 registers (TNS -95.3 ns). A setup repair brought
 the worst to -130 ps in about 8 minutes and was stopped. The tree step repairs
-hold alone again (``flow/deint/post_cts.tcl``).
+hold alone again (``flow/deint/post_cts.tcl``). Run again so, the tree step
+found 3,699 endpoints with hold misses, the worst -251.2 ps into the stream's
+``u_distributor/tready_q`` (run 12: 3,410, worst -298.7 ps).
 
 Cells
 =====
