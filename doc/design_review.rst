@@ -230,5 +230,5 @@ yet.
        at the block's pins, and the port budgets count from the mean arrival
        at the port registers (DR-22). A tree of wider wires on M6 and M7 is
        the next step.
-     - Runs 12 and 13, clock latencies at SS and FF (1,488 ps at SS in run
-       13).
+     - Runs 12 and 13, clock latencies at SS and FF (1,488 ps mean at SS in
+       run 13, from 762 to 1,836 ps between registers).

@@ -123,7 +123,28 @@ registers (TNS -95.3 ns). A setup repair brought
 the worst to -130 ps in about 8 minutes and was stopped. The tree step repairs
 hold alone again (``flow/deint/post_cts.tcl``). Run again so, the tree step
 found 3,699 endpoints with hold misses, the worst -251.2 ps into the stream's
-``u_distributor/tready_q`` (run 12: 3,410, worst -298.7 ps).
+``u_distributor/tready_q`` (run 12: 3,410, worst -298.7 ps). Its repair
+inserted 2,479 buffers in 14 minutes and left the worst miss where it was
+(TNS from -119.7 to -91.9 ns):
+
+::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 2479 hold buffers.
+
+The cause is the tree itself. The mean arrival hides a spread of more than a
+nanosecond between the top's registers:
+
+::
+
+    761.77         network latency u_distributor/u_s1_data/data_out[179]$_DFF_P_/CLK
+           1836.30 network latency g_slice_reset[5].u_slice_reset_stage/g_registers.stages[0][2]$_DFF_P_/CLK
+           1074.53 skew
+
+The tree builder balanced the gated branches and the far east end of the
+strip only coarsely. The next run needs a trunk of its own along the strip,
+with taps balanced as the slices' are (design review DR-24), before any timing
+repair after the tree can converge.
 
 Cells
 =====

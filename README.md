@@ -21,8 +21,9 @@ and hold met at every corner, and its whole sign-off run leaves three items
 open (run 11). The top meets its timing at placement, +33.2 ps at SS with
 ideal clocks (run 13), after the crossbar's lanes and grants got register
 stages of their own (design review DR-23) and its logic, reset, status and
-event chains were placed along the data flow. After its clock tree, setup
-misses by up to 213 ps on 991 endpoints, and its global routing still
+event chains were placed along the data flow. Its clock tree spreads the
+registers' clock arrivals over more than a nanosecond (DR-24), so setup then
+misses by up to 213 ps and hold by up to 251 ps, and its global routing still
 overflows in the middle of the south band. The table gives
 the targets against the measured results, each with the run that gave it.
 
@@ -46,6 +47,8 @@ the targets against the measured results, each with the run that gave it.
 | Top hold at FF, placed | met | +10.5 ps | run 13 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.49 ns at the registers (open, DR-24) | run 13 |
 | Top setup after the clock tree, SS | met | -213 ps on 991 endpoints before repair (open) | run 13 |
+| Top hold after the clock tree and its repair, FF | met | -251.2 ps, TNS -91.9 ns, with 2,479 hold buffers (open, DR-24) | run 13 |
+| Top clock skew between registers, SS | balanced | 762 to 1,836 ps (open, DR-24) | run 13 |
 | axil_clk to clk at the register block | within 50 ps | 1.1 ps | run 13 |
 | Slice port registers against the top's | balanced | -8 to +41 ps at SS, +9 to +40 ps at FF | run 13 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 87.7% (open) | run 11 |
