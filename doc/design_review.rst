@@ -231,4 +231,4 @@ yet.
        at the port registers (DR-22). A tree of wider wires on M6 and M7 is
        the next step.
      - Runs 12 and 13, clock latencies at SS and FF (1,488 ps mean at SS in
-       run 13, from 762 to 1,836 ps between registers).
+       run 13; the tree step's latency report spans 762 to 1,836 ps).

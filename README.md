@@ -47,8 +47,8 @@ the targets against the measured results, each with the run that gave it.
 | Top hold at FF, placed | met | +10.5 ps | run 13 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.49 ns at the registers (open, DR-24) | run 13 |
 | Top setup after the clock tree, SS | met | -213 ps on 991 endpoints before repair (open) | run 13 |
-| Top hold after the clock tree and its repair, FF | met | -251.2 ps, TNS -91.9 ns, with 2,479 hold buffers (open, DR-24) | run 13 |
-| Top clock skew between registers, SS | balanced | 762 to 1,836 ps (open, DR-24) | run 13 |
+| Top hold after the clock tree and its repair | met | -251.2 ps, TNS -91.9 ns, with 2,479 hold buffers (open, DR-24) | run 13 |
+| Top clock skew between registers | balanced | network latency from 762 to 1,836 ps (open, DR-24) | run 13 |
 | axil_clk to clk at the register block | within 50 ps | 1.1 ps | run 13 |
 | Slice port registers against the top's | balanced | -8 to +41 ps at SS, +9 to +40 ps at FF | run 13 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 87.7% (open) | run 11 |
