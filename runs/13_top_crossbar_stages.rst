@@ -159,5 +159,13 @@ Sign-off's size check had failed on the synthesized netlist of run 12:
 
 With the stages of this run it passes at 41,502 cells (12,027 registers).
 
-Not run: the flow's global routing after the tree, detailed routing, GDS and
-sign-off of the top.
+Global routing after the tree
+=============================
+
+The flow's global routing of the top after the tree and its hold buffers did
+not converge within this run. At its 5th extra pass the first 20,000 places
+of its congestion report held an overflow of 134,267 (run 12: 173,107), most
+of it horizontal in the south band at x = 500 to 900 um and vertical over
+slice 2. It was still running when this record was written.
+
+Not run: detailed routing, GDS and sign-off of the top.

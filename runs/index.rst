@@ -29,7 +29,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 10    top floorplan variants    placement      -532.9    -353.8      -0.9      n/a      n/a   256,415 (die)
 11    slice clock gates, hold   sign-off       +9.1      0           +5.0      0        12    28,162 (die)
 12    top clock tree, routing   global route   -739.7    -279.3      -298.7    open     n/a   256,415 (die)
-13    top crossbar stages       clock tree     +33.2     0           +10.5     33,699   n/a   256,415 (die)
+13    top crossbar stages       global route   +33.2     0           +10.5     open     n/a   256,415 (die)
 ===== ========================= ============== ========= =========== ========= ======== ===== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -39,5 +39,5 @@ variant, on slice views from global placement. Run 12's WNS and TNS are
 those of the setup repair at placement ahead of the tree, and its hold that
 of the repair after the tree, at its start. Run 13's WNS is after detailed
 placement, its hold that of the placement report at FF (``make
-top-placed-report``), and its overflow that of the report's global routing,
-held to 10 passes.
+top-placed-report``). Its global routing after the tree did not converge
+(overflow in its record).

@@ -57,7 +57,7 @@ the targets against the measured results, each with the run that gave it.
 | Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
 | SLVT share | at most 35% | slice 17.0% | run 11 |
 | Slice sign-off | SIGNOFF PASS | 22 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | run 11 |
-| Top routing, GDS, sign-off | SIGNOFF PASS | placed global routing overflows (33,699 after 10 passes, most in the south band's middle); not routed | run 13 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing overflows (134,267 in the report's first 20,000 places at pass 5 after the tree; 33,699 after 10 passes at placement); not routed | run 13 |
 
 Closed: the function of the slice (bench, gate-level runs, mutants,
 coverage), its timing at every corner after routing, its IR drop, the
