@@ -180,8 +180,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 # pins in the outer half of the south band. Left free, the placer drew each
 # window towards the lanes of one pair, up to 500 um from its pins (run 10).
 # The crossbar keeps the ports' registers in vectors, whose bits are counted
-# out here.
-set port_span [microns 100.0]
+# out here. The span a port is that of its pins (flow/deint/pins.tcl).
+set port_span      [microns 150.0]
+set allocator_span [microns 120.0]
 set die_middle [expr {[[$block getDieArea] xMax] / 2}]
 set port_widths {dec_data 64 dec_tag 8 read_pointer 5 dec_last 1 out_valid 1 port_taken 1 port_block_out 1 start_pulse 1}
 for {set port 0} {$port < 4} {incr port} {
@@ -191,9 +192,16 @@ for {set port 0} {$port < 4} {incr port} {
       lappend members $inst
     }
   }
-  set left [expr {$die_middle + ($port - 2) * $port_span}]
+  set left [expr {$port < 2 ? $die_middle - $allocator_span / 2 - (2 - $port) * $port_span
+                            : $die_middle + $allocator_span / 2 + ($port - 2) * $port_span}]
   make_region port_$port $left [expr {$left + $port_span}] {*}$south_outer $members
 }
+
+# The allocator grants the ports to blocks in all six capture buffers, and
+# sits between ports 1 and 2. Left free once the ports were spread, it was
+# drawn 300 um west and spread over 300 um, -130.6 ps on its own paths.
+band_region allocator [expr {$die_middle - $allocator_span / 2}] [expr {$die_middle + $allocator_span / 2}] \
+  {*}$south_outer [list {^u_allocator/}]
 
 # ----------------------------------------------------------------------------
 # Logic of each region
