@@ -12,7 +12,7 @@ source /opt/signoff/sdc.tcl
 
 # The flow sources this file inside a procedure, so the names that the
 # procedures below share are global.
-global order latency slices
+global order latency slices pad_cell trunk_padded unit_registers leaf_units
 
 set block      [ord::get_db_block]
 set units      [$block getDbUnitsPerMicron]
@@ -75,6 +75,219 @@ proc pin_arrival {name {quiet 0}} {
   return [dict map {corner seconds} [dict get $found clk] {expr {$seconds * 1e12}}]
 }
 
+# The net at a pin, which a new buffer drives. insert_buffer appends a number
+# to the buffer and net names that it is given.
+proc pin_net {name} {
+  set iterm [[ord::get_db_block] findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 970 "no net at $name"
+  }
+  return [[$iterm getNet] getName]
+}
+
+# ============================================================================
+# Branches of the trunk
+# ============================================================================
+
+# flow/deint/pre_cts.tcl built the trunk, and the tree builder the trees below
+# its leaves. A leaf drives clock gates and one buffer for its ungated
+# registers, and each of these units has a tree of its own, whose depths
+# differ. Delay buffers at the inputs of the early units bring each to the
+# latest unit of its leaf, and at the inputs of the early leaves bring each
+# to the latest leaf, at SS. A round measures every unit, pads all, and
+# measures again.
+set pad_cell BUFx4_ASAP7_75t_L
+
+# Registers, clock gates and register buffers below a net, through the tree's
+# buffers and inverters
+proc branch_sinks {net} {
+  set registers {}
+  set units {}
+  set stack [list $net]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      # Dummy loads of the tree builder clock nothing.
+      if {[$master isBlock] || [string match clkload* [$inst getName]]} continue
+      if {[string match ICG* [$master getName]] || [regexp {(^|/)clk_trunk_\S*_direct\d*$} [$inst getName]]} {
+        lappend units $inst
+        continue
+      }
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend stack [$output getNet]
+        }
+        continue
+      }
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        utl::error FLW 989 "no timing pin for [$iterm getName]"
+      }
+      lappend registers [sta::get_full_name $pin]
+    }
+  }
+  return [list $registers $units]
+}
+
+proc unit_output {inst} {
+  return [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+}
+
+proc unit_input {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+# Leaves, their units and each unit's registers
+set leaves {}
+foreach inst [$block getInsts] {
+  # insert_buffer puts a buffer in the module of its loads, so a leaf's name
+  # may carry a module's path.
+  if {[regexp {(^|/)clk_trunk_(north|south)[we]{3}\d*$} [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} {
+  utl::error FLW 996 "no leaf of the clock trunk"
+}
+set leaf_units {}
+set unit_leaf {}
+set unit_registers {}
+foreach leaf $leaves {
+  lassign [branch_sinks [[$leaf findITerm Y] getNet]] registers members
+  if {[llength $registers] > 0 || [llength $members] == 0} {
+    utl::error FLW 997 "[$leaf getName]: [llength $registers] registers outside its units, [llength $members] units"
+  }
+  # A unit below another (a clock gate below the buffer of the ungated
+  # registers) is a unit of the same leaf; one without registers of its own is
+  # padded through those below it alone.
+  set queue $members
+  set members {}
+  while {[llength $queue] > 0} {
+    set unit [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [branch_sinks [unit_output $unit]] registers nested
+    set queue [concat $queue $nested]
+    if {[llength $registers] == 0} continue
+    lappend members $unit
+    dict set unit_leaf $unit $leaf
+    dict set unit_registers $unit $registers
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 998 "[$leaf getName]: no register below"
+  }
+  dict set leaf_units $leaf $members
+}
+
+# Mean arrival of each unit at SS, in ps
+proc unit_means {} {
+  global unit_registers
+  set arrival {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict set arrival [sta::get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+  set means {}
+  dict for {unit registers} $unit_registers {
+    set sum 0.0
+    foreach name $registers {
+      if {![dict exists $arrival $name]} {
+        utl::error FLW 999 "clk does not reach $name"
+      }
+      set sum [expr {$sum + [dict get $arrival $name]}]
+    }
+    dict set means $unit [expr {$sum / [llength $registers]}]
+  }
+  return $means
+}
+
+# Delay buffers in front of an instance's clock input
+set trunk_padded 0
+proc pad_input {inst pin count} {
+  global pad_cell trunk_padded
+  set location [$inst getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  for {set step 0} {$step < $count} {incr step} {
+    set net [[$inst findITerm $pin] getNet]
+    insert_buffer -net [$net getName] -load_pins [get_pins [$inst getName]/$pin] -buffer_cell $pad_cell \
+      -location [list $x $y] -buffer_name clk_pad_$trunk_padded -net_name clk_pad_$trunk_padded
+    incr trunk_padded
+  }
+}
+
+proc report_units {label means} {
+  global leaf_units
+  set lowest 1e9
+  set highest -1e9
+  dict for {unit mean} $means {
+    set lowest [expr {min($lowest, $mean)}]
+    set highest [expr {max($highest, $mean)}]
+  }
+  utl::info FLW 987 [format "%s: %d units on %d leaves, unit means %.1f to %.1f ps at SS" $label \
+    [dict size $means] [dict size $leaf_units] $lowest $highest]
+  return [expr {$highest - $lowest}]
+}
+
+# A pad buffer gave 34 to 47 ps at SS in a first trial.
+set per_buffer 35.0
+set means [unit_means]
+report_units "trunk built" $means
+for {set round 0} {$round < 6} {incr round} {
+  # The first round goes 80% of the way, since a chain cannot be shortened.
+  set share [expr {$round == 0 ? 0.8 : 1.0}]
+  set latest {}
+  set overall -1e9
+  dict for {leaf members} $leaf_units {
+    set top -1e9
+    foreach unit $members {
+      set top [expr {max($top, [dict get $means $unit])}]
+    }
+    dict set latest $leaf $top
+    set overall [expr {max($overall, $top)}]
+  }
+  set requests {}
+  dict for {leaf members} $leaf_units {
+    lappend requests $leaf A [expr {$overall - [dict get $latest $leaf]}]
+    foreach unit $members {
+      lappend requests $unit [unit_input $unit] [expr {[dict get $latest $leaf] - [dict get $means $unit]}]
+    }
+  }
+  set inserted 0
+  set before $means
+  # A buffer gives 30 to 45 ps, so a unit ends within half of that of its
+  # target.
+  set counts {}
+  foreach {inst pin gap} $requests {
+    set count [expr {int(round($share * $gap / $per_buffer))}]
+    if {$count > 0} {
+      pad_input $inst $pin $count
+      incr inserted $count
+      dict set counts $inst $count
+    }
+  }
+  if {$inserted == 0} break
+  estimate_parasitics -placement
+  set means [unit_means]
+  # The delay a buffer gave, from the units padded in leaves that were not
+  set gained 0.0
+  set counted 0
+  dict for {inst count} $counts {
+    if {[dict exists $means $inst] && ![dict exists $counts [dict get $unit_leaf $inst]]} {
+      set gained [expr {$gained + [dict get $means $inst] - [dict get $before $inst]}]
+      incr counted $count
+    }
+  }
+  if {$counted > 0 && $gained > 0} {
+    set per_buffer [expr {max(5.0, $gained / $counted)}]
+  }
+  report_units [format "padding round %d, %d buffers, %.1f ps a buffer" $round $inserted $per_buffer] $means
+}
+utl::info FLW 988 "trunk branches: $trunk_padded delay buffers"
+
 # ============================================================================
 # Slices and their latency
 # ============================================================================
@@ -128,7 +341,7 @@ set mean [dict get [register_mean] slow]
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
-  if {![regexp {^(clkbuf|delaybuf|wire)} [$inst getName]]} continue
+  if {![regexp {^(clkbuf|delaybuf|wire|clk_trunk|clk_pad)} [$inst getName]]} continue
   set output [$inst findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
   lappend tree_buffers $inst
@@ -179,7 +392,7 @@ foreach name $order {
     insert_buffer -net $net -load_pins [get_pins $name/clk] -buffer_cell $tap_cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name $buffer_name -net_name $buffer_name
-    set net $buffer_name
+    set net [pin_net $name/clk]
   }
   utl::info FLW 979 [format "%s: tap on %s, %.0f ps at the pin expected, target %.0f ps" $name [$best getName] $best_arrival $target]
 }
@@ -212,7 +425,7 @@ foreach name $order {
       insert_buffer -net $tap_net -load_pins [get_pins $name/clk] -buffer_cell $delay_cell \
         -location [list $pin_x [ord::dbu_to_microns $tap_y]] \
         -buffer_name slice_clock_pad_${index}_$padded -net_name slice_clock_pad_${index}_$padded
-      set tap_net slice_clock_pad_${index}_$padded
+      set tap_net [pin_net $name/clk]
       incr padded
     }
     estimate_parasitics -placement
