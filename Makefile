@@ -134,7 +134,8 @@ TOP_STAGE_INPUTS = \
               flow/scan_replace.tcl flow/pdn_check.tcl \
   --place     flow/deint/pins.tcl flow/deint/regions_off.tcl flow/deint/stage_chains.tcl flow/deint/scan_order.tcl \
               flow/supplies.tcl \
-  --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/pre_grt.tcl
+  --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/balance.tcl \
+  --route     flow/deint/pre_grt.tcl flow/deint/route.mk
 
 .PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-final clean-top
 

@@ -103,14 +103,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Routing
 # ============================================================================
 
-# The router's last passes at the slice left 12 spacing faults on M4 from its
-# 9th to its 17th pass, 1.5 minutes each. The remaining faults are mended on
-# the routed database.
-export DETAILED_ROUTE_END_ITERATION = 20
-
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/pre_grt.tcl
+
+# The router's own settings enter the routing stage alone (Makefile).
+include $(LEVEL_DIR)/route.mk
 
 # Clock nets above the leaves, for the parasitic estimate and global routing
 export MIN_CLK_ROUTING_LAYER = M6

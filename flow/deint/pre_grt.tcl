@@ -12,3 +12,20 @@ if {[info commands ::flow_repair_timing_helper] eq ""} {
     ::flow_repair_timing_helper -hold {*}$args
   }
 }
+
+# ============================================================================
+# Capacity held back at global routing
+# ============================================================================
+
+# The bands carry every east-west wire of the top. With 30% of M3 to M7 and
+# 50% of M2 held back (flow/deint/setup.tcl, which placement reads too), global
+# routing after the tree pushed the bands' overflow into the gcells over the
+# slices, where only M7 is free: at its 15th pass, 72,487 of the 97,175
+# overflow in its report's first 20,000 places lay in gcells of no capacity
+# (run 14). Global routing therefore holds back less, as the detailed router
+# can route closer than the estimate allows.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.20
+foreach layer {M4 M5 M6 M7} {
+  set_global_routing_layer_adjustment $layer 0.15
+}
