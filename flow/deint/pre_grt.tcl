@@ -29,3 +29,21 @@ set_global_routing_layer_adjustment M3 0.20
 foreach layer {M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer 0.15
 }
+
+# ============================================================================
+# Clock nets without non-default rules
+# ============================================================================
+
+# With overflow left, global routing takes the non-default rule off one clock
+# net and starts its passes again (GRT-0273): run 14 went through three rounds
+# of 30 passes, 45 minutes each, and the overflow rose from round to round.
+# The trunk and tree nets are therefore routed at the default width and
+# spacing.
+set cleared 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 968 "non-default rules taken off $cleared nets"
