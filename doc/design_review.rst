@@ -225,10 +225,30 @@ yet.
        strip fed at its west end: the tree builder's tree over the top's own
        registers reaches them at about 1.6 ns.
      - medium
-     - Open. The budget is a plan figure, not a limit. The slices hang on the
-       register tree (``flow/deint/post_cts.tcl``), so insertion counts once
-       at the block's pins, and the port budgets count from the mean arrival
-       at the port registers (DR-22). A tree of wider wires on M6 and M7 is
-       the next step.
-     - Runs 12 and 13, clock latencies at SS and FF (1,488 ps mean at SS in
-       run 13; the tree step's latency report spans 762 to 1,836 ps).
+     - Open for the insertion, fixed for the spread. The top's trunk is built
+       by script (``flow/deint/pre_cts.tcl``): from the pin along the north
+       band to the middle, then a tree of equal branches in each band to 15
+       leaves, below which the tree builder works. Delay buffers bring each
+       clock gate and each leaf's ungated registers to the latest of its
+       leaf, and each leaf to the latest leaf (``flow/deint/post_cts.tcl``).
+       The insertion stays above the plan's 0.8 ns: 13 trunk stages and up to
+       12 delay buffers on the earliest leaf. The budget is a plan figure, not
+       a limit; the port budgets count from the mean arrival (DR-22), but the
+       5% OCV on the longer insertion costs the input ports' paths.
+     - Run 13: 1,488 ps mean at SS, registers from 762 to 1,836 ps. Run 14:
+       1,115.5 ps mean at SS and 682.8 ps at FF; the means of the 122 clock
+       gates and ungated groups within 44.6 ps at SS.
+   * - DR-25
+     - Input ports drive load enables across a band: ``s_axis_tvalid`` the
+       enable of the 256-bit stream input register, 200 um wide, and each
+       ``decN_ready`` the enables of its port's output register. Their
+       budgets of 380 and 420 ps leave about 500 ps inside the block, less
+       the 5% OCV on the clock's insertion, and the hold repair after the
+       tree puts its buffers on the shared part of these paths.
+     - high
+     - Open. A stream input stage and port output stages whose data registers
+       load every cycle, with the handshakes taken through a skid register,
+       so that no input port drives a load enable across a band. Not made
+       while the first routed top is taken to sign-off.
+     - Run 14, timing after the tree: -238.6 ps on 256 endpoints from
+       ``s_axis_tvalid``, -237.1 ps on 64 from ``dec0_ready``.

@@ -426,15 +426,17 @@ clock, AXI4-Lite and scan. Over a slice the top routes only on M7, so every
 east-west signal and the clock trunk run in the bands. M8 and M9 carry power.
 
 The stream enters at the middle of the north edge. The four decoder ports
-leave side by side at the middle of the south edge, 100 um each, port 0 at the
-west, because each port takes beats from the lanes of all three pairs. Each
+leave side by side at the middle of the south edge, 150 um each, port 0 at the
+west, because each port takes beats from the lanes of all three pairs. Ports 1
+and 2 are 120 um apart, and the allocator sits between them. Each
 band is split in height for placement. The half next to the slices holds the
 stages that serve one pair or one slice: the stream bus's pair stages (200 um
 wide, centred on the pair) in the north band, and each pair's two capture
 buffers and lane stages (from 75 um west of the first slice's centre to 75 um
 east of the second's) in the south band. The outer half holds the stream's
 input stages and each port's window and port registers above the port's pins,
-with the bus stages that feed them. The logic that feeds the registers of one
+with the bus stages that feed them, and the allocator between ports 1 and 2.
+The logic that feeds the registers of one
 of these regions alone joins that region. The channels between the slices have
 no rows, so they carry wires between the bands but no cells.
 
@@ -445,10 +447,20 @@ between the synchronizer and it. Each capture buffer, pair and port then
 resets its own registers from a local register. The top's scan chains are
 stitched in columns 20 um wide along the strip, once the stages are in place.
 
-The clock tree is built over the top's own registers and clock gates. Each
-slice then hangs on that tree at a buffer near its clock pin, and a chain at
-the tap delays the slice's pin to the registers' mean arrival less the slice's
-own latency to its port registers, at SS.
+The clock enters at the north-west corner. Its trunk runs along the north
+band to the middle of the strip, and from there a binary tree in each band,
+with branches of equal length, reaches 16 leaves, one for each eighth of a
+band (``flow/deint/pre_cts.tcl``); leaves with no sinks are left out. A leaf
+drives the clock gates of its eighth, and its ungated registers through a
+buffer of their own. The tree builder builds the trees below the leaves,
+behind the clock gates and of ``axil_clk``. Delay buffers then bring each
+clock gate and each leaf's ungated registers to the latest of its leaf, and
+each leaf to the latest leaf, at SS (``flow/deint/post_cts.tcl``). Each slice
+hangs on that tree at a buffer near its clock pin, and a chain at the tap
+delays the slice's pin to the registers' mean arrival less the slice's own
+latency to its port registers, at SS. ``axil_clk`` runs through a copy of the
+trunk's buffers, placed where they are, and a chain of delay buffers, to meet
+``clk`` at the register block (``flow/deint/balance.tcl``).
 
 6.4 RTL freeze
 --------------

@@ -30,6 +30,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 11    slice clock gates, hold   sign-off       +9.1      0           +5.0      0        12    28,162 (die)
 12    top clock tree, routing   global route   -739.7    -279.3      -298.7    open     n/a   256,415 (die)
 13    top crossbar stages       global route   +33.2     0           +10.5     open     n/a   256,415 (die)
+14    top clock trunk, ports    global route   -61.2     -0.2        -74.1     open     n/a   256,415 (die)
 ===== ========================= ============== ========= =========== ========= ======== ===== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -41,3 +42,8 @@ of the repair after the tree, at its start. Run 13's WNS is after detailed
 placement, its hold that of the placement report at FF (``make
 top-placed-report``). Its global routing after the tree did not converge
 (overflow in its record).
+
+Run 14's WNS and TNS are those of the flow's placement repair with ideal
+clocks, its hold that after the tree at FF; after the tree, setup misses by
+up to 242.9 ps on the input ports' paths (its record). It also ran the
+slice's whole sign-off again, with the same three open items as run 11.

@@ -18,14 +18,16 @@ with the per-bank registers in the channels and the read logic in the centre.
 
 The design is not signed off. The slice is routed to GDS at 943 ps, with setup
 and hold met at every corner, and its whole sign-off run leaves three items
-open (run 11). The top meets its timing at placement, +33.2 ps at SS with
-ideal clocks (run 13), after the crossbar's lanes and grants got register
-stages of their own (design review DR-23) and its logic, reset, status and
-event chains were placed along the data flow. Its clock tree spreads the
-registers' clock arrivals over more than a nanosecond (DR-24), so setup then
-misses by up to 213 ps and hold by up to 251 ps, and its global routing still
-overflows in the middle of the south band. The table gives
-the targets against the measured results, each with the run that gave it.
+open (runs 11 and 14). The top meets its timing at placement with ideal
+clocks (run 13). Its clock trunk is now built by script, with the branches
+padded to the latest: the clock gates' and register groups' mean arrivals lie
+within 44.6 ps at SS, where the registers of run 13 spread over 1.07 ns
+(design review DR-24), and the tree step needs 3 hold buffers in place of
+2,479 (run 14). Setup after the tree misses by up to 243 ps, on the paths
+from input ports into load enables across a band (DR-25). The top is not yet
+routed: its global routing after the tree is being taken to detailed routing
+with the overflow that its passes leave (run 14). The table gives the targets
+against the measured results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -45,18 +47,18 @@ the targets against the measured results, each with the run that gave it.
 | Slice power at TT | stated | 29.3 mW | run 11 |
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | +33.2 ps, TNS 0 | run 13 |
 | Top hold at FF, placed | met | +10.5 ps | run 13 |
-| Clock insertion, top, at SS | 0.8 ns (plan) | 1.49 ns at the registers (open, DR-24) | run 13 |
-| Top setup after the clock tree, SS | met | -213 ps on 991 endpoints before repair (open) | run 13 |
-| Top hold after the clock tree and its repair | met | -251.2 ps, TNS -91.9 ns, with 2,479 hold buffers (open, DR-24) | run 13 |
-| Top clock skew between registers | balanced | network latency from 762 to 1,836 ps (open, DR-24) | run 13 |
-| axil_clk to clk at the register block | within 50 ps | 1.1 ps | run 13 |
-| Slice port registers against the top's | balanced | -8 to +41 ps at SS, +9 to +40 ps at FF | run 13 |
+| Clock insertion, top, at SS | 0.8 ns (plan) | 1.12 ns mean at the registers (open, DR-24) | run 14 |
+| Top setup after the clock tree, SS | met | -242.9 ps on 1,116 endpoints, the input ports' paths (open, DR-25) | run 14 |
+| Top hold after the clock tree and its repair | met | -74.1 ps at FF on 57 endpoints, with 3 hold buffers (open) | run 14 |
+| Top clock skew between registers | balanced | mean arrivals of the 122 clock gates and ungated groups within 44.6 ps at SS | run 14 |
+| axil_clk to clk at the register block | within 50 ps | 17.6 ps at SS, 7.3 ps at FF | run 14 |
+| Slice port registers against the top's | balanced | -10 to +16 ps at SS, +5 to +20 ps at FF | run 14 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 87.7% (open) | run 11 |
 | Slice utilization | 52% | 47.6% placed cells, 57.7% with macros and halos | run 11 |
 | Channels between slices | at most 10 um | 8.63 um | run 08 |
 | Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
 | SLVT share | at most 35% | slice 17.0% | run 11 |
-| Slice sign-off | SIGNOFF PASS | 22 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | run 11 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | runs 11 and 14 |
 | Top routing, GDS, sign-off | SIGNOFF PASS | global routing overflows (134,267 in the report's first 20,000 places at pass 5 after the tree; 33,699 after 10 passes at placement); not routed | run 13 |
 
 Closed: the function of the slice (bench, gate-level runs, mutants,
