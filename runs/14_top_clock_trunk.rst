@@ -157,3 +157,27 @@ signoff/deint_slice.toml -j 6``, 33 minutes): SIGNOFF OPEN, 25 checks pass,
 and the three open items are those of run 11 and ``signoff/pending``, with
 the same figures (clock-pin slew 162 ps at SS on 83 pins, 158 ps at TT on 20
 of 10,372 clock pins, 12 M4 spacing faults).
+
+With those settings, global routing's 20 passes took 18 minutes and ended
+with an overflow of 19,257:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2083399        783174           37.59%            12 /  3 / 8028
+   M3             3149332        514441           16.33%             2 / 10 / 4778
+   M4             2654434        948755           35.74%             9 /  2 / 1994
+   M5             2527425        146234            5.79%             3 /  7 / 1282
+   M6             1670406        443690           26.56%             8 /  2 / 2212
+   M7             1676063         23591            1.41%             4 /  6 / 963
+   Total         13761059       2859885           20.78%            38 / 30 / 19257
+
+Its report lists 7,040 places with 17,992 of it. The south band, where run 13
+overflowed most, holds 147. The rest lies at the middle of the north band, x =
+500 to 700 um, where the stream enters and is sent east and west to the
+pairs: 2,935 in the band itself and 15,747 in gcells of no capacity over the
+top 25 um of slice 2, into which the band's wires were pushed. The flow's
+design repair on global routing's parasitics then handled 5,000 of 80,439
+nets in 8 minutes and was stopped; the flow's repairs at global routing are
+left out (``SKIP_INCREMENTAL_REPAIR``), and hold stays as the tree step left
+it.

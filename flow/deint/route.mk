@@ -15,3 +15,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # The first full pass of the top to sign-off holds the detailed router to 10
 # passes; the faults left are counted and reported.
 export DETAILED_ROUTE_END_ITERATION = 10
+
+# The flow's repairs at global routing are left out: its design repair, on
+# global routing's parasitics, had handled 5,000 of 80,439 nets after 8
+# minutes (run 14). Hold is repaired after the tree (flow/deint/post_cts.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
