@@ -25,8 +25,9 @@ within 44.6 ps at SS, where the registers of run 13 spread over 1.07 ns
 (design review DR-24), and the tree step needs 3 hold buffers in place of
 2,479 (run 14). Setup after the tree misses by up to 243 ps, on the paths
 from input ports into load enables across a band (DR-25). The top is not yet
-routed: its global routing after the tree is being taken to detailed routing
-with the overflow that its passes leave (run 14). The table gives the targets
+routed: its global routing after the tree ends with an overflow of 19,257,
+most of it at the middle of the north band where the stream enters, and the
+layout goes on to detailed routing with it (run 14). The table gives the targets
 against the measured results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
@@ -59,15 +60,16 @@ against the measured results, each with the run that gave it.
 | Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
 | SLVT share | at most 35% | slice 17.0% | run 11 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | runs 11 and 14 |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing overflows (134,267 in the report's first 20,000 places at pass 5 after the tree; 33,699 after 10 passes at placement); not routed | run 13 |
+| Top routing, GDS, sign-off | SIGNOFF PASS | global routing after the tree ends with an overflow of 19,257, most at the middle of the north band and over slice 2; detailed routing, GDS and sign-off not run yet | run 14 |
 
 Closed: the function of the slice (bench, gate-level runs, mutants,
 coverage), its timing at every corner after routing, its IR drop, the
 sustained rate in both directions, the top's placed timing and the cell count
 of both levels. Open: the port gaps of design review DR-19, which keep the
 top's bench, coverage and mutants from passing; the top's clock insertion
-(DR-24); the slice's clock-pin slew, trunk layers and last spacing faults; the
-top's routing and sign-off.
+(DR-24); the input ports' paths into load enables (DR-25); the slice's
+clock-pin slew, trunk layers and last spacing faults; the top's routing and
+sign-off.
 
 ## Documents
 
