@@ -47,3 +47,20 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 968 "non-default rules taken off $cleared nets"
+
+# ============================================================================
+# Incremental global routing with the overflow left
+# ============================================================================
+
+# The flow's step ends with an incremental global routing (after its power
+# recovery), which stops on the overflow that the first one was allowed to
+# leave (GRT-0116, run 14). It is allowed there too.
+if {[info commands ::flow_global_route] eq ""} {
+  rename ::global_route ::flow_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::flow_global_route {*}$args
+  }
+}
