@@ -181,3 +181,16 @@ design repair on global routing's parasitics then handled 5,000 of 80,439
 nets in 8 minutes and was stopped; the flow's repairs at global routing are
 left out (``SKIP_INCREMENTAL_REPAIR``), and hold stays as the tree step left
 it.
+
+Without its repairs, the flow's step still ends with an incremental global
+routing after its power recovery, which stopped on the overflow that the
+first routing had been allowed to leave:
+
+::
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+``flow/deint/pre_grt.tcl`` allows the overflow there too, and the routing
+stage was started again. Detailed routing, GDS and sign-off of the top had not
+run when this record was written.
