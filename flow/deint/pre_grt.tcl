@@ -49,17 +49,22 @@ foreach net [[ord::get_db_block] getNets] {
 utl::info FLW 968 "non-default rules taken off $cleared nets"
 
 # ============================================================================
-# Incremental global routing with the overflow left
+# No incremental global routing
 # ============================================================================
 
-# The flow's step ends with an incremental global routing (after its power
-# recovery), which stops on the overflow that the first one was allowed to
-# leave (GRT-0116, run 14). It is allowed there too.
+# The flow's step ends with an incremental global routing around its power
+# recovery. With the repairs left out (flow/deint/route.mk) nothing changes the
+# netlist between the two calls. Allowed the overflow, the closing call left
+# no routing behind, and the step's last parasitic estimate stopped
+# (EST-0005, run 14). The pair is therefore skipped while the repairs are out;
+# the routing of the first call stands.
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {$::env(SKIP_INCREMENTAL_REPAIR)
+        && ("-start_incremental" in $args || "-end_incremental" in $args)} {
+      utl::info FLW 969 "incremental global routing skipped: $args"
+      return
     }
     ::flow_global_route {*}$args
   }

@@ -20,3 +20,9 @@ export DETAILED_ROUTE_END_ITERATION = 10
 # global routing's parasitics, had handled 5,000 of 80,439 nets after 8
 # minutes (run 14). Hold is repaired after the tree (flow/deint/post_cts.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# The kit has no antenna cell (GRT-0246), so the repair at global routing
+# finds nothing to insert; in run 14 the step's last parasitic estimate after
+# it found no routing (EST-0005). It is left out; the detailed router's own
+# antenna check stands.
+export SKIP_ANTENNA_REPAIR = 1
