@@ -40,17 +40,17 @@ reset-xcheck-slice:
 	  $(XCHECK) --level deint_slice --rtl rtl/deint_slice.sv --design designs/deint_slice.json \
 	    --netlist $(SLICE_RESULTS)/6_final.v --out $(CHECKS)/reset_xcheck_slice/final; \
 	else \
-	  echo "reset_xcheck: final netlist of deint_slice not written yet, not checked"; \
+	  echo "reset_xcheck: final netlist of deint_slice missing"; exit 1; \
 	fi
 
 reset-xcheck-top:
 	$(XCHECK) --level deint --rtl rtl/deint.sv --design designs/deint.json \
 	  --netlist $(TOP_RESULTS)/1_2_yosys.v --netlist $(SLICE_RESULTS)/1_2_yosys.v \
 	  --out $(CHECKS)/reset_xcheck_top/synthesis
-	if [ -f $(TOP_RESULTS)/6_final.v ] || [ -f $(SLICE_RESULTS)/6_final.v ]; then \
+	if [ -f $(TOP_RESULTS)/6_final.v ] && [ -f $(SLICE_RESULTS)/6_final.v ]; then \
 	  $(XCHECK) --level deint --rtl rtl/deint.sv --design designs/deint.json \
 	    --netlist $(TOP_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v \
 	    --out $(CHECKS)/reset_xcheck_top/final; \
 	else \
-	  echo "reset_xcheck: final netlists of deint not written yet, not checked"; \
+	  echo "reset_xcheck: final netlists of deint missing"; exit 1; \
 	fi
