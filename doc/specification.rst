@@ -484,11 +484,11 @@ The top's RTL changed after the freeze for these reasons:
   at the stream pins (run 12).
 - Each capture buffer, lane pair and port resets its registers from a local
   register, so that a reset's fanout has a cycle of its own next to its
-  registers (run 14). The crossbar leaves reset one cycle after the slices.
+  registers (run 13, step c). The crossbar leaves reset one cycle after the slices.
 - Status and events reach the counters and registers through four stages in
   place of two, and the register block reads the core reset through three
   stages of its own, because the west end lies up to 1.2 mm from a slice
-  (run 16).
+  (run 13, step e).
 
 7 Budgets
 =========

@@ -209,7 +209,7 @@ band_region allocator [expr {$die_middle - $allocator_span / 2}] [expr {$die_mid
 
 # The regions above hold registers, found by name. Left free, the logic
 # between them gathered at the middle of the north band, away from the
-# capture buffers and lanes it joins (run 15, -462 ps). Each cell of the
+# capture buffers and lanes it joins (run 13, step c, -462 ps). Each cell of the
 # crossbar and distributor that feeds the registers of one region alone, through
 # logic, joins that region.
 proc sequential {inst} {

@@ -8,7 +8,7 @@
 # registers at the west end. The placer leaves such chains short of their
 # ends: it gathered the reset stages of all slices in one channel, 780 um short
 # of slice 5 (run 08), left the last event stage next to its slice, 880 um
-# from the counters (run 16, -337 ps), and small regions for them made it
+# from the counters (run 13, step d, -337 ps), and small regions for them made it
 # diverge. After global placement, stage k of a chain of n is therefore moved
 # to (k + 1) / n of the way from its source to the middle of what it drives,
 # in the band that holds most of that. The repair and the legalizer that
@@ -168,7 +168,7 @@ proc buffers_below {net depth} {
 # Moves one chain. Source and target are points, or empty to take the chain's
 # own source and the middle of its loads. The inverter behind each stage goes
 # next to it. The buffers that the placer's timing mode put between them would
-# stay where the placer left them (run 16, -644 ps), so they are removed, and
+# stay where the placer left them (run 13, step d, -644 ps), so they are removed, and
 # the repair that follows buffers the nets again where they now run.
 proc move_chain {label prefix chain {source {}} {target {}}} {
   set block [ord::get_db_block]
@@ -248,7 +248,7 @@ set ::stale_buffers {}
 
 # A slice's reset chain ends at its reset pin, which its view times against
 # the slice's own first stage. The crossbar's local reset registers take the
-# rest of the way (run 16, -314 ps into u_slice_0/rst_n).
+# rest of the way (run 13, step d, -314 ps into u_slice_0/rst_n).
 foreach name [lsort [dict keys $slices]] {
   set index [string map {u_slice_ ""} $name]
   set box [[[dict get $slices $name] findITerm rst_n] getBBox]
