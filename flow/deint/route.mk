@@ -12,9 +12,11 @@
 # 25th; each round of 30 passes took 45 minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first full pass of the top to sign-off holds the detailed router to 10
-# passes; the faults left are counted and reported.
-export DETAILED_ROUTE_END_ITERATION = 10
+# The first full pass of the top to sign-off holds the detailed router to 2
+# passes; the faults left are counted and reported. In run 15 its first pass
+# took 25 minutes at 8 threads and left 250,000 faults, and the second ran at
+# 45 minutes a pass.
+export DETAILED_ROUTE_END_ITERATION = 2
 
 # The flow's repairs at global routing are left out: its design repair, on
 # global routing's parasitics, had handled 5,000 of 80,439 nets after 8
@@ -26,3 +28,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # it found no routing (EST-0005). It is left out; the detailed router's own
 # antenna check stands.
 export SKIP_ANTENNA_REPAIR = 1
+
+# After detailed routing the flow repeats the router while the antenna check
+# finds a violation, and the kit gives it no diode to insert.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
