@@ -12,11 +12,11 @@
 # 25th; each round of 30 passes took 45 minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first full pass of the top to sign-off holds the detailed router to 2
-# passes; the faults left are counted and reported. In run 15 its first pass
-# took 25 minutes at 8 threads and left 250,000 faults, and the second ran at
-# 45 minutes a pass.
-export DETAILED_ROUTE_END_ITERATION = 2
+# The first full pass of the top to sign-off holds the detailed router to its
+# first pass; the faults left are counted and reported. In run 15 that pass
+# took 25 minutes at 8 threads and left about 250,000 faults, the second ran
+# at 45 minutes a pass, and the router needs 21 GB.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # The flow's repairs at global routing are left out: its design repair, on
 # global routing's parasitics, had handled 5,000 of 80,439 nets after 8
