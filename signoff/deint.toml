@@ -5,6 +5,10 @@
 include = ["signoff/deint.limits.toml", "signoff/deint.power.toml"]
 design  = "designs/deint.json"
 
+# The top holds 146,000 cells and six slices; its tools get three times the
+# usual time.
+patience = 3
+
 # axil_clk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
