@@ -12,10 +12,10 @@
 # 25th; each round of 30 passes took 45 minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first full pass of the top to sign-off holds the detailed router to its
-# first pass; the faults left are counted and reported. In run 15 that pass
-# took 25 minutes at 8 threads and left about 250,000 faults, the second ran
-# at 45 minutes a pass, and the router needs 21 GB.
+# The first full pass of the top to sign-off holds the detailed router to two
+# passes (the setting is the index of the last, from 0); the faults left are
+# counted and reported. In run 15 the first pass took 25 to 45 minutes at 8
+# threads and left 249,707 faults, and the router needs 21 GB.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # The flow's repairs at global routing are left out: its design repair, on
