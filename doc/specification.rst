@@ -266,8 +266,13 @@ and picks the slice for the block among those with a free side and a set
 ``SLICE_MASK`` bit: the one whose queued reads end first. A slice with a block
 still in flight to it is left out, so a full slice is never chosen. A block in
 error at its first beat never reaches a slice. A beat count error found later
-sends the block's final beat with ``wr_abort``. Credits are charged when a beat
-is taken at the pins and returned if the beat is discarded.
+sends the block's final beat with ``wr_abort``. The input stage at the pins
+loads every cycle, without a load enable, so the stream's inputs drive only
+registers. Credits are charged from that stage, a cycle after the beat is
+taken, and returned if the beat is discarded. ``s_axis_tready`` is prepared
+from registers for the three cases at the pins (no beat, a beat, a last beat),
+counting the beat still in the input stage, and ``s_axis_tvalid`` and
+``s_axis_tlast`` only select among them.
 
 The allocator gives a decoder port to a whole block. The top counts the beats
 left of each port's block. A port is free when that count, which lags by two

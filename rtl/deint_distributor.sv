@@ -55,48 +55,28 @@ module deint_distributor
   localparam int EXPECT_W  = COUNT_W - 4;
 
   // ==========================================================================
-  // Stream input register
+  // Stream input stage
   // ==========================================================================
 
+  // The stage loads every cycle, so the pins drive only its registers and
+  // the tready register. Credits, block state and the target slice are taken
+  // from the stage a cycle after the pins, and tready looks one beat further
+  // ahead to cover the beat still at the pins.
   logic              tready_q;
   logic              accept;
-  logic              open_block;
-  logic              first_at_pins;
-  logic [2:0]        pin_slice;
-  logic [2:0]        next_slice;
-  logic [2:0]        charge_slice;
-
   logic              s0_valid;
-  logic              s0_first;
   logic              s0_last;
-  logic [2:0]        s0_target;
   logic [DATA_W-1:0] s0_data;
   logic [DESC_W-1:0] s0_desc;
 
   assign s_axis_tready = tready_q & stream_rst_n;
   assign accept        = s_axis_tvalid & s_axis_tready;
-  assign first_at_pins = !open_block;
-  assign charge_slice  = first_at_pins ? next_slice : pin_slice;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s0_valid   <= 1'b0;
-      s0_first   <= 1'b0;
-      s0_last    <= 1'b0;
-      s0_target  <= 3'd0;
-      open_block <= 1'b0;
-      pin_slice  <= 3'd0;
+      s0_valid <= 1'b0;
     end else begin
       s0_valid <= accept;
-      if (accept) begin
-        s0_first   <= first_at_pins;
-        s0_last    <= s_axis_tlast;
-        s0_target  <= charge_slice;
-        open_block <= !s_axis_tlast;
-      end
-      if (accept && first_at_pins) begin
-        pin_slice <= next_slice;
-      end
     end
   end
 
@@ -104,11 +84,29 @@ module deint_distributor
   // pins counts from the same clock arrival as the other port registers. A
   // clock gate's branch came about 300 ps late at the top (run 12).
   always_ff @(posedge clk) begin
-    if (accept) begin
-      s0_data <= s_axis_tdata;
-    end
-    if (accept && first_at_pins) begin
-      s0_desc <= s_axis_tuser;
+    s0_last <= s_axis_tlast;
+    s0_data <= s_axis_tdata;
+    s0_desc <= s_axis_tuser;
+  end
+
+  // Block state after the beats that left the input stage
+  logic       open_block;
+  logic [2:0] block_slice;
+  logic [2:0] first_slice;
+  logic [2:0] next_slice;
+  logic       s0_first;
+  logic [2:0] s0_target;
+
+  assign s0_first  = !open_block;
+  assign s0_target = s0_first ? first_slice : block_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_block  <= 1'b0;
+      block_slice <= 3'd0;
+    end else if (s0_valid) begin
+      open_block  <= !s0_last;
+      block_slice <= s0_target;
     end
   end
 
@@ -279,12 +277,15 @@ module deint_distributor
     end
   end
 
-  // Registered with the tready that was checked for it
+  // The choice is registered with the tready that was checked for it, and
+  // once more to meet its first beat in the input stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_slice <= 3'd0;
+      next_slice  <= 3'd0;
+      first_slice <= 3'd0;
     end else begin
-      next_slice <= choice_slice;
+      next_slice  <= choice_slice;
+      first_slice <= next_slice;
     end
   end
 
@@ -295,7 +296,14 @@ module deint_distributor
   logic [NUM_SLICES-1:0][CREDIT_W-1:0] credits;
   logic [NUM_SLICES-1:0]               one_credit;
   logic [NUM_SLICES-1:0]               two_credits;
-  logic [NUM_SLICES-1:0]               charge_onehot;
+  logic [NUM_SLICES-1:0]               three_credits;
+  logic [NUM_SLICES-1:0]               stage_onehot;
+  logic [NUM_SLICES-1:0]               pin_onehot;
+  logic [NUM_SLICES-1:0]               room_for_one;
+  logic [NUM_SLICES-1:0]               room_for_two;
+  logic                                open_after;
+  logic [2:0]                          slice_after;
+  logic [2:0]                          pin_slice;
   logic [HOLD_W-1:0]                   hold_count;
   logic                                hold_done;
   logic                                boundary_ready;
@@ -303,23 +311,28 @@ module deint_distributor
   logic                                ready_if_middle;
   logic                                ready_if_end;
 
-  // Beats are charged when taken at the pins and refunded if discarded
+  // Beats are charged from the input stage and refunded if discarded
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_credits
     logic [CREDIT_W-1:0] credits_kept;
     logic [CREDIT_W-1:0] credits_charged;
 
-    assign charge_onehot[s] = (charge_slice == 3'(s));
+    assign stage_onehot[s]  = s0_valid && (s0_target == 3'(s));
+    assign pin_onehot[s]    = (pin_slice == 3'(s));
     assign one_credit[s]    = (credits[s] != '0);
     assign two_credits[s]   = (credits[s] > CREDIT_W'(1));
+    assign three_credits[s] = (credits[s] > CREDIT_W'(2));
 
-    // The charge comes from the stream pins and selects late
+    // Room for one or two more beats besides the one in the input stage
+    assign room_for_one[s] = stage_onehot[s] ? two_credits[s] : one_credit[s];
+    assign room_for_two[s] = stage_onehot[s] ? three_credits[s] : two_credits[s];
+
     assign credits_kept    = credits[s] + CREDIT_W'(credit_return[s]) + CREDIT_W'(refunded[s]);
     assign credits_charged = credits_kept - CREDIT_W'(1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credits[s] <= CREDIT_W'(WR_CREDITS);
-      end else if (accept && charge_onehot[s]) begin
+      end else if (stage_onehot[s]) begin
         credits[s] <= credits_charged;
       end else begin
         credits[s] <= credits_kept;
@@ -327,15 +340,23 @@ module deint_distributor
     end
   end
 
+  // Block state once the input stage has moved on, and the slice of a beat
+  // taken at the pins in this cycle
+  assign open_after  = s0_valid ? !s0_last : open_block;
+  assign slice_after = s0_valid ? s0_target : block_slice;
+  assign pin_slice   = open_after ? slice_after : next_slice;
+
   assign hold_done      = (hold_count == HOLD_W'(HOLD_CYCLES));
   assign boundary_ready = hold_done && enable && choice_valid;
 
-  // Credits returned in this cycle are not counted, to keep the path short
-  assign ready_if_idle   = open_block ? one_credit[pin_slice] : (boundary_ready && (|(choice & one_credit)));
-  assign ready_if_middle = two_credits[charge_slice];
-  assign ready_if_end    = !first_at_pins
+  // The three cases for the beat at the pins are prepared from registers,
+  // and the pins only select among them. Credits returned in this cycle are
+  // not counted, to keep the path short.
+  assign ready_if_idle   = open_after ? room_for_one[slice_after] : (boundary_ready && (|(choice & room_for_one)));
+  assign ready_if_middle = room_for_two[pin_slice];
+  assign ready_if_end    = open_after
                         && boundary_ready
-                        && (|(choice & ((charge_onehot & two_credits) | (~charge_onehot & one_credit))));
+                        && (|(choice & ((pin_onehot & room_for_two) | (~pin_onehot & room_for_one))));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -484,7 +505,7 @@ module deint_distributor
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n) credits[s] <= CREDIT_W'(WR_CREDITS))
       else $error("write credits of slice %0d above %0d", s, WR_CREDITS);
-    assert property (@(posedge clk) disable iff (!rst_n) !(accept && charge_onehot[s] && !one_credit[s]))
+    assert property (@(posedge clk) disable iff (!rst_n) !(stage_onehot[s] && !one_credit[s]))
       else $error("beat taken for slice %0d without a credit", s);
     assert property (@(posedge clk) disable iff (!rst_n) !(assigned[s] && (held[s] == 2'd2)))
       else $error("block sent to slice %0d without a free side", s);
