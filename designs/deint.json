@@ -21,6 +21,7 @@
     "rtl/deint_reset_sync.sv",
     "rtl/deint_data_register.sv",
     "rtl/deint_stage.sv",
+    "rtl/deint_skid_register.sv",
     "rtl/deint_distributor.sv",
     "rtl/deint_allocator.sv",
     "rtl/deint_crossbar.sv",

@@ -323,6 +323,10 @@ module deint_crossbar
     logic                                 take;
     logic                                 load;
     logic                                 port_reset_n;
+    logic                                 output_ready;
+    logic                                 output_valid;
+    logic [BEAT_W-1:0]                    output_beat;
+    logic                                 delivered;
 
     always_ff @(posedge clk) begin
       port_reset_n <= port_rst_n[k];
@@ -330,7 +334,7 @@ module deint_crossbar
 
     assign slot_ready  = |(slot_full & read_slot);
     assign next_item   = slot_ready ? slot_item : bypass_item;
-    assign take        = out_valid[k] && dec_ready[k] && port_sync_n[k];
+    assign take        = out_valid[k] && output_ready;
     assign out_free[k] = !out_valid[k] || take;
 
     // A first beat waits until every older block has started
@@ -441,15 +445,30 @@ module deint_crossbar
       assign slots[slot] = value;
     end
 
-    // The port register has a plain load enable, as dec_ready is on its path,
-    // and a reset, so that no decoder output is unknown after reset
-    always_ff @(posedge clk) begin
+    // The port register has a reset, so that no decoder output is unknown
+    // after reset. No input port reaches its load, so it sits behind a clock
+    // gate like the slots. Its flops are named in the port's scope, which
+    // puts them in the port's placement region (flow/deint/floorplan.tcl).
+    logic              out_clk;
+    logic [BEAT_W-1:0] port_beat;
+
+    deint_clock_gate u_out_clock_gate (
+      .clk       (clk),
+      .enable    (load),
+      .force_on  (!port_reset_n),
+      .scan_en   (scan_en),
+      .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
       if (!port_reset_n) begin
-        out_beat[k] <= '0;
-      end else if (load) begin
-        out_beat[k] <= next_item[BEAT_W-1:0];
+        port_beat <= '0;
+      end else begin
+        port_beat <= next_item[BEAT_W-1:0];
       end
     end
+
+    assign out_beat[k] = port_beat;
 
     always_ff @(posedge clk) begin
       if (!port_reset_n) begin
@@ -474,8 +493,8 @@ module deint_crossbar
           read_slot <= {read_slot[WINDOW-2:0], read_slot[WINDOW-1]};
         end
         start_pulse[k]    <= load && next_item[ITEM_W-1];
-        port_taken[k]     <= take;
-        port_block_out[k] <= take && out_beat[k][LAST_BIT];
+        port_taken[k]     <= delivered;
+        port_block_out[k] <= delivered && dec_last[k];
       end
     end
 
@@ -485,10 +504,26 @@ module deint_crossbar
       .data_out (started_view[k])
     );
 
-    assign dec_valid[k] = out_valid[k] && port_sync_n[k];
-    assign dec_data[k]  = out_beat[k][DATA_W-1:0];
-    assign dec_tag[k]   = out_beat[k][DATA_W +: TAG_W];
-    assign dec_last[k]  = out_beat[k][LAST_BIT];
+    // Output stage. The port register sees the skid register's ready, one
+    // cycle old, and dec_ready reaches only the skid register's valid bit and
+    // the two event registers above.
+    deint_skid_register #(.WIDTH(BEAT_W)) u_skid (
+      .clk       (clk),
+      .rst_n     (port_reset_n),
+      .scan_en   (scan_en),
+      .in_valid  (out_valid[k]),
+      .in_data   (out_beat[k]),
+      .in_ready  (output_ready),
+      .out_valid (output_valid),
+      .out_data  (output_beat),
+      .out_ready (dec_ready[k] && port_sync_n[k])
+    );
+
+    assign delivered    = dec_valid[k] && dec_ready[k];
+    assign dec_valid[k] = output_valid && port_sync_n[k];
+    assign dec_data[k]  = output_beat[DATA_W-1:0];
+    assign dec_tag[k]   = output_beat[DATA_W +: TAG_W];
+    assign dec_last[k]  = output_beat[LAST_BIT];
 
     for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_check
       assert property (@(posedge clk) disable iff (!port_reset_n)
