@@ -246,9 +246,19 @@ yet.
        the 5% OCV on the clock's insertion, and the hold repair after the
        tree puts its buffers on the shared part of these paths.
      - high
-     - Open. A stream input stage and port output stages whose data registers
-       load every cycle, with the handshakes taken through a skid register,
-       so that no input port drives a load enable across a band. Not made
-       while the first routed top is taken to sign-off.
+     - Fixed in the RTL, timing open. The stream's input stage loads every
+       cycle; credits, block state and target slice are taken from it a
+       cycle later, and ``s_axis_tready`` is prepared from registers for the
+       three cases at the pins. Each decoder port register sees a registered
+       ready from a skid register, which holds the beat in flight while
+       ``deck_ready`` is 0 (specification 4.4). No cycle is added. The other
+       input ports were checked: the AXI4-Lite valids drive 10-bit load
+       enables at the west end, within a budget of 946 ps; ``scan_en`` drives
+       the clock gates' test pins and is held at 0 in operation.
      - Run 14, timing after the tree: -238.6 ps on 256 endpoints from
-       ``s_axis_tvalid``, -237.1 ps on 64 from ``dec0_ready``.
+       ``s_axis_tvalid``, -237.1 ps on 64 from ``dec0_ready``. Synthesis of
+       the top after the fix: ``s_axis_tvalid`` reaches 3 flops through 6
+       cells (376 through 903 before), each ``decN_ready`` 3 flops through 5
+       cells (98 through 253); 41,162 cells without buffers and ties
+       (41,502). Bench: 11 runs pass, 10 of them with logs unchanged, and
+       cases fails as before (DR-19). Timing after the tree not run again.

@@ -68,7 +68,11 @@ complement. Soft bit ``k`` of a block (``k`` = 0 to E-1) is LLR ``k mod 32`` of
 beat ``k / 32``. A block has ``ceil(E / 32)`` beats. In the last beat, LLRs at or
 above ``E mod 32`` (when that is not zero) are ignored.
 
-``s_axis_tready`` is driven from a register. It can be 1 while
+``s_axis_tready`` is driven from a register. The stream inputs reach
+registers alone, through at most a few gates: the data, descriptor and
+``s_axis_tlast`` enter an input stage that loads every cycle, ``s_axis_tvalid``
+sets the stage's valid bit and the stall event, and the two together select
+the next value of the ready register. ``s_axis_tready`` can be 1 while
 ``s_axis_tvalid`` is 0. It falls when the slice chosen for the block has no
 input credit left, when no slice can take the next block, when ``ENABLE`` is 0
 at a block boundary, and for one cycle after a block of one beat (E at most 32).
@@ -124,6 +128,10 @@ only. Once ``deck_valid`` is 1 it stays 1, and ``deck_data``, ``deck_tag`` and
 ``deck_last`` stay unchanged, until the beat is taken, unless ``rst_n`` falls.
 The next block on a port can follow the last beat of the previous one in the
 next cycle.
+
+The outputs of a port come from its port register, or from a skid register
+that holds a beat not taken, through a multiplexer that a register selects.
+``deck_ready`` reaches three registers through a few gates, and no output.
 
 Blocks start in the order in which they are granted, across all ports. A free
 port goes to the oldest ready block whose slice can start reading it, so a

@@ -302,6 +302,16 @@ at least 3 cycles apart, because the start of one port is seen at the others
 through a register stage. When the two slices of a pair offer a beat to one
 port, the beat nearer the port's read pointer goes first.
 
+Each port ends in an output stage of two registers. The port register loads
+from the window and the lanes with a ready that is one cycle old, and a skid
+register beside it takes the beat that the port register hands over in a cycle
+in which ``deck_ready`` is 0. The skid register loads every cycle while it is
+empty, and the decoder outputs come from it while it is full and from the
+port register otherwise, through a multiplexer that the skid register's valid
+bit selects. ``deck_ready`` thus reaches only that valid bit and the two event
+registers of the port. The stage adds no cycle: a beat that is taken on
+arrival leaves from the port register.
+
 The latencies between the levels are listed below. They are the same for every
 slice and port.
 
@@ -494,6 +504,10 @@ The top's RTL changed after the freeze for these reasons:
   place of two, and the register block reads the core reset through three
   stages of its own, because the west end lies up to 1.2 mm from a slice
   (run 16).
+- The stream's input stage loads every cycle and each decoder port has a
+  skid register, so that no input port drives a load enable across a band
+  (design review DR-25, run 14). Neither adds a cycle to the latencies of
+  section 4.4.
 
 7 Budgets
 =========
