@@ -58,10 +58,10 @@ module deint_distributor
   // Stream input stage
   // ==========================================================================
 
-  // The stage loads every cycle, so the pins drive only its registers and
-  // the tready register. Credits, block state and the target slice are taken
-  // from the stage a cycle after the pins, and tready looks one beat further
-  // ahead to cover the beat still at the pins.
+  // The stage loads every cycle, so the pins drive registers alone. Credits,
+  // block state and the target slice are taken from the stage a cycle after
+  // the pins, and tready looks one beat further ahead to cover the beat still
+  // at the pins.
   logic              tready_q;
   logic              accept;
   logic              s0_valid;
