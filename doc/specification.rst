@@ -266,8 +266,13 @@ and picks the slice for the block among those with a free side and a set
 ``SLICE_MASK`` bit: the one whose queued reads end first. A slice with a block
 still in flight to it is left out, so a full slice is never chosen. A block in
 error at its first beat never reaches a slice. A beat count error found later
-sends the block's final beat with ``wr_abort``. Credits are charged when a beat
-is taken at the pins and returned if the beat is discarded.
+sends the block's final beat with ``wr_abort``. The input stage at the pins
+loads every cycle, without a load enable, so the stream's inputs drive only
+registers. Credits are charged from that stage, a cycle after the beat is
+taken, and returned if the beat is discarded. ``s_axis_tready`` is prepared
+from registers for the three cases at the pins (no beat, a beat, a last beat),
+counting the beat still in the input stage, and ``s_axis_tvalid`` and
+``s_axis_tlast`` only select among them.
 
 The allocator gives a decoder port to a whole block. The top counts the beats
 left of each port's block. A port is free when that count, which lags by two
@@ -296,6 +301,16 @@ block only after every block granted before it has started. Two block starts are
 at least 3 cycles apart, because the start of one port is seen at the others
 through a register stage. When the two slices of a pair offer a beat to one
 port, the beat nearer the port's read pointer goes first.
+
+Each port ends in an output stage of two registers. The port register loads
+from the window and the lanes with a ready that is one cycle old, and a skid
+register beside it takes the beat that the port register hands over in a cycle
+in which ``deck_ready`` is 0. The skid register loads every cycle while it is
+empty, and the decoder outputs come from it while it is full and from the
+port register otherwise, through a multiplexer that the skid register's valid
+bit selects. ``deck_ready`` thus reaches only that valid bit and the two event
+registers of the port. The stage adds no cycle: a beat that is taken on
+arrival leaves from the port register.
 
 The latencies between the levels are listed below. They are the same for every
 slice and port.
@@ -489,6 +504,10 @@ The top's RTL changed after the freeze for these reasons:
   place of two, and the register block reads the core reset through three
   stages of its own, because the west end lies up to 1.2 mm from a slice
   (run 13, step e).
+- The stream's input stage loads every cycle and each decoder port has a
+  skid register, so that no input port drives a load enable across a band
+  (design review DR-25, run 14). Neither adds a cycle to the latencies of
+  section 4.4.
 
 7 Budgets
 =========
