@@ -184,7 +184,7 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 set port_span      [microns 150.0]
 set allocator_span [microns 120.0]
 set die_middle [expr {[[$block getDieArea] xMax] / 2}]
-set port_widths {dec_data 64 dec_tag 8 read_pointer 5 dec_last 1 out_valid 1 port_taken 1 port_block_out 1 start_pulse 1}
+set port_widths {read_pointer 5 out_valid 1 port_taken 1 port_block_out 1 start_pulse 1}
 for {set port 0} {$port < 4} {incr port} {
   set members [vector_instances $port_widths $port]
   foreach inst [$block getInsts] {
