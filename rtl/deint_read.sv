@@ -110,6 +110,7 @@ module deint_read
   logic                            issue;
   logic                            pointer_active;
   logic                            pointer_started;
+  logic                            pointer_announced;
   logic                            block_side;
   logic [TAG_W-1:0]                block_tag;
   logic                            group_last;
@@ -138,6 +139,7 @@ module deint_read
     .issue        (issue),
     .active       (pointer_active),
     .started      (pointer_started),
+    .announced    (pointer_announced),
     .block_side   (block_side),
     .block_tag    (block_tag),
     .group_last   (group_last),
@@ -155,18 +157,26 @@ module deint_read
   // The first group of a block waits until every read of the previous block
   // has returned, because one read_side serves all banks in a cycle. This
   // also leaves a cycle without reads before read_side changes.
+  //
+  // R0 issues a block as soon as it is announced, ahead of its grant, and the
+  // block's first group is held in the reorder buffer until the grant. The
+  // block then reaches its port with the buffer full, so the bank waits of its
+  // first groups leave no gap there. The side is handed back only after the
+  // grant, because the top has room for two waiting blocks a slice.
   logic              accept;
   logic              slot_free;
   logic [SLOT_W-1:0] issue_slot;
+  logic              issue_hold;
   logic              read_open;
   logic              group_present;
   logic              queues_empty;
   logic              data_pending;
   logic              reads_finished;
 
-  assign issue = pointer_active && accept && slot_free && (pointer_started || !read_open);
+  assign issue      = pointer_active && accept && slot_free && (pointer_started || !read_open);
+  assign issue_hold = pointer_announced && !pointer_started;
 
-  assign reads_finished = read_open && !(pointer_active && pointer_started)
+  assign reads_finished = read_open && !((pointer_active || pointer_announced) && pointer_started)
                        && !group_present && queues_empty && !data_pending;
 
   always_ff @(posedge clk) begin
@@ -282,6 +292,7 @@ module deint_read
 
   logic              reorder_empty;
   logic [SLOT_W-1:0] head_slot;
+  logic              head_held;
   logic              credit_available;
 
   deint_read_reorder #(
@@ -295,6 +306,8 @@ module deint_read
     .issue            (issue),
     .issue_tag        (block_tag),
     .issue_last       (group_last),
+    .issue_hold       (issue_hold),
+    .grant            (blk_grant),
     .slot_free        (slot_free),
     .issue_slot       (issue_slot),
     .result_valid     (result_valid),
@@ -313,6 +326,7 @@ module deint_read
     .out_credit       (out_credit),
     .empty            (reorder_empty),
     .head_slot        (head_slot),
+    .head_held        (head_held),
     .credit_available (credit_available)
   );
 
@@ -323,7 +337,8 @@ module deint_read
   // --------------------------------------------------------------------------
 
   // A group that met no busy bank reaches out_valid in R4, 4 cycles after its
-  // issue, once every older group has retired and a credit is available
+  // issue, once every older group has retired, its block has been granted and
+  // a credit is available
   logic              clean_retire;
   logic [SLOT_W-1:0] clean_slot;
 
@@ -340,6 +355,6 @@ module deint_read
   end
 
   latency_limit: assert property (@(posedge clk) disable iff (!rst_n)
-    !(clean_retire && head_slot == clean_slot && credit_available) || out_valid);
+    !(clean_retire && head_slot == clean_slot && !head_held && credit_available) || out_valid);
 
 endmodule

@@ -32,6 +32,7 @@ module deint_read_pointer
   input  logic                            issue,
   output logic                            active,
   output logic                            started,
+  output logic                            announced,
   output logic                            block_side,
   output logic [TAG_W-1:0]                block_tag,
 
@@ -55,7 +56,8 @@ module deint_read_pointer
     POINTER_RANGE,
     POINTER_WINDOW,
     POINTER_ARMED,
-    POINTER_ACTIVE
+    POINTER_ACTIVE,
+    POINTER_ISSUED
   } pointer_state_t;
 
   // One filler boundary, as groups and lanes still to go
@@ -444,12 +446,22 @@ module deint_read_pointer
           end
         end
         POINTER_WINDOW: begin
-          state <= POINTER_ARMED;
+          state   <= POINTER_ARMED;
+          started <= 1'b0;
         end
         POINTER_ARMED: begin
+          if (issue) begin
+            started <= 1'b1;
+          end
+          if (issue && group_last) begin
+            state <= grant ? POINTER_IDLE : POINTER_ISSUED;
+          end else if (grant) begin
+            state <= POINTER_ACTIVE;
+          end
+        end
+        POINTER_ISSUED: begin
           if (grant) begin
-            state   <= POINTER_ACTIVE;
-            started <= 1'b0;
+            state <= POINTER_IDLE;
           end
         end
         default: begin
@@ -517,7 +529,12 @@ module deint_read_pointer
   lane_bank_map: assert property (@(posedge clk) disable iff (!rst_n)
     !issue || ((bank_matches | ~lane_read) == '1));
 
-  assign idle   = (state == POINTER_IDLE);
-  assign active = (state == POINTER_ACTIVE);
+  grant_announced: assert property (@(posedge clk) disable iff (!rst_n)
+    !grant || announced);
+
+  // R0 issues from the announcement on, before the grant
+  assign idle      = (state == POINTER_IDLE);
+  assign active    = (state == POINTER_ARMED) || (state == POINTER_ACTIVE);
+  assign announced = (state == POINTER_ARMED) || (state == POINTER_ISSUED);
 
 endmodule

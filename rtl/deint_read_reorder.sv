@@ -17,6 +17,8 @@ module deint_read_reorder
   input  logic                         issue,
   input  logic [TAG_W-1:0]             issue_tag,
   input  logic                         issue_last,
+  input  logic                         issue_hold,
+  input  logic                         grant,
   output logic                         slot_free,
   output logic [SLOT_W-1:0]            issue_slot,
 
@@ -40,6 +42,7 @@ module deint_read_reorder
 
   output logic                         empty,
   output logic [SLOT_W-1:0]            head_slot,
+  output logic                         head_held,
   output logic                         credit_available
 );
 
@@ -50,6 +53,7 @@ module deint_read_reorder
   logic [GROUPS-1:0][PORT_LLRS-1:0][LLR_W-1:0]    value;
   logic [GROUPS-1:0][TAG_W-1:0]                   tag;
   logic [GROUPS-1:0]                              last;
+  logic [GROUPS-1:0]                              held;
   logic [SLOT_W-1:0]                              head;
   logic [SLOT_W-1:0]                              tail;
   logic [CREDIT_W-1:0]                            credits;
@@ -180,6 +184,15 @@ module deint_read_reorder
       end
     end
 
+    // A held group and the groups behind it wait for the block's grant
+    always_ff @(posedge clk) begin
+      if (!rst_n || grant) begin
+        held[slot] <= 1'b0;
+      end else if (issue && issue_hold && tail_onehot[slot]) begin
+        held[slot] <= 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         occupied[slot] <= 1'b0;
@@ -208,7 +221,7 @@ module deint_read_reorder
     out_tag      = '0;
     out_last     = 1'b0;
     for (int slot = 0; slot < GROUPS; slot++) begin
-      head_present = head_present | (present[slot] & {PORT_LLRS{head_onehot[slot] && occupied[slot]}});
+      head_present = head_present | (present[slot] & {PORT_LLRS{head_onehot[slot] && occupied[slot] && !held[slot]}});
       out_data     = out_data | (value[slot] & {PORT_LLRS * LLR_W{head_onehot[slot]}});
       out_tag      = out_tag | (tag[slot] & {TAG_W{head_onehot[slot]}});
       out_last     = out_last || (last[slot] && head_onehot[slot]);
@@ -217,6 +230,7 @@ module deint_read_reorder
 
   assign credit_available = (credits != '0);
   assign head_slot        = head;
+  assign head_held        = (held & head_onehot) != '0;
   assign retire           = (head_present == '1) && credit_available;
   assign out_valid        = retire;
 
@@ -241,5 +255,8 @@ module deint_read_reorder
 
   no_extra_credit: assert property (@(posedge clk) disable iff (!rst_n)
     !(out_credit && credits == CREDIT_W'(CREDITS)));
+
+  one_held_group: assert property (@(posedge clk) disable iff (!rst_n)
+    !(issue && issue_hold && !grant && held != '0));
 
 endmodule
