@@ -170,13 +170,18 @@ yet.
      - Bank conflicts leave gaps on ports that have no spare capacity: blocks
        of N = 4,608 back to back, decoders always ready.
      - high
-     - Open. The bench counts 8 gap cycles inside 12 blocks of N = 4,608
-       (31,914 LLRs per kcycle while all ports carry a block), 2 at N = 8,192
-       and 5 at N = 4,608 with E = 2N, mostly in a block's first beats. A
-       longer lead at the port switch (``LEAD_MARGIN`` 8 in place of 3) left
-       every gap in place, so the cause lies in how early a slice starts its
-       reads, not in the switch.
-     - ``+test=cases``, fails, listed in signoff/pending.
+     - Fixed. A slice started reading a block at its grant, and in these
+       cases the block reached a port that was already idle, so its first
+       beat left at once and a group that then waited a cycle or two for a
+       bank left a gap; a longer lead at the port switch could not help. R0
+       now issues a block from its announcement, and the reorder buffer holds
+       its first group until the grant, so the block starts with all eight
+       groups issued and a group may wait 3 cycles without a gap
+       (specification 4.3).
+     - ``+test=cases``, passed: 0 gap cycles in every case, where the bench
+       counted 8 at N = 4,608, 1 at N = 8,192, 8 at N = 4,608 with E = 2N and
+       1 at N = 8,192 with E = 2N. ``+test=harsh`` now gives 31,609 in and
+       29,543 out, from 32,000 and 28,638.
    * - DR-20
      - Write-interlock holds in repetition (N = 8,192, E = 16,384) would stop
        the stream for a cycle each.

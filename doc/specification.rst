@@ -103,9 +103,8 @@ model's (section 8) and the testbench's (``+test=workload`` and
 Traffic, 6 slices                        Model in/out Bench in       Bench out
 ======================================== ============ ============== ================
 sustained workload                       32.00/32.00  32.00          32.00
-one N = 8,192 in eight, the rest 512     31.44/31.45  32.00          28.64
-one length, N = 128, E = N               30.72/30.72  not run        not run
-one length, N = 256 and above, E = N     32.00/32.00  not run        not run
+one N = 8,192 in eight, the rest 512     31.78/31.78  31.61          29.54
+one length, N = 128 and above, E = N     32.00/32.00  not run        not run
 ======================================== ============ ============== ================
 
 The write engine takes one cycle a beat whenever E is at most N. In repetition
@@ -246,8 +245,9 @@ buffer holds ``REORDER_GROUPS`` groups and retires them in order.
 A group that met no busy bank reaches the slice output register 4 cycles after
 issue and the decoder port register 8 cycles after issue, within the limit of
 10. An assertion in the read unit checks the first figure on every such group
-whose older groups have retired and which has an output credit. A group that
-waited is later by its wait, at most ``QUEUE_DEPTH`` cycles.
+whose older groups have retired, whose block has been granted and which has an
+output credit. A group that waited is later by its wait, at most
+``QUEUE_DEPTH`` cycles.
 
 The start pointer, x = S, is found by the iteration of the parallel count
 (Mansour, Section III). A step takes two cycles, and the iteration stops after
@@ -256,6 +256,21 @@ The reference model confirms that 12 steps suffice for every legal N. The seek
 runs while the block is written or the previous block is read, and takes at most
 28 cycles. The first group of a block is issued only after every read of the
 previous block has returned, so that the banks switch sides in an idle cycle.
+
+R0 does not wait for the grant. It issues a block from its announcement on,
+once the previous block's reads have returned, and the reorder buffer holds the
+block's first group, and with it every later one, until ``blk_grant`` reaches
+the slice. R0 starts a cycle before ``blk_ready`` leaves the slice, so a block
+whose ``blk_grant`` comes 5 or more cycles after its ``blk_ready``, as every
+grant through the top does, has all ``REORDER_GROUPS`` groups issued at the
+grant. Its first beat is then at ``rd_valid`` 3 cycles after ``blk_grant``,
+against 7 for a block that starts reading at its grant. While the port takes a
+beat a cycle, each later group has 7 cycles from issue to retire, so a group
+that waits up to 3 cycles for its bank leaves no gap on the port. A block that
+loses cycles at R0 (section 3.3) still leaves a gap for each of them. The side
+of a block is handed back with ``blk_done`` only after its grant, even when
+every read has returned before it, because the top holds at most two waiting
+blocks a slice.
 
 4.4 Top
 -------
@@ -305,7 +320,7 @@ Path                                      Latency
 ========================================= ==========================================
 stream pins to slice input register       3 cycles
 slice output register to port register    4 cycles
-grant to first beat at the port           14 cycles
+grant to first beat at the port           9 cycles, 14 at most (section 4.3)
 status and events to registers            5 cycles
 ``CTRL`` to the distributor               2 cycles
 core reset release to slices              5 cycles, and 2 more inside the slice
@@ -539,7 +554,8 @@ queues are ``QUEUE_DEPTH`` = 4 and 9 groups in flight. The cycle model showed
 that 4 read credits cannot cover the credit round trip of 5 to 6 cycles, which
 set ``RD_CREDITS`` to 8. With strict age order the harsh mix reached only 13.5
 LLRs a cycle, because a free port waited for a block whose slice was still
-reading. The allocator rule of section 4.4 gives 31.44 in and 31.45 out. The
-bench's harsh run, with its own block sequence, delivers 28.64 out (section
-3.3). The difference from the model is not yet explained.
+reading. The allocator rule of section 4.4, with reads that start before the
+grant (section 4.3), gives 31.78 in and out. The bench's harsh run, with its
+own block sequence, takes 31.61 in and delivers 29.54 out (section 3.3). The
+difference from the model is not yet explained.
 

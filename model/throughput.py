@@ -66,9 +66,10 @@ def stream_latency(slice_index, slices):
     return 2 + band_stages(slice_index, slices)
 
 
-# Allocator cycle to the first pop from the capture buffer. The grant reaches
-# the slice, R0 issues in the next cycle, R4 retires four cycles later and the
-# capture buffer holds the beat one cycle after that.
+# Allocator cycle to the first pop from the capture buffer, at the latest.
+# The grant reaches the slice, R0 issues in the next cycle, R4 retires four
+# cycles later and the capture buffer holds the beat one cycle after that. A
+# block that R0 started before its grant retires sooner.
 def grant_lead(slice_index, slices):
     return control_latency(slice_index, slices) + 1 + 4 + 1
 
@@ -97,6 +98,8 @@ class Block:
         self.first_out = None
         self.last_out = None
         self.delivered = 0
+        self.released = False
+        self.reads_end = None
 
 
 class Slice:
@@ -263,6 +266,11 @@ class Simulation:
             unit.announced = True
             unit.loaded.ready = cycle
             self.later(cycle + 1 + control_latency(unit.index, self.slice_count), self.announce, unit.loaded)
+            # R0 issues the block from its announcement on, ahead of the grant
+            unit.issuing = unit.loaded
+            unit.issued = 0
+            unit.read_start = cycle + 1
+            unit.retiring.append([unit.loaded, [], 0])
 
         # R0 issue against a reorder slot
         block = unit.issuing
@@ -272,13 +280,16 @@ class Simulation:
                 unit.issued += 1
                 unit.issued_total += 1
                 if unit.issued == block.groups:
-                    self.later(cycle + 2 + self.read_profile(block)[1], self.side_done, unit)
+                    block.reads_end = cycle + 2 + self.read_profile(block)[1]
+                    if block.released:
+                        self.later(block.reads_end, self.side_done, unit)
 
-        # R4 retire, one beat a cycle against an output credit
+        # R4 retire, one beat a cycle against an output credit, once the block
+        # is granted
         unit.retired_before = unit.retired_total
         if unit.retiring and unit.credits > 0:
             block, issue_cycles, retired = unit.retiring[0]
-            if retired < len(issue_cycles):
+            if block.released and retired < len(issue_cycles):
                 if cycle >= issue_cycles[retired] + 4 + self.read_profile(block)[0][retired]:
                     unit.credits -= 1
                     unit.retiring[0][2] += 1
@@ -300,11 +311,11 @@ class Simulation:
         unit = self.slices[block.slice]
         if unit.loaded is not block:
             self.errors.append("grant for block %d that slice %d does not hold" % (block.serial, unit.index))
-        unit.issuing = block
-        unit.issued = 0
-        unit.read_start = cycle + 1
+        # The side is handed back only after the grant
+        block.released = True
         unit.loaded = None
-        unit.retiring.append([block, [], 0])
+        if block.reads_end is not None:
+            self.later(max(cycle + 1, block.reads_end), self.side_done, unit)
 
     def captured(self, cycle, unit, block, beat):
         self.capture[unit.index].append((block, beat))
