@@ -40,7 +40,7 @@ proc centre {inst} {
 }
 
 proc buffer_or_inverter {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # ============================================================================
@@ -142,7 +142,7 @@ proc chains_of {prefix} {
 proc output_cells {prefix last} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {[string first $prefix [$inst getName]] != 0 || ![string match INV* [[$inst getMaster] getName]]} continue
+    if {[string first $prefix [$inst getName]] != 0 || ![regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} continue
     lassign [driver_through [[$inst findITerm A] getNet]] driver passed
     if {$driver eq $last} {
       return [concat [list $inst] $passed]
@@ -177,6 +177,9 @@ proc move_chain {label prefix chain {source {}} {target {}}} {
   set last  [lindex $chain end]
 
   set output [output_cells $prefix $last]
+  if {[llength $output] == 0} {
+    utl::warn FLW 947 "chain $label: no output inverter behind its last stage"
+  }
   set loads [load_points [[[expr {[llength $output] > 0 ? [lindex $output 0] : $last}] \
     findITerm [expr {[llength $output] > 0 ? "Y" : "QN"}]] getNet] 0]
   if {$target eq ""} {
@@ -214,7 +217,7 @@ proc move_chain {label prefix chain {source {}} {target {}}} {
       set cells $output
     }
     foreach cell $cells {
-      if {[string match INV* [[$cell getMaster] getName]]} {
+      if {[regexp {^(INV|CKINV)} [[$cell getMaster] getName]]} {
         $cell setLocation [expr {$x + $offset}] $y
         $cell setPlacementStatus PLACED
       } else {
@@ -270,7 +273,7 @@ move_chains events "u_events/"
 # The buffers that the placer's timing mode put on the synchronizer's output
 # lie where the stages were before, and go too.
 foreach inst [$block getInsts] {
-  if {[string first "u_core_reset_sync/" [$inst getName]] == 0 && [string match INV* [[$inst getMaster] getName]]} {
+  if {[string first "u_core_reset_sync/" [$inst getName]] == 0 && [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]} {
     set ::stale_buffers [concat $::stale_buffers [buffers_below [[$inst findITerm Y] getNet] 0]]
   }
 }
