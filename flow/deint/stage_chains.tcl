@@ -178,7 +178,7 @@ proc move_chain {label prefix chain {source {}} {target {}}} {
 
   set output [output_cells $prefix $last]
   if {[llength $output] == 0} {
-    utl::warn FLW 947 "chain $label: no output inverter behind its last stage"
+    utl::warn FLW 957 "chain $label: no output inverter behind its last stage"
   }
   set loads [load_points [[[expr {[llength $output] > 0 ? [lindex $output 0] : $last}] \
     findITerm [expr {[llength $output] > 0 ? "Y" : "QN"}]] getNet] 0]
