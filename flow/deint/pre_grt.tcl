@@ -63,7 +63,7 @@ if {[info commands ::flow_global_route] eq ""} {
   proc ::global_route {args} {
     if {$::env(SKIP_INCREMENTAL_REPAIR)
         && ("-start_incremental" in $args || "-end_incremental" in $args)} {
-      utl::info FLW 969 "incremental global routing skipped: $args"
+      utl::info FLW 967 "incremental global routing skipped: $args"
       return
     }
     ::flow_global_route {*}$args
