@@ -1485,6 +1485,33 @@ module deint_tb;
   // (n = 7, 8 and 12), so that word is written on its own as the block ends.
   localparam int SLICE_CASES = 11;
 
+  // Blocks that read the banks only in their first REORDER_GROUPS groups, the
+  // other output indices being filler, so that R0 issues every reading group
+  // back to back and the conflict count follows from the arbitration alone.
+  // These starts put two queue heads on one reorder lane, one of them in
+  // bank 7.
+  localparam int QUEUE_CASES = 5;
+
+  function automatic code_block queue_case(int length, int start, int count);
+    int window = REORDER_GROUPS * PORT_LLRS;
+    if (start == 0)
+      return new_block(length, count, 0, window, length - window, SOFT_STRONG);
+    return new_block(length, count, start, start + window - length, length - window, SOFT_STRONG);
+  endfunction
+
+  task automatic check_queue_cycles(int slice, code_block block);
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    int want = queue_cycles(block);
+    read_register(ADDR_CONFLICT + 12'(4 * slice), count_start);
+    send(block);
+    wait_drained();
+    read_register(ADDR_CONFLICT + 12'(4 * slice), count_end);
+    if (int'(count_end - count_start) != want)
+      fail($sformatf("%s in slice %0d: %0d conflict cycles, expected %0d from the bank arbitration", block.describe(),
+                     slice, count_end - count_start, want));
+  endtask
+
   task automatic run_slices();
     int lengths[SLICE_CASES] = '{336, 344, 200, 400, 672, 1864, 2592, 4992, 120, 152, 2072};
     int counts[SLICE_CASES]  = '{336, 344, 200, 400, 672, 1864, 2592, 4992, 192, 288, 2592};
@@ -1494,9 +1521,23 @@ module deint_tb;
     longint spans[SLICES][SLICE_CASES];
     int conflicts[SLICES];
 
+    int queue_lengths[QUEUE_CASES] = '{176, 408, 424, 536, 592};
+    int queue_starts[QUEUE_CASES]  = '{112, 344, 0, 0, 528};
+
     for (int slice = 0; slice < SLICES; slice++) begin
       code_block blocks[SLICE_CASES];
       set_ctrl(1'b1, 8'(1 << slice));
+
+      // Conflict cycles of single blocks against the arbitration rules
+      foreach (queue_lengths[i])
+        check_queue_cycles(slice, queue_case(queue_lengths[i], queue_starts[i], queue_lengths[i]));
+      begin
+        int length = random_length(128, 2048);
+        int start = length - 1 - $urandom_range(REORDER_GROUPS * PORT_LLRS - 1);
+        check_queue_cycles(slice, queue_case(length, start, $urandom_range(3) == 0 ? 8 * $urandom_range(length / 8, 1)
+                                                                                     : length));
+      end
+
       read_register(ADDR_CONFLICT + 12'(4 * slice), count_start);
       foreach (blocks[i]) begin
         blocks[i] = new_block(lengths[i], counts[i], starts[i], 0, 0, SOFT_STRONG);

@@ -247,6 +247,147 @@ package deint_tb_pkg;
   endclass
 
   // ==========================================================================
+  // Bank queues of the read unit
+  // ==========================================================================
+
+  localparam int BANKS          = 8;
+  localparam int QUEUE_DEPTH    = 4;
+  localparam int REORDER_GROUPS = 8;
+
+  function automatic int bank_of(int position, int bits);
+    int hash[3];
+    int top[7];
+    for (int depth = 0; depth < 7; depth++)
+      top[depth] = bits - 1 - depth >= 6 ? (position >> (bits - 1 - depth)) & 1 : 0;
+    hash[2] = top[0] ^ top[1] ^ top[2];
+    hash[1] = top[1] ^ top[4] ^ top[5];
+    hash[0] = top[0] ^ top[3] ^ top[5] ^ top[6];
+    return ((position >> 3) & 7) ^ (hash[2] << 2 | hash[1] << 1 | hash[0]);
+  endfunction
+
+  // Bank read by each lane of each group, -1 for a lane that reads no bank
+  function automatic void lane_banks(code_block block, ref int banks[], output int last_group);
+    permutation order = permutation_of(block.length);
+    int bits = mother_bits(block.length);
+    banks = new[block.length];
+    last_group = -1;
+    for (int j = 0; j < block.length; j++) begin
+      int x = (block.start + j) % block.length;
+      bit filler = x >= block.filler_start && x < block.filler_start + block.filler_count;
+      banks[j] = -1;
+      if (!filler && order.position[x] < block.count) begin
+        banks[j] = bank_of(order.position[x], bits);
+        last_group = j / PORT_LLRS;
+      end
+    end
+  endfunction
+
+  // Cycles in which a bank queue holds a request while one block is read,
+  // by the arbitration rules of the read unit. Queue heads take the two
+  // spare writes of a reorder lane in bank order. R0 issues a group whenever
+  // R1 has room for it, which holds while every read of the block lies in
+  // its first REORDER_GROUPS groups; -1 for any other block.
+  function automatic int queue_cycles(code_block block);
+    int banks[];
+    int last_group;
+    int queue[BANKS][$];
+    bit current_valid = 1'b0;
+    int current = 0;
+    bit [PORT_LLRS-1:0] pending = '0;
+    bit next_valid = 1'b0;
+    int next_group = 0;
+    int issued = 0;
+    int cycles = 0;
+
+    lane_banks(block, banks, last_group);
+    if (last_group >= REORDER_GROUPS)
+      return -1;
+
+    while (issued <= last_group || current_valid || next_valid || queues_busy(queue)) begin
+      bit pop[BANKS];
+      bit [PORT_LLRS-1:0] taken = '0;
+      bit blocked = 1'b0;
+      bit free;
+      bit issue;
+
+      if (queues_busy(queue))
+        cycles++;
+
+      // Queue heads, two a reorder lane
+      for (int b = 0; b < BANKS; b++) begin
+        int ahead = 0;
+        for (int other = 0; other < b; other++)
+          if (queue[other].size() > 0 && queue[b].size() > 0 && queue[other][0] == queue[b][0])
+            ahead++;
+        pop[b] = queue[b].size() > 0 && ahead < 2;
+      end
+
+      // Group requests
+      for (int b = 0; b < BANKS; b++) begin
+        int requests[$];
+        int level = queue[b].size();
+        bit room[2];
+        room[0] = level < QUEUE_DEPTH || pop[b];
+        room[1] = level < QUEUE_DEPTH - 1 || (pop[b] && level < QUEUE_DEPTH);
+        if (current_valid)
+          for (int lane = 0; lane < PORT_LLRS; lane++)
+            if (pending[lane] && banks[current * PORT_LLRS + lane] == b)
+              requests.push_back(lane);
+        if (pop[b])
+          void'(queue[b].pop_front());
+        if (level == 0 && requests.size() > 0)
+          taken[requests.pop_front()] = 1'b1;
+        for (int push = 0; push < 2; push++)
+          if (requests.size() > 0 && room[push]) begin
+            taken[requests[0]] = 1'b1;
+            queue[b].push_back(requests.pop_front());
+          end
+        if (requests.size() > 0)
+          blocked = 1'b1;
+      end
+
+      // Group registers
+      free = !current_valid || !blocked;
+      issue = issued <= last_group && !next_valid;
+      if (free) begin
+        if (next_valid) begin
+          current = next_group;
+          pending = group_reads(banks, next_group);
+          next_valid = issue;
+          next_group = issued;
+        end else begin
+          current_valid = issue;
+          current = issued;
+          pending = issue ? group_reads(banks, issued) : '0;
+        end
+      end else begin
+        pending &= ~taken;
+        if (issue) begin
+          next_valid = 1'b1;
+          next_group = issued;
+        end
+      end
+      if (issue)
+        issued++;
+    end
+    return cycles;
+  endfunction
+
+  function automatic bit queues_busy(ref int queue[BANKS][$]);
+    for (int b = 0; b < BANKS; b++)
+      if (queue[b].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit [PORT_LLRS-1:0] group_reads(ref int banks[], input int group);
+    bit [PORT_LLRS-1:0] reads = '0;
+    for (int lane = 0; lane < PORT_LLRS; lane++)
+      reads[lane] = banks[group * PORT_LLRS + lane] >= 0;
+    return reads;
+  endfunction
+
+  // ==========================================================================
   // Soft bits
   // ==========================================================================
 
