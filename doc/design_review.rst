@@ -170,13 +170,18 @@ yet.
      - Bank conflicts leave gaps on ports that have no spare capacity: blocks
        of N = 4,608 back to back, decoders always ready.
      - high
-     - Open. The bench counts 8 gap cycles inside 12 blocks of N = 4,608
-       (31,914 LLRs per kcycle while all ports carry a block), 2 at N = 8,192
-       and 5 at N = 4,608 with E = 2N, mostly in a block's first beats. A
-       longer lead at the port switch (``LEAD_MARGIN`` 8 in place of 3) left
-       every gap in place, so the cause lies in how early a slice starts its
-       reads, not in the switch.
-     - ``+test=cases``, fails, listed in signoff/pending.
+     - Fixed. A slice started reading a block at its grant, and in these
+       cases the block reached a port that was already idle, so its first
+       beat left at once and a group that then waited a cycle or two for a
+       bank left a gap; a longer lead at the port switch could not help. R0
+       now issues a block from its announcement, and the reorder buffer holds
+       its first group until the grant, so the block starts with all eight
+       groups issued and a group may wait 3 cycles without a gap
+       (specification 4.3).
+     - ``+test=cases``, passed: 0 gap cycles in every case, where the bench
+       counted 8 at N = 4,608, 1 at N = 8,192, 8 at N = 4,608 with E = 2N and
+       1 at N = 8,192 with E = 2N. ``+test=harsh`` now gives 31,609 in and
+       29,543 out, from 32,000 and 28,638.
    * - DR-20
      - Write-interlock holds in repetition (N = 8,192, E = 16,384) would stop
        the stream for a cycle each.
@@ -246,9 +251,19 @@ yet.
        the 5% OCV on the clock's insertion, and the hold repair after the
        tree puts its buffers on the shared part of these paths.
      - high
-     - Open. A stream input stage and port output stages whose data registers
-       load every cycle, with the handshakes taken through a skid register,
-       so that no input port drives a load enable across a band. Not made
-       while the first routed top is taken to sign-off.
+     - Fixed in the RTL, timing open. The stream's input stage loads every
+       cycle; credits, block state and target slice are taken from it a
+       cycle later, and ``s_axis_tready`` is prepared from registers for the
+       three cases at the pins. Each decoder port register sees a registered
+       ready from a skid register, which holds the beat in flight while
+       ``deck_ready`` is 0 (specification 4.4). No cycle is added. The other
+       input ports were checked: the AXI4-Lite valids drive 10-bit load
+       enables at the west end, within a budget of 946 ps; ``scan_en`` drives
+       the clock gates' test pins and is held at 0 in operation.
      - Run 14, timing after the tree: -238.6 ps on 256 endpoints from
-       ``s_axis_tvalid``, -237.1 ps on 64 from ``dec0_ready``.
+       ``s_axis_tvalid``, -237.1 ps on 64 from ``dec0_ready``. Synthesis of
+       the top after the fix: ``s_axis_tvalid`` reaches 3 flops through 6
+       cells (376 through 903 before), each ``decN_ready`` 3 flops through 5
+       cells (98 through 253); 41,162 cells without buffers and ties
+       (41,502). Bench: 11 runs pass, 10 of them with logs unchanged, and
+       cases fails as before (DR-19). Timing after the tree not run again.
