@@ -256,7 +256,7 @@ yet.
        cycle later, and ``s_axis_tready`` is prepared from registers for the
        three cases at the pins. Each decoder port register sees a registered
        ready from a skid register, which holds the beat in flight while
-       ``deck_ready`` is 0 (specification 4.4). No cycle is added. The other
+       ``decN_ready`` is 0 (specification 4.4). No cycle is added. The other
        input ports were checked: the AXI4-Lite valids drive 10-bit load
        enables at the west end, within a budget of 946 ps; ``scan_en`` drives
        the clock gates' test pins and is held at 0 in operation.
@@ -265,5 +265,19 @@ yet.
        the top after the fix: ``s_axis_tvalid`` reaches 3 flops through 6
        cells (376 through 903 before), each ``decN_ready`` 3 flops through 5
        cells (98 through 253); 41,162 cells without buffers and ties
-       (41,502). Bench: 11 runs pass, 10 of them with logs unchanged, and
-       cases fails as before (DR-19). Timing after the tree not run again.
+       (41,502). Bench: every run passes. Run 16, timing after the tree on
+       placement parasitics: ``s_axis_tvalid`` misses by 38.3 ps at one
+       endpoint (``tready_q``), each ``decN_ready`` by up to 59.1 ps at one
+       (``port_block_out``). The stream pins now reach the input stage's
+       flops directly and miss hold by up to 44.5 ps at FF.
+   * - DR-26
+     - Some block lengths read slower than section 3.3 states. N = 4,992
+       from a start of 2,015 reads its 624 beats in 645 cycles (7.74 LLRs a
+       cycle), where 7.86 is given as the slowest from N = 4,104 up, and
+       N = 2,072 with E = 2,592 loses about 11 cycles a block at R0. On
+       saturated ports each such cycle is a gap (DR-19 covers only blocks
+       that read at full rate).
+     - medium
+     - Open. Whether the model leaves out the start offset or the read side
+       loses cycles it should not has not been settled.
+     - ``+test=slices`` measures the case; no bench check holds the rate.
