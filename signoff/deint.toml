@@ -51,6 +51,58 @@ stage  = "layout"
 reason = "scan flops are swapped in after floorplanning and the chains stitched after global placement (flow/scan_replace.tcl, flow/deint/scan_order.tcl)"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register block answers OKAY (0) or SLVERR (2) and never EXOKAY or DECERR, so bit 0 of each response is 0 (interface, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words and address bits 1:0 are ignored (interface, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_wdata[2]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]",
+          "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[14]", "s_axil_wdata[15]",
+          "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+          "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]",
+          "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]",
+          "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+          "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no register has a writable field in these bits, and bytes 2 and 3 hold no writable field (interface, section 3.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tuser[78]", "s_axis_tuser[79]"]
+reason = "descriptor bits 79:78 are reserved and ignored (interface, section 2.3)"
+
+# ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["axil_rst_n"]
+to     = ["u_axil_reset_sync.first_stage", "u_counter_reset_sync.first_stage"]
+reason = "the AXI4-Lite reset is asserted asynchronously and released through a two-stage synchronizer in each domain it resets"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["g_port_reset[*].u_port_reset_sync.first_stage", "u_core_reset_sync.first_stage", "u_stream_reset_sync.first_stage"]
+reason = "the core reset is asserted asynchronously and released through two-stage synchronizers for the core, the stream port and each decoder port"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice_*.scan_in"]
+reason = "the scan inputs pass to the slices' chains, whose first flops take them only with scan_en at 1; in operation scan_en is held at 0 and the shift mode times them against clk"
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 
