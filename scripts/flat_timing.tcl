@@ -136,12 +136,14 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
 }
 
-# Clock arrival at register clock pins, as the latest rise
+# Clock arrival at register clock pins, as the latest rise. A pin that the
+# clock does not reach in a mode reads -inf (slice registers in shift mode)
+# and is left out.
 proc arrivals {pins} {
   set times {}
   foreach pin $pins {
     set time [get_property $pin arrival_max_rise]
-    if {[string is double -strict $time]} {
+    if {[string is double -strict $time] && abs($time) < 1e30} {
       lappend times $time
     }
   }
