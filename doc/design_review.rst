@@ -281,3 +281,19 @@ yet.
      - Open. Whether the model leaves out the start offset or the read side
        loses cycles it should not has not been settled.
      - ``+test=slices`` measures the case; no bench check holds the rate.
+   * - DR-27
+     - Three of the top's mutants survive the bench: the pair payload stage's
+       ``in_reset`` stuck at 1 (``deint_distributor.sv``), ``lane_valid``
+       without its reset (``deint_crossbar.sv``) and bit 9 of
+       ``event_beats`` on the non-first-beat arm.
+     - low
+     - None needed, on the argument below, which no proof backs. The payload
+       stage loads in every cycle in which ``wr_valid`` rises, so a slice
+       never reads the extra loads. ``lane_rst_n`` and the port's reset are
+       equal copies of one stage chain, so a stale lane beat in the first
+       cycle of reset meets a port stage that is in reset too, and only a
+       reset shorter than the 32 cycles of the interface could pass one.
+       ``event_beats`` is read by the allocator only on a first beat.
+     - Mutant runs at commit 8af5420: 29 of 30 and 18 of 20 caught; a
+       probe run of the core reset at seeds 1 to 4 saw two lane beats in
+       flight at the reset edge and no stale beat delivered.
