@@ -50,7 +50,13 @@ set core_left      [microns [$core xMin]]
 set core_right     [microns [$core xMax]]
 set core_bottom    [microns [$core yMin]]
 set core_top       [microns [$core yMax]]
-set column_height  [expr {4 * $sram_height}]
+
+# The banks of a column stand one cell row apart. Abutted, each bank's
+# rd_out[0], 48 nm above its lower edge on M4, lay within the 72 nm that the
+# bank below's M4 obstruction needs as wide metal, and the router kept that
+# spacing fault at every joint (12, runs 07 to 11).
+set bank_gap       0.27
+set column_height  [expr {4 * $sram_height + 3 * $bank_gap}]
 
 set west_side_0 $core_left
 set west_side_1 [snap [expr {$west_side_0 + $sram_width + $channel}] $site_width]
@@ -81,7 +87,7 @@ foreach side {0 1} {
     set pair  [expr {$bank / 4}]
     set row   [expr {3 - $bank % 4}]
     set x     [dict get $column_x $pair $side]
-    set y     [expr {$column_base + $row * $sram_height}]
+    set y     [expr {$column_base + $row * ($sram_height + $bank_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
       -orientation [dict get $column_orient $side]
   }
