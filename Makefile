@@ -52,7 +52,9 @@ SLICE_STAGE_INPUTS = \
   --floorplan flow/deint_slice/floorplan.tcl flow/deint_slice/pdn.tcl flow/deint_slice/setup.tcl \
               flow/scan_replace.tcl flow/pdn_check.tcl \
   --place     flow/deint_slice/pins.tcl flow/scan_stitch.tcl flow/supplies.tcl \
-  --cts       flow/post_cts.tcl flow/deint_slice/post_cts.tcl \
+  --cts       flow/deint_slice/cts.mk flow/post_cts.tcl flow/deint_slice/post_cts.tcl \
+              flow/deint_slice/repair.tcl \
+  --route     flow/deint_slice/route.mk flow/deint_slice/pre_grt.tcl \
   --views     flow/abstract.tcl
 
 .PHONY: slice-stamps slice-synth slice-floorplan slice-global-place slice-place slice-placed-report

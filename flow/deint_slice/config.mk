@@ -88,25 +88,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree
 # ============================================================================
 
-# Timing is repaired after the tree in flow/post_cts.tcl, which reads the SDC
-# again so that the port budgets follow the tree.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/post_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-
-# Flat timing reads hold inside a block a few picoseconds worse than the block
-# alone, so the block keeps that as margin.
-export HOLD_SLACK_MARGIN  = 5
-export SETUP_SLACK_MARGIN = 0
+include $(LEVEL_DIR)/cts.mk
 
 # ============================================================================
 # Routing
 # ============================================================================
-
-# The router's last passes at the slice left 12 spacing faults on M4 from its
-# 9th to its 17th pass, 1.5 minutes each. The remaining faults are mended on
-# the routed database.
-export DETAILED_ROUTE_END_ITERATION = 20
 
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
@@ -114,6 +100,8 @@ export MAX_ROUTING_LAYER     = M6
 # Clock nets above the leaves, for the parasitic estimate and global routing
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_CLK_ROUTING_LAYER = M6
+
+include $(LEVEL_DIR)/route.mk
 
 # ============================================================================
 # Finishing
