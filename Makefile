@@ -58,7 +58,7 @@ SLICE_STAGE_INPUTS = \
   --views     flow/abstract.tcl
 
 .PHONY: slice-stamps slice-synth slice-floorplan slice-global-place slice-place slice-placed-report
-.PHONY: slice-cts slice-route slice-final slice-abstract check-floorplan clean-slice
+.PHONY: slice-cts slice-global-route slice-route slice-final slice-abstract check-floorplan clean-slice
 
 slice-stamps: grade
 	$(STAMPS) --work build/deint_slice --stamp build/stamps/deint_slice.json \
@@ -85,6 +85,10 @@ slice-placed-report: slice-place
 
 slice-cts: slice-stamps
 	$(SLICE_FLOW) cts
+
+# Global routing alone, to judge it before detailed routing
+slice-global-route: slice-stamps
+	$(SLICE_FLOW) grt
 
 slice-route: slice-stamps
 	$(SLICE_FLOW) route
