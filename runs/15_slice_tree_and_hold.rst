@@ -13,8 +13,9 @@ run found the causes, changed the slice's flow scripts (commits 95e5dac,
 34927f2 and 52253c3) and took the slice from synthesis through global
 routing with 4 threads. Its first detailed routing was killed by the kernel
 for lack of memory in its third pass, after two hours, while other jobs on
-the machine held 20 GB; it was started again. GDS, views and sign-off are
-not reached in this run.
+the machine held 20 GB. The second try was ended by a signal 9 after 45
+minutes, in its first pass. GDS, views and sign-off are not reached in this
+run; routing starts again from its global routing (``make slice-route``).
 
 Causes
 ======
@@ -119,7 +120,9 @@ Clock trunk layers
 The database holds M5 and M6 as the clock layers, but global routing gives
 trunk nets runs on M4 too: of the trunk's guides longer than one gcell,
 872 um lie on M4 and 15,036 um on M5 and M6 (94.2%; run 11's guides 94.3%,
-its routed trunk 87.7%). On run 11's routed trunk, 782 um of the 1,607 um on
+its routed trunk 87.7%). A global routing of the tree's database alone,
+without the stage's repairs and incremental passes, gave 848 um on M4 as
+well, so the runs come from the router's layer assignment itself. On run 11's routed trunk, 782 um of the 1,607 um on
 M2 to M4 were pieces under 1 um at the pins, 6% of the trunk's length alone,
 so the check's 95% also needs fewer trunk pins or another way to reach them.
 This stays open.

@@ -51,5 +51,5 @@ slice's whole sign-off again, with the same three open items as run 11.
 
 Run 15's WNS is that of the flow's setup repair at global routing, and its
 hold that after the tree at FF, read alone at the fast role as sign-off
-reads it. Its detailed routing was killed for lack of memory and started
-again; GDS and sign-off were not reached.
+reads it. Its detailed routing was killed twice, once for lack of memory,
+and GDS and sign-off were not reached.

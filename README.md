@@ -23,7 +23,8 @@ the SRAM banks of a column stand one row apart, clock sinks across an SRAM
 column move to a net on their own side, the SRAM clock gates are ICGx8DC, and
 hold is repaired at the fast corner's own derates, which cut the hold buffers
 after the tree from 10,892 to 1,511. Its layout is through global routing;
-routing, GDS and sign-off of it are still to run. The top meets its timing at placement with ideal
+detailed routing, GDS and sign-off of it are still to run (`make slice-route`
+goes on from global routing). The top meets its timing at placement with ideal
 clocks (run 13). Its clock trunk is now built by script, with the branches
 padded to the latest: the clock gates' and register groups' mean arrivals lie
 within 44.6 ps at SS, where the registers of run 13 spread over 1.07 ns
