@@ -31,7 +31,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 12    top clock tree, routing   global route   -739.7    -279.3      -298.7    open     n/a   256,415 (die)
 13    top crossbar stages       global route   +33.2     0           +10.5     open     n/a   256,415 (die)
 14    top clock trunk, ports    global route   -61.2     -0.2        -74.1     open     n/a   256,415 (die)
-15    slice hold, clock, joints global route   +0.006    0           +5.0      0        n/a   28,162 (die)
+17    slice hold, clock, joints global route   +0.006    0           +5.0      0        n/a   28,162 (die)
 ===== ========================= ============== ========= =========== ========= ======== ===== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -49,7 +49,7 @@ clocks, its hold that after the tree at FF; after the tree, setup misses by
 up to 242.9 ps on the input ports' paths (its record). It also ran the
 slice's whole sign-off again, with the same three open items as run 11.
 
-Run 15's WNS is that of the flow's setup repair at global routing, and its
+Run 17's WNS is that of the flow's setup repair at global routing, and its
 hold that after the tree at FF, read alone at the fast role as sign-off
 reads it. Its detailed routing was killed twice, once for lack of memory,
 and GDS and sign-off were not reached.

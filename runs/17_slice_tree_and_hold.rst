@@ -1,10 +1,10 @@
 ..
    ---------------------------------------------------------------------------
-   15_slice_tree_and_hold.rst  Slice hold repair, clock nets and SRAM joints
+   17_slice_tree_and_hold.rst  Slice hold repair, clock nets and SRAM joints
    ---------------------------------------------------------------------------
 
 =========================================================
-Run 15: Slice Hold Repair, Clock Nets and the SRAM Joints
+Run 17: Slice Hold Repair, Clock Nets and the SRAM Joints
 =========================================================
 
 Run 11 left the slice with 83 pins over the slew limit at SS, 12 spacing
@@ -92,7 +92,7 @@ times it, with placement parasitics; the SDC is read after the parasitics,
 as the register chosen for the port budgets depends on them.
 
 ==================================== ================= =================
-Figure                               Run 11            Run 15
+Figure                               Run 11            Run 17
 ==================================== ================= =================
 hold endpoints at the tree (flow)    7,035             711
 hold buffers after the tree          10,892            1,424 and 87

@@ -18,7 +18,7 @@ with the per-bank registers in the channels and the read logic in the centre.
 
 The design is not signed off. The slice is routed to GDS at 943 ps, with setup
 and hold met at every corner, and its whole sign-off run leaves three items
-open (runs 11 and 14). Run 15 found their causes and changed the slice's flow:
+open (runs 11 and 14). Run 17 found their causes and changed the slice's flow:
 the SRAM banks of a column stand one row apart, clock sinks across an SRAM
 column move to a net on their own side, the SRAM clock gates are ICGx8DC, and
 hold is repaired at the fast corner's own derates, which cut the hold buffers
