@@ -78,13 +78,79 @@ reset-xcheck-top            pass     10 control outputs known 3 to 5 edges after
 slvt-share-top              pass     9.1% of 79,500 standard cells
 floorplan-figures-top       pass     channels 8.63 to 8.67 um
 clock-layers-top            fail     92.5% of 28,303 um of trunk on M6 and M7
-flat-timing                 fail     @FLAT@
+flat-timing                 fail     func: setup -1,309.8 ps (SS), -838.2 ps (FF),
+                                     hold -117.9 and -100.9 ps; shift: not run
 =========================== ======== ==============================================
 
 The trunk's other 7.5% lies on M2 to M5 (2,113 um); where along the trunk
-was not analysed.
+was not analysed. Flat timing of the two netlists with their parasitics puts
+the slices' mean clock arrivals 155.8 ps apart at SS, where the tree step had
+them within 10 ps of the top's registers on placement parasitics, and
+``axil_clk`` 17.1 ps after ``clk`` at the register block. Its shift sessions
+stopped on a fault of the script (slice clock pins without an arrival in that
+mode read -inf), which is mended; they were not run again.
 
 GDS and sign-off
 ================
 
-@SIGNOFF@
+The finish stage (fill, extraction, GDS with the six slices' layouts) took 11
+minutes. The flow's own drop analysis read a worst VDD of -0.36 V at SS, an
+average drop of 7.35 mV.
+
+The whole sign-off run (``signoff run signoff/deint.toml --record``) did not
+finish. The sign-off process grew to 31 GB: the first attempt, at 6 jobs,
+and the second, at 4, were stopped by the kernel for lack of memory after 25
+and 16 minutes, next to the slice's detailed routing and the flat timing
+check. Between the first and the second, the constant response bits, the
+unread inputs and the resets' crossings that the first reported were listed
+in ``signoff/deint.toml``. The third ran alone at 3 jobs and was in the DRC
+deck's 536 windows when this record was written:
+
+::
+
+   PASS  size, placement, structure, design, crossings, equiv, grid, macros,
+         parasitics, corners, rtl, power, lock
+   FAIL  electrical   slew/func/SS: 1725 pins over; worst wire88580/A 3.583 ns (at most 0.1)
+                      capacitance/func/SS: 13 pins over; worst wire88581/Y 119.7 fF (at most 92.16)
+   FAIL  slack        setup/func/SS: -1.3098 ns, u_distributor/g_pair[1].pair_valid[0] to
+                      g_port_reset[0].u_port_reset_stage/...stages[0][0]/SI; 1847 of 26189 endpoints miss
+                      hold/func/FF: -0.10087 ns; 2013 of 26181 endpoints miss
+   FAIL  lvs          shorts: 518 shorts: VDD to VSS to axil_clk_trunk_789827 to clk_trunk_north89283, ...
+   FAIL  ir           drop/VDD: 31.101 % (at most 1.4), 218 mV at place71741 (764.1, 164.97)
+                      drop/VSS: 9.0481 % (at most 1.4), 63.3 mV at (614.4, 184.1)
+   OPEN  bench, coverage, mutants: run test=cases fails (DR-19, this layout's RTL)
+
+The first attempt's gate-level runs passed on the synthesized and the final
+netlists in 22 of 24 runs, the two misses being ``+test=cases`` (DR-19).
+
+Diagnosis
+=========
+
+The router's faults, the LVS shorts and the worst slews come from the same
+place: the middle of the north band, where the stream's input stage, the
+pair stage of slices 2 and 3 and both slices' write buses meet. Global
+routing had no room there and pushed wires into the slices' edge, which the
+detailed router could not legalize in two passes. By a rough count, M2, M4
+and M6 give about 1,200 horizontal tracks over the band's 25 um, less the
+cells' own use of M2, while up to four buses of about 330 wires cross the
+middle; the next floorplan has to spread the stream's entry and the pair
+stages, or change the slices' pin edge, before the top is routed again.
+
+The worst setup path is a scan link in operation, from a pair stage in the
+north band to a port reset stage in the south band: the chains were stitched
+in columns after placement, and the tree's repair and the router's detours
+left links that cross both bands. The hold misses are scan links and the
+stream input stage's registers.
+
+The drop of 218 mV lies in the north band's lowest row above slice 3, next to
+the slice's edge, and the VSS drop's worst cell is in the same part of the
+band. Its cause, a rail that reaches the straps only far away or the LVS
+short between VDD and VSS, was not found.
+
+Not run
+=======
+
+The whole sign-off's DRC, routing, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record checks (the third attempt was still
+running), the flat timing of the shift mode, and any ECO on the routed
+database.

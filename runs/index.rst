@@ -14,25 +14,27 @@ WNS is given with ``scan_en`` and ``test_mode`` at 0, as sign-off holds them in
 operation. Hold is at FF before the tree. A figure that a run did not produce
 is marked n/a.
 
-===== ========================= ============== ========= =========== ========= ======== ===== ================
-Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) Overflow DRC   Area (um2)
-===== ========================= ============== ========= =========== ========= ======== ===== ================
-01    slice, first synthesis    synthesis      n/a       n/a         n/a       n/a      n/a   12,300 (cells)
-02    top bench, sizes          RTL bench      n/a       n/a         n/a       n/a      n/a   n/a
-03    slice at 943 ps           placement      +86.1     0           -8.3      0        n/a   28,164 (die)
-04    top at 943 ps             placement      -748.0    -942.5      -914.2    n/a      n/a   261,100 (die)
-05    CI from a clean clone     global place   n/a       n/a         n/a       n/a      n/a   n/a
-06    mutant survivors          RTL bench      n/a       n/a         n/a       n/a      n/a   n/a
-07    slice to GDS              GDS            met       0           -42.0     0        12    28,162 (die)
-08    top clock tree            global route   -272.6    -20.7       -0.7      open     n/a   256,415 (die)
-09    slice sign-off            sign-off       met       0           -2.4      n/a      12    28,162 (die)
-10    top floorplan variants    placement      -532.9    -353.8      -0.9      n/a      n/a   256,415 (die)
-11    slice clock gates, hold   sign-off       +9.1      0           +5.0      0        12    28,162 (die)
-12    top clock tree, routing   global route   -739.7    -279.3      -298.7    open     n/a   256,415 (die)
-13    top crossbar stages       global route   +33.2     0           +10.5     open     n/a   256,415 (die)
-14    top clock trunk, ports    global route   -61.2     -0.2        -74.1     open     n/a   256,415 (die)
-17    slice hold, clock, joints global route   +0.006    0           +5.0      0        n/a   28,162 (die)
-===== ========================= ============== ========= =========== ========= ======== ===== ================
+===== ========================= ============== ========= =========== ========= ======== ====== ================
+Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) Overflow DRC    Area (um2)
+===== ========================= ============== ========= =========== ========= ======== ====== ================
+01    slice, first synthesis    synthesis      n/a       n/a         n/a       n/a      n/a    12,300 (cells)
+02    top bench, sizes          RTL bench      n/a       n/a         n/a       n/a      n/a    n/a
+03    slice at 943 ps           placement      +86.1     0           -8.3      0        n/a    28,164 (die)
+04    top at 943 ps             placement      -748.0    -942.5      -914.2    n/a      n/a    261,100 (die)
+05    CI from a clean clone     global place   n/a       n/a         n/a       n/a      n/a    n/a
+06    mutant survivors          RTL bench      n/a       n/a         n/a       n/a      n/a    n/a
+07    slice to GDS              GDS            met       0           -42.0     0        12     28,162 (die)
+08    top clock tree            global route   -272.6    -20.7       -0.7      open     n/a    256,415 (die)
+09    slice sign-off            sign-off       met       0           -2.4      n/a      12     28,162 (die)
+10    top floorplan variants    placement      -532.9    -353.8      -0.9      n/a      n/a    256,415 (die)
+11    slice clock gates, hold   sign-off       +9.1      0           +5.0      0        12     28,162 (die)
+12    top clock tree, routing   global route   -739.7    -279.3      -298.7    open     n/a    256,415 (die)
+13    top crossbar stages       global route   +33.2     0           +10.5     open     n/a    256,415 (die)
+14    top clock trunk, ports    global route   -61.2     -0.2        -74.1     open     n/a    256,415 (die)
+15    top first sign-off        sign-off       -1,309.8  -522.0      -100.9    19,257   57,637 256,415 (die)
+16    top input stages          tree           -256.3    -10.3       -48.4     n/a      n/a    256,415 (die)
+17    slice hold, clock, joints global route   +0.006    0           +5.0      0        n/a    28,162 (die)
+===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
 hold at global routing in the flow). Run 08's figures are at placement with
@@ -49,7 +51,12 @@ clocks, its hold that after the tree at FF; after the tree, setup misses by
 up to 242.9 ps on the input ports' paths (its record). It also ran the
 slice's whole sign-off again, with the same three open items as run 11.
 
+Run 15's figures are sign-off's, at SS for setup and FF for hold, on a
+layout whose detailed routing stopped after two passes with 57,637 faults
+(DRC column: the router's count). Run 16's are those after the tree, on
+placement parasitics, at SS and FF.
+
 Run 17's WNS is that of the flow's setup repair at global routing, and its
 hold that after the tree at FF, read alone at the fast role as sign-off
-reads it. Its detailed routing was killed twice, once for lack of memory,
-and GDS and sign-off were not reached.
+reads it. Its detailed routing was stopped twice, once by the kernel for lack
+of memory, and GDS and sign-off were not reached.

@@ -13,69 +13,94 @@ once and placed six times by the top (`deint`).
 
 The routed slice above: the 16 SRAMs stand in two facing pairs of columns,
 with the per-bank registers in the channels and the read logic in the centre.
+The routed top (run 15) is doc/pictures/top_routed.png: six slices in a row
+between the north band, which carries the stream, and the south band, which
+carries the decoder ports.
 
 ## Status
 
-The design is not signed off. The slice is routed to GDS at 943 ps, with setup
-and hold met at every corner, and its whole sign-off run leaves three items
-open (runs 11 and 14). Run 17 found their causes and changed the slice's flow:
-the SRAM banks of a column stand one row apart, clock sinks across an SRAM
-column move to a net on their own side, the SRAM clock gates are ICGx8DC, and
-hold is repaired at the fast corner's own derates, which cut the hold buffers
-after the tree from 10,892 to 1,511. Its layout is through global routing;
-detailed routing, GDS and sign-off of it are still to run (`make slice-route`
-goes on from global routing). The top meets its timing at placement with ideal
-clocks (run 13). Its clock trunk is now built by script, with the branches
-padded to the latest: the clock gates' and register groups' mean arrivals lie
-within 44.6 ps at SS, where the registers of run 13 spread over 1.07 ns
-(design review DR-24), and the tree step needs 3 hold buffers in place of
-2,479 (run 14). Setup after the tree misses by up to 243 ps, on the paths
-from input ports into load enables across a band (DR-25). The top is not yet
-routed: its global routing after the tree ends with an overflow of 19,257,
-most of it at the middle of the north band where the stream enters, and the
-layout goes on to detailed routing with it (run 14). The table gives the targets
-against the measured results, each with the run that gave it.
+The design is not signed off. Both levels have been through GDS, and the top
+has had its first whole sign-off run, in both modes (run 15). That run's
+layout is far from clean: global routing left an overflow of 19,257 at the
+middle of the north band, where the stream enters and is sent to the pairs,
+and the detailed router, held to two passes, left 57,637 faults, most of them
+on M6 and M7 over slices 2 and 3. Its verdict and the figures below come
+from that layout, whose RTL is that of run 14.
+
+The RTL has changed since. A slice now reads a block ahead of its grant, so
+saturated ports carry no gap (design review DR-19), and the stream input and
+decoder port stages no longer take an input port into a load enable (DR-25).
+Every bench run passes at both levels, and the mutant and coverage bars are
+met. Neither change has been through the slice's layout yet. The top of the
+DR-25 RTL, on the old slice views, was taken through the tree (run 16): the
+input ports' paths, which missed setup by up to 243 ps on 1,116 endpoints
+after run 14's tree, miss by at most 59 ps at one endpoint a port.
+
+Run 17 found the causes of the slice's open items and changed its flow: the
+SRAM banks of a column stand one row apart, clock sinks across an SRAM column
+move to a net on their own side, the SRAM clock gates are ICGx8DC, and hold is
+repaired at the fast corner's own derates, which cut the hold buffers after
+the tree from 10,892 to 1,511. That layout, of the old RTL, reached global
+routing with no overflow; its detailed routing was stopped for lack of memory,
+and `make slice-route` goes on from global routing.
+
+The top's whole sign-off run (run 15) did not finish in this round. The
+sign-off process grew to 31 GB, and its first two attempts were stopped by
+the kernel for lack of memory; the third ran alone and was still in the DRC
+deck's 536 windows when this was written. Of its checks, 13 pass (size,
+placement, structure, design, crossings, equivalence, grid, macros,
+parasitics, corners, the RTL proof, power, and the lock). Electrical, slack,
+IR and LVS fail on the dirty layout, and bench, coverage and mutants fail on
+that layout's old RTL, whose `+test=cases` run fails (DR-19). The first
+attempt's gate-level runs passed 22 of 24, both misses in `+test=cases`.
+Every miss of the top stands in signoff/pending with its figure.
+
+The table gives the targets against the measured results, each with the run
+or commit that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed0cf3e |
-| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed0cf3e |
-| Harsh mix (one 8,192 block in eight) | stated, no bar | 32,000 in, 28,638 out | `+test=harsh`, commit ed0cf3e |
-| Saturated ports, N = 4,608 back to back | no gap | 8 gap cycles in 12 blocks (open, DR-19) | `+test=cases`, commit ed0cf3e |
-| Testbench, 12 runs | all pass, under 40 s | 11 pass, cases fails (listed) | commit ed0cf3e |
-| Mutants, all and control | 26 of 30, 14 of 20 | slice 29 and 20; top not measured while cases fails | run 11 |
-| Coverage, lines and branches | 90% | slice passes; top not measured while cases fails | run 11 |
+| Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed35cea |
+| Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed35cea |
+| Harsh mix (one 8,192 block in eight) | stated, no bar | 31,609 in, 29,543 out | `+test=harsh`, commit ed35cea |
+| Saturated ports, N = 4,608 back to back | no gap | 0 gap cycles | `+test=cases`, commit ed35cea |
+| Testbench, 12 runs | all pass, under 40 s | all pass at both levels | commit ed35cea |
+| Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 18, the 3 survivors argued equivalent (DR-27) | CI, commit 7cc2f92 |
+| Coverage, lines and branches | 90% | top 100% and 99.8% | commit ae0e153 |
 | Slice cells at synthesis | about 22,000 | 46,548, 42,760 without buffers (sign-off's size check passes) | run 11 |
-| Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 41,502 without buffers and ties (sign-off's size check passes) | run 13 |
+| Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 41,162 without buffers and ties | DR-25 row |
 | Slice setup at SS, routed, end of life | met | +9.1 ps | run 11 |
 | Slice hold, routed | met | +5.0 ps at FF | run 11 |
 | Slice clock-pin slew | 60 ps | 162 ps at SS on 83 leaf pins (open) | run 11 |
 | Slice IR drop | 0.6% | 0.30% | run 11 |
 | Slice power at TT | stated | 29.3 mW | run 11 |
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | +33.2 ps, TNS 0 | run 13 |
-| Top hold at FF, placed | met | +10.5 ps | run 13 |
-| Clock insertion, top, at SS | 0.8 ns (plan) | 1.12 ns mean at the registers (open, DR-24) | run 14 |
-| Top setup after the clock tree, SS | met | -242.9 ps on 1,116 endpoints, the input ports' paths (open, DR-25) | run 14 |
-| Top hold after the clock tree and its repair | met | -74.1 ps at FF on 57 endpoints, with 3 hold buffers (open) | run 14 |
-| Top clock skew between registers | balanced | mean arrivals of the 122 clock gates and ungated groups within 44.6 ps at SS | run 14 |
-| axil_clk to clk at the register block | within 50 ps | 17.6 ps at SS, 7.3 ps at FF | run 14 |
-| Slice port registers against the top's | balanced | -10 to +16 ps at SS, +5 to +20 ps at FF | run 14 |
+| Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
+| Top hold after the clock tree and its repair | met | -48.4 ps at FF (stream pins into the input stage) | run 16 |
+| Top setup, routed, SS, end of life | met | -1,309.8 ps, 1,847 of 26,189 endpoints, worst a scan link across the bands (sign-off) | run 15 |
+| Top hold, routed | met | -117.9 ps at SS, -100.9 ps at FF, scan links and the stream's input stage (sign-off) | run 15 |
+| Top detailed routing | no faults | 57,637 faults after two passes, most over slices 2 and 3; LVS finds 518 shorts | run 15 |
+| Clock insertion, top, at SS | 0.8 ns (plan) | 1.17 ns mean at the registers (open, DR-24) | run 16 |
+| Top clock skew between registers | balanced | mean arrivals of the 134 clock gates and ungated groups within 42.6 ps at SS | run 16 |
+| axil_clk to clk at the register block | within 50 ps | 17.1 ps at SS after routing (flat timing) | run 15 |
+| Slice port registers against the top's, routed | balanced | slice means 155.8 ps apart at SS (flat timing, open) | run 15 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 87.7% (open) | run 11 |
+| Clock trunk on M6 and M7, top | at least 95% of length | 92.5% (open) | run 15 |
 | Slice utilization | 52% | 47.6% placed cells, 57.7% with macros and halos | run 11 |
-| Channels between slices | at most 10 um | 8.63 um | run 08 |
-| Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0) | run 08 |
-| SLVT share | at most 35% | slice 17.0% | run 11 |
+| Channels between slices | at most 10 um | 8.63 to 8.67 um | run 15 |
+| Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0), 256,415 um2 | run 08 |
+| SLVT share | at most 35% | slice 17.0%, top 9.1% | runs 11 and 15 |
+| Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | runs 11 and 14 |
-| Top routing, GDS, sign-off | SIGNOFF PASS | global routing after the tree ends with an overflow of 19,257, most at the middle of the north band and over slice 2; detailed routing, GDS and sign-off not run yet | run 14 |
+| Top sign-off | SIGNOFF PASS | not finished: 13 checks pass; electrical, slack, IR and LVS fail on the layout; DRC, routing, clocks and levels not reached | run 15 |
 
-Closed: the function of the slice (bench, gate-level runs, mutants,
-coverage), its timing at every corner after routing, its IR drop, the
-sustained rate in both directions, the top's placed timing and the cell count
-of both levels. Open: the port gaps of design review DR-19, which keep the
-top's bench, coverage and mutants from passing; the top's clock insertion
-(DR-24); the input ports' paths into load enables (DR-25); the slice's
-clock-pin slew, trunk layers and last spacing faults; the top's routing and
-sign-off.
+Closed: the function of both levels in RTL (bench, mutants, coverage), the
+slice's timing at every corner after routing and its IR drop, the sustained
+rate in both directions, the top's placed timing and the cell count of both
+levels. Open: the slice's layout of the new RTL, its clock-pin slew, trunk
+layers and last spacing faults; the top's congestion at the stream entry,
+its routing, timing after routing, clock insertion (DR-24) and IR drop; the
+read rates of DR-26.
 
 ## Documents
 
