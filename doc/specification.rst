@@ -524,6 +524,13 @@ The top's RTL changed after the freeze for these reasons:
   (design review DR-25, run 14). Neither adds a cycle to the latencies of
   section 4.4.
 
+The slice's RTL changed after the freeze for this reason:
+
+- A slice issues a block's reads from its announcement and holds the block's
+  first group in the reorder buffer until the grant, so that saturated ports
+  carry no gap (design review DR-19, the bench's cases run). The grant to
+  first beat latency of section 4.4 falls to 9 cycles, 14 at most.
+
 7 Budgets
 =========
 
