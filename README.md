@@ -19,13 +19,13 @@ carries the decoder ports.
 
 ## Status
 
-The design is not signed off. Both levels have been through GDS, and the top
-has had its first whole sign-off run, in both modes (run 15). That run's
-layout is far from clean: global routing left an overflow of 19,257 at the
+The design is not signed off. Both levels have been through GDS, and the
+top's first whole sign-off run, in both modes, was started on its layout (run
+15). That layout is far from clean: global routing left an overflow of 19,257 at the
 middle of the north band, where the stream enters and is sent to the pairs,
 and the detailed router, held to two passes, left 57,637 faults, most of them
-on M6 and M7 over slices 2 and 3. Its verdict and the figures below come
-from that layout, whose RTL is that of run 14.
+on M6 and M7 over slices 2 and 3. The top's figures of run 15 below come from
+that layout, whose RTL is that of run 14.
 
 The RTL has changed since. A slice now reads a block ahead of its grant, so
 saturated ports carry no gap (design review DR-19), and the stream input and
