@@ -96,11 +96,12 @@ or commit that gave it.
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 slice's timing at every corner after routing and its IR drop, the sustained
-rate in both directions, the top's placed timing and the cell count of both
-levels. Open: the slice's layout of the new RTL, its clock-pin slew, trunk
-layers and last spacing faults; the top's congestion at the stream entry,
-its routing, timing after routing, clock insertion (DR-24) and IR drop; the
-read rates of DR-26.
+rate in both directions, the top's placed timing on the RTL of run 13 and the
+cell count of both levels. Open: the slice's layout of the new RTL, its
+clock-pin slew, trunk layers and last spacing faults; the top's placement on
+the new RTL, its congestion at the stream entry, routing, timing after
+routing, clock insertion (DR-24) and IR drop; a finished whole sign-off run
+at both levels; the read rates of DR-26.
 
 ## Documents
 
