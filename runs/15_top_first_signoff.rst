@@ -109,7 +109,12 @@ deck's 536 windows when this record was written:
 ::
 
    PASS  size, placement, structure, design, crossings, equiv, grid, macros,
-         parasitics, corners, rtl, power, lock
+         parasitics, corners, rtl, power, lock, sdc
+   FAIL  clocks       port_skew/func/SS/clk: 0.1459 ns (at most 0.04715), u_distributor/s0_data[3]/CLK
+                      at 1.392, mean 1.246; 367 of 773 port registers over
+                      slew/func/TT: 129.29 ps (at most 60); 77 of 12027 pins over
+   FAIL  constrained  crossings/func: clk to axil_clk: no bound on the paths to
+                      u_regs/s_axil_rdata[3]$_SDFFE_PN0P_/SI
    FAIL  electrical   slew/func/SS: 1725 pins over; worst wire88580/A 3.583 ns (at most 0.1)
                       capacitance/func/SS: 13 pins over; worst wire88581/Y 119.7 fF (at most 92.16)
    FAIL  slack        setup/func/SS: -1.3098 ns, u_distributor/g_pair[1].pair_valid[0] to
@@ -150,7 +155,7 @@ short between VDD and VSS, was not found.
 Not run
 =======
 
-The whole sign-off's DRC, routing, clocks, sdc, constrained, exceptions,
-levels, goals, faults and record checks (the third attempt was still
+The whole sign-off's DRC, routing, exceptions, levels, goals, faults and
+record checks (the third attempt was still
 running), the flat timing of the shift mode, and any ECO on the routed
 database.

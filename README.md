@@ -47,10 +47,12 @@ and `make slice-route` goes on from global routing.
 The top's whole sign-off run (run 15) did not finish in this round. The
 sign-off process grew to 31 GB, and its first two attempts were stopped by
 the kernel for lack of memory; the third ran alone and was still in the DRC
-deck's 536 windows when this was written. Of its checks, 13 pass (size,
+deck's 536 windows when this was written. Of its checks, 14 pass (size,
 placement, structure, design, crossings, equivalence, grid, macros,
-parasitics, corners, the RTL proof, power, and the lock). Electrical, slack,
-IR and LVS fail on the dirty layout, and bench, coverage and mutants fail on
+parasitics, corners, the RTL proof, power, the lock and sdc). Electrical,
+slack, clocks (port skew and clock slew), IR and LVS fail on the dirty
+layout, constrained finds one unbounded path from clk into a scan input of
+the register block, and bench, coverage and mutants fail on
 that layout's old RTL, whose `+test=cases` run fails (DR-19). The first
 attempt's gate-level runs passed 22 of 24, both misses in `+test=cases`.
 Every miss of the top stands in signoff/pending with its figure.
@@ -92,7 +94,7 @@ or commit that gave it.
 | SLVT share | at most 35% | slice 17.0%, top 9.1% | runs 11 and 15 |
 | Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | runs 11 and 14 |
-| Top sign-off | SIGNOFF PASS | not finished: 13 checks pass; electrical, slack, IR and LVS fail on the layout; DRC, routing, clocks and levels not reached | run 15 |
+| Top sign-off | SIGNOFF PASS | not finished: 14 checks pass; electrical, slack, clocks, constrained, IR and LVS fail; DRC, routing and levels not reached | run 15 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 slice's timing at every corner after routing and its IR drop, the sustained
