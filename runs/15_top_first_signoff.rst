@@ -103,7 +103,7 @@ and the second, at 4, were stopped by the kernel for lack of memory after 25
 and 16 minutes, next to the slice's detailed routing and the flat timing
 check. Between the first and the second, the constant response bits, the
 unread inputs and the resets' crossings that the first reported were listed
-in ``signoff/deint.toml``. The third ran alone at 3 jobs and was in the DRC
+in ``signoff/deint.toml``. The third ran at 3 jobs and was in the DRC
 deck's 536 windows when this record was written:
 
 ::

@@ -46,7 +46,7 @@ and `make slice-route` goes on from global routing.
 
 The top's whole sign-off run (run 15) did not finish in this round. The
 sign-off process grew to 31 GB, and its first two attempts were stopped by
-the kernel for lack of memory; the third ran alone and was still in the DRC
+the kernel for lack of memory; the third, at 3 jobs, was still in the DRC
 deck's 536 windows when this was written. Of its checks, 14 pass (size,
 placement, structure, design, crossings, equivalence, grid, macros,
 parasitics, corners, the RTL proof, power, the lock and sdc). Electrical,
