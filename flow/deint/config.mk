@@ -90,14 +90,29 @@ export IO_PLACER_H                       = M4
 export IO_PLACER_V                       = M5
 
 # The crossbar and distributor gather at the middle of the thin bands, so the
-# cells are spread and the congested ones inflated.
+# cells are spread.
 export PLACE_DENSITY          = 0.40
 
 # With the bus stages the placer diverged late (GPL-0307, overflow rising
 # again while the wire length grew). Its message advises a smaller step bound.
 export MAX_PLACE_STEP_COEF    = 1.03
-export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# Global placement runs without its timing and routability modes (run 19).
+# The timing mode buffers the nets as it goes, 22,085 buffers on the slice
+# views of the DR-19 RTL, and a buffer that it puts on a net inside a region
+# is no member of that region, so the exclusive regions of the bands push it
+# out to the ends of the strip: the lanes' worst path ran through three such
+# buffers at x = 1,114, 1,172 and 1,334 um, with 80 wire buffers between them
+# (-3,906.6 ps before the repair). With its buffers dropped after each pass
+# (keep_resize_below_overflow 0), the placement was still worse than without
+# the mode (-1,488.3 ps against -1,076.9 ps). The routability mode never met
+# its target: it inflated and went back to a snapshot twelve times, for about
+# 2,500 iterations, and ended with up to three times the wire length or with the
+# placer's divergence revert. The repair after global placement puts its
+# buffers along each net's route, once the regions are off, and the stage
+# chains of flow/deint/stage_chains.tcl take the long hops.
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # ============================================================================
 # Routing

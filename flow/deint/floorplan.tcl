@@ -203,6 +203,22 @@ for {set port 0} {$port < 4} {incr port} {
 band_region allocator [expr {$die_middle - $allocator_span / 2}] [expr {$die_middle + $allocator_span / 2}] \
   {*}$south_outer [list {^u_allocator/}]
 
+# The distributor, but for its pair stages, sits under the stream pins in the
+# outer half of the north band: the stream's input stage, the broadcast
+# register after it, and the decision logic with each slice's credits and
+# queue counts. Without a region the input stage went up to 130 um west of
+# the pin window, over the pair stage of slices 2 and 3, so that the pins'
+# wires, the broadcast and that pair's write buses met at the west end of the
+# window: 14,900 of the 18,000 overflow that global routing listed lay in x
+# 600 to 650 um (run 15). Without the placer's timing mode the decision logic
+# spread along the band, each slice's counts drawn towards that slice: the
+# abort flag into the slices' counts missed by 742.1 ps (run 19, step j). The
+# span is 200 um, the stream pins' 120 um (flow/deint/pins.tcl) and room for
+# the decision logic, 463 um2 beside the input stage's 269 um2.
+set distributor_span [microns 200.0]
+band_region distributor [expr {$die_middle - $distributor_span / 2}] [expr {$die_middle + $distributor_span / 2}] \
+  {*}$north_outer [list {^u_distributor/(?!g_pair)}]
+
 # ----------------------------------------------------------------------------
 # Logic of each region
 # ----------------------------------------------------------------------------
@@ -236,8 +252,20 @@ foreach group [$block getGroups] {
     foreach driver [$net getITerms] {
       if {![$driver isOutputSignal]} continue
       set inst [$driver getInst]
-      if {[dict exists $seen $inst] || [sequential $inst] || [$inst getGroup] ne "NULL"} continue
+      if {[dict exists $seen $inst] || [$inst getGroup] ne "NULL"} continue
       if {![regexp {^u_(crossbar|distributor)/} [$inst getName]]} continue
+      # Synthesis left six registers of the capture buffers without a source
+      # name, so that no region took them; one of slice 3 lay 250 um from
+      # its region, on the lanes' worst path (run 19, step h). Such
+      # a register joins the region that it feeds alone, and the walk stops
+      # at it.
+      if {[sequential $inst]} {
+        if {[regexp {/_\d+_$} [$inst getName]] && ![[$inst getMaster] isBlock]} {
+          dict set seen $inst 1
+          dict lappend owner $inst $name
+        }
+        continue
+      }
       dict set seen $inst 1
       dict lappend owner $inst $name
       foreach input [$inst getITerms] {

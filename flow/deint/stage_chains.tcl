@@ -170,7 +170,10 @@ proc buffers_below {net depth} {
 # next to it. The buffers that the placer's timing mode put between them would
 # stay where the placer left them (run 13, step d, -644 ps), so they are removed, and
 # the repair that follows buffers the nets again where they now run.
-proc move_chain {label prefix chain {source {}} {target {}}} {
+# A chain that ends at its target puts stage k of n at (k + 1) / n of the
+# way; one that stops short of it, at (k + 1) / (n + 1), so that the last
+# stage's wire to its loads is as long as each hop before it.
+proc move_chain {label prefix chain {source {}} {target {}} {short 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set count [llength $chain]
@@ -206,8 +209,9 @@ proc move_chain {label prefix chain {source {}} {target {}}} {
   set y [expr {$target_y > $::slice_middle ? $::north_y : $::south_y}]
   set offset [expr {$target_x >= $source_x ? round(2.0 * $units) : -round(2.0 * $units)}]
 
+  set parts [expr {$short ? $count + 1 : $count}]
   for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$source_x + ($index + 1) * ($target_x - $source_x) / $count}]
+    set x [expr {$source_x + ($index + 1) * ($target_x - $source_x) / $parts}]
     set stage [lindex $chain $index]
     $stage setLocation $x $y
     $stage setPlacementStatus PLACED
@@ -235,14 +239,14 @@ proc move_chain {label prefix chain {source {}} {target {}}} {
 }
 
 # Every chain of the stage instance with the prefix
-proc move_chains {label prefix {source {}} {target {}}} {
+proc move_chains {label prefix {source {}} {target {}} {short 0}} {
   set chains [chains_of $prefix]
   if {[llength $chains] == 0} {
     utl::error FLW 948 "$label has no stages"
   }
   set index 0
   foreach chain $chains {
-    move_chain ${label}_$index $prefix $chain $source $target
+    move_chain ${label}_$index $prefix $chain $source $target $short
     incr index
   }
 }
@@ -262,6 +266,11 @@ for {set port 0} {$port < 4} {incr port} {
   move_chains port_reset_$port "g_port_reset\\\[$port\\\].u_port_reset_stage/" $synchronizer_point
 }
 move_chains register_reset "u_register_reset_stage/" $synchronizer_point
+# The distributor's reset chain was left to the placer too, which put its last
+# stage at the west end of the distributor, and the repair's buffer chain to
+# its loads ran 420 um east and back: -473.9 ps into the broadcast's valid
+# flags after the repair (run 19, step h).
+move_chains distributor_reset "u_distributor_reset_stage/" $synchronizer_point
 
 # Status and events, towards the counters and registers
 foreach name [lsort [dict keys $slices]] {
@@ -269,6 +278,20 @@ foreach name [lsort [dict keys $slices]] {
   move_chains status_$index "g_capture\\\[$index\\\].u_status/"
 }
 move_chains events "u_events/"
+
+# The read progress of each slice runs from its capture buffer in the south
+# band to the distributor's queue counts in the north band, up to 600 um, in
+# one stage, and each slice's credits and block flags run from the slice to
+# the distributor, up to 500 um, in one stage too. Without the placer's timing
+# mode, these stages stayed next to their sources, and the whole way, with up
+# to 60 buffers, fell in the cycle after them: -1,076.9 ps into the queue
+# counts and -599.9 ps into the credits before the repair (run 19, step h).
+# They go halfway.
+move_chains read_progress "u_read_progress/" {} {} 1
+foreach name [lsort [dict keys $slices]] {
+  set index [string map {u_slice_ ""} $name]
+  move_chains return_$index "g_capture\\\[$index\\\].u_return/" {} {} 1
+}
 
 # The buffers that the placer's timing mode put on the synchronizer's output
 # lie where the stages were before, and go too.
