@@ -297,3 +297,15 @@ yet.
      - Mutant runs at commit 8af5420: 29 of 30 and 18 of 20 caught; a
        probe run of the core reset at seeds 1 to 4 saw two lane beats in
        flight at the reset edge and no stale beat delivered.
+   * - DR-28
+     - The distributor's pair stage holds a first, last and abort flag for
+       each pair, whose inputs are the same broadcast flags. Synthesis merged
+       the three registers of each flag into one, in pair 2's stage at the
+       east end of the strip, which then drove the write ports of all six
+       slices, up to 1 mm away: ``g_pair[2].pair_abort`` into
+       ``u_slice_0/wr_abort`` missed by 297.3 ps before the placement repair.
+     - medium
+     - Fixed in the RTL: ``(* keep *)`` on the pair stage's process holds one
+       register a pair (``deint_distributor.sv``). No function changes.
+     - Synthesis of run 19, step m: nine flag registers, three a pair.
+       Bench: 16 of 16 items pass (``signoff run --only bench`` on the top).

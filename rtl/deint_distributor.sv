@@ -465,6 +465,10 @@ module deint_distributor
 
     assign pair_load = |s1_valid[FIRST_SLICE +: PAIR_SIZE];
 
+    // The flags of the three pairs hold the same values, and synthesis merged
+    // them into one register, which then drove all six slices from the east
+    // end of the strip. Keep holds one register for each pair.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         pair_valid <= '0;
