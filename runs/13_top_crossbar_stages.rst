@@ -86,7 +86,7 @@ slice's reset chain at its reset pin.
 Step e at placement
 ===================
 
-The placed top of step e is ``doc/pictures/top_placed.png``. Its cells fill
+The placed top of step e is ``doc/pictures/top_placed_run13.png``. Its cells fill
 the two bands, and the channels between the slices are empty.
 
 The placement report of step e (``make top-placed-report``) gives +24.7 ps of

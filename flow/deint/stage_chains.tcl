@@ -279,6 +279,12 @@ foreach name [lsort [dict keys $slices]] {
 }
 move_chains events "u_events/"
 
+# Enable and slice mask, from the register block to the distributor in two
+# stages. Left to the placer, the stages stayed near the register block, and
+# the broadcast's tready, which the mask enters, missed by 915.7 ps before the
+# repair (run 19, step m).
+move_chains control "u_control/"
+
 # The read progress of each slice runs from its capture buffer in the south
 # band to the distributor's queue counts in the north band, up to 600 um, in
 # one stage, and each slice's credits and block flags run from the slice to

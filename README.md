@@ -19,43 +19,30 @@ carries the decoder ports.
 
 ## Status
 
-The design is not signed off. Both levels have been through GDS, and the
-top's first whole sign-off run, in both modes, was started on its layout (run
-15). That layout is far from clean: global routing left an overflow of 19,257 at the
-middle of the north band, where the stream enters and is sent to the pairs,
-and the detailed router, held to two passes, left 57,637 faults, most of them
-on M6 and M7 over slices 2 and 3. The top's figures of run 15 below come from
-that layout, whose RTL is that of run 14.
+The design is not signed off. The last whole sign-off run of the top (run
+15) was on the layout of run 14's RTL, which global routing left with an
+overflow of 19,257 at the middle of the north band and the detailed router,
+held to two passes, with 57,637 faults; its figures below are those of that
+layout.
 
 The RTL has changed since. A slice now reads a block ahead of its grant, so
-saturated ports carry no gap (design review DR-19), and the stream input and
-decoder port stages no longer take an input port into a load enable (DR-25).
-Every bench run passes at both levels, and the mutant and coverage bars are
-met. Neither change has been through the slice's layout yet. The top of the
-DR-25 RTL, on the old slice views, was taken through the tree (run 16): the
-input ports' paths, which missed setup by up to 243 ps on 1,116 endpoints
-after run 14's tree, miss by at most 59 ps at one endpoint a port.
+saturated ports carry no gap (design review DR-19), the stream input and
+decoder port stages no longer take an input port into a load enable (DR-25),
+and the distributor keeps one register a pair for the pair flags, which
+synthesis had merged into one that drove all six slices (DR-28). Every bench
+run passes at both levels, and the mutant and coverage bars are met.
 
-Run 17 found the causes of the slice's open items and changed its flow: the
-SRAM banks of a column stand one row apart, clock sinks across an SRAM column
-move to a net on their own side, the SRAM clock gates are ICGx8DC, and hold is
-repaired at the fast corner's own derates, which cut the hold buffers after
-the tree from 10,892 to 1,511. That layout, of the old RTL, reached global
-routing with no overflow; its detailed routing was stopped for lack of memory,
-and `make slice-route` goes on from global routing.
-
-The top's whole sign-off run (run 15) did not finish in this round. The
-sign-off process grew to 31 GB, and its first two attempts were stopped by
-the kernel for lack of memory; the third, at 3 jobs, was still in the DRC
-deck's 536 windows when this was written. Of its checks, 14 pass (size,
-placement, structure, design, crossings, equivalence, grid, macros,
-parasitics, corners, the RTL proof, power, the lock and sdc). Electrical,
-slack, clocks (port skew and clock slew), IR and LVS fail on the dirty
-layout, constrained finds one unbounded path from clk into a scan input of
-the register block, and bench, coverage and mutants fail on
-that layout's old RTL, whose `+test=cases` run fails (DR-19). The first
-attempt's gate-level runs passed 22 of 24, both misses in `+test=cases`.
-Every miss of the top stands in signoff/pending with its figure.
+The slice of the current RTL went through placement, the tree and global
+routing with no overflow, with +1.2 ps of setup and +5.0 ps of hold at
+global routing, and is in detailed routing (run 18). The top of the current
+RTL was placed on that slice's placement views (run 19). The placer's timing
+mode had pushed its own buffers out of the bands' regions to the ends of the
+strip (-3.9 ns); placement now runs without it, with more stage chains and
+one region for the distributor under the stream pins. After the placement
+repair, one endpoint misses, by 113.2 ps: slice 5's write valid, against the
+plan's bar of -47 ps. The tree stage on those views stopped at the slices'
+clock taps (FLW-0985) and is to be run on the routed slice's views. The
+top's routing, GDS and sign-off of the current RTL are open.
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -68,15 +55,15 @@ or commit that gave it.
 | Saturated ports, N = 4,608 back to back | no gap | 0 gap cycles | `+test=cases`, commit ed35cea |
 | Testbench, 12 runs | all pass, under 40 s | all pass at both levels | commit ed35cea |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 18, the 3 survivors argued equivalent (DR-27) | CI, commit 7cc2f92 |
-| Coverage, lines and branches | 90% | top 100% and 99.8% | commit ae0e153 |
-| Slice cells at synthesis | about 22,000 | 46,548, 42,760 without buffers (sign-off's size check passes) | run 11 |
+| Coverage, lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% (one branch of rtl/deint_side_control.sv missed) | sign-off's coverage check, commit bba730e |
+| Slice cells at synthesis | about 22,000 | 46,186 (run 18); run 11's 46,548 were 42,760 without buffers (sign-off's size check passes) | runs 11 and 18 |
 | Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 41,162 without buffers and ties | DR-25 row |
 | Slice setup at SS, routed, end of life | met | +9.1 ps | run 11 |
 | Slice hold, routed | met | +5.0 ps at FF | run 11 |
 | Slice clock-pin slew | 60 ps | 162 ps at SS on 83 leaf pins (open) | run 11 |
 | Slice IR drop | 0.6% | 0.30% | run 11 |
 | Slice power at TT | stated | 29.3 mW | run 11 |
-| Top setup WNS at SS, placed, ideal clock | -47 ps or better | +33.2 ps, TNS 0 | run 13 |
+| Top setup WNS at SS, placed, ideal clock | -47 ps or better | -115.2 ps on 3 endpoints, TNS -0.1 ns, slice 5's write port (open); the RTL of run 13 had +33.2 ps | run 19, step n |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
 | Top hold after the clock tree and its repair | met | -48.4 ps at FF (stream pins into the input stage) | run 16 |
 | Top setup, routed, SS, end of life | met | -1,309.8 ps, 1,847 of 26,189 endpoints, worst a scan link across the bands (sign-off) | run 15 |
@@ -90,20 +77,20 @@ or commit that gave it.
 | Clock trunk on M6 and M7, top | at least 95% of length | 92.5% (open) | run 15 |
 | Slice utilization | 52% | 47.6% placed cells, 57.7% with macros and halos | run 11 |
 | Channels between slices | at most 10 um | 8.63 to 8.67 um | run 15 |
-| Die aspect ratio | 7:1 | 1,339.47 x 191.43 um (7.0), 256,415 um2 | run 08 |
+| Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL | run 19 |
 | SLVT share | at most 35% | slice 17.0%, top 9.1% | runs 11 and 15 |
 | Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | runs 11 and 14 |
 | Top sign-off | SIGNOFF PASS | not finished: 14 checks pass; electrical, slack, clocks, constrained, IR and LVS fail; DRC, routing and levels not reached | run 15 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
-slice's timing at every corner after routing and its IR drop, the sustained
-rate in both directions, the top's placed timing on the RTL of run 13 and the
-cell count of both levels. Open: the slice's layout of the new RTL, its
-clock-pin slew, trunk layers and last spacing faults; the top's placement on
-the new RTL, its congestion at the stream entry, routing, timing after
-routing, clock insertion (DR-24) and IR drop; a finished whole sign-off run
-at both levels; the read rates of DR-26.
+sustained rate in both directions and the cell count of both levels. Open:
+the slice's detailed routing, GDS, views and sign-off of the current RTL (run
+11's clock-pin slew, trunk layers and spacing faults were of the old RTL);
+the top's placed timing on the current RTL (-115.2 ps), its tree on the
+routed slice's views, its routing, timing after routing, clock insertion
+(DR-24) and IR drop; a finished whole sign-off run at both levels; the read
+rates of DR-26.
 
 ## Documents
 
