@@ -169,9 +169,45 @@ and the stage stopped:
    [INFO FLW-0988] trunk branches: 459 delay buffers
    [ERROR FLW-0985] no tree buffer near u_slice_0 comes ahead of 982 ps
 
-The slice views of this run come from the slice's global placement, with a
-stock tree as the estimate of its latency; the tree is to be built again on
-the routed slice's views, which the release flow uses.
+A listing of the candidates (a debugging copy of ``flow/deint/post_cts.tcl``
+on step n) showed that the tap search saw only the leaves' buffers, 1,224.5
+ps and later near slice 0, and none of the trunk's own buffers, whose nets
+keep the signal type that ``insert_buffer`` gave them and are no nets of the
+tree builder's:
+
+::
+
+   DEBUG pin 145548 163306 tree buffers 1592 mean 1344.65 latency 356.40
+   DEBUG 61.703 clk_trunk_northwww_direct27127 1224.52
+   DEBUG 71.099 clkbuf_0_clk_trunk_northwww_direct27118 1251.24
+
+The search now takes the trunk's buffers whatever their nets' type. With it,
+step n's tree stage found a tap for each slice:
+
+::
+
+   [INFO FLW-0979] u_slice_0: tap on clk_trunk_northww27125, 875 ps at the pin expected, target 978 ps
+   [INFO FLW-0979] u_slice_1: tap on clk_trunk_northww_r127124, 864 ps at the pin expected, target 978 ps
+   [INFO FLW-0979] u_slice_2: tap on clk_trunk_northwe27131, 878 ps at the pin expected, target 978 ps
+
+After the taps, the slices' port registers were expected at 1,211 to 1,283
+ps at SS against the top's registers' mean of 1,344.7 ps (800 to 854 ps
+against 909.8 ps at FF), before the delay buffers that the stage then puts at
+each tap:
+
+::
+
+   [INFO FLW-0981] slices tapped, slow: registers 1344.7 ps, slice port registers 1249 1261 1283 1263 1211 1258
+   [INFO FLW-0981] slices tapped, fast: registers 909.8 ps, slice port registers 826 834 854 836 800 834
+
+The stage was still delaying the slices' taps when this record was written;
+its hold repair, global and detailed routing, GDS and sign-off are to follow
+on the routed slice's views.
+
+The registers' mean insertion of 1.34 ns at SS is 0.54 ns over the plan's
+0.8 ns (DR-24). The slice views of this run come from the slice's global
+placement, with a stock tree as the estimate of the slice's own latency
+(356.4 ps at SS); the release flow uses the routed slice's views.
 
 Stage times
 ===========

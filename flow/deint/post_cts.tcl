@@ -343,7 +343,12 @@ foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
   if {![regexp {^(clkbuf|delaybuf|wire|clk_trunk|clk_pad)} [$inst getName]]} continue
   set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  # The trunk's chain from the pin to the middle (flow/deint/pre_cts.tcl) is
+  # no net of the tree builder's and keeps the signal type that insert_buffer
+  # gave it. Left out, it left only the leaves' buffers, at 1.22 ns and later
+  # near slice 0, against a tap target of 978 ps (run 19, FLW-0985).
+  if {[[$output getNet] getSigType] ne "CLOCK" && ![string match clk_trunk* [$inst getName]]} continue
   lappend tree_buffers $inst
 }
 foreach name $order {

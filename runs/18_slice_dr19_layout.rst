@@ -1,0 +1,54 @@
+..
+   ---------------------------------------------------------------------------
+   18_slice_dr19_layout.rst  Slice layout of the DR-19 RTL
+   ---------------------------------------------------------------------------
+
+=======================================
+Run 18: Slice Layout of the DR-19 RTL
+=======================================
+
+This run took the slice of the current RTL, with the read-ahead of design
+review DR-19, through the flow of run 17 (``make slice-final THREADS=8``,
+from an empty build folder). It wrote the slice's placement views from
+global placement for the top's placement of run 19. Timing is at SS for
+setup and FF for hold, with ``scan_en`` and ``test_mode`` at 0.
+
+Stages
+======
+
+==================================== ===========================================
+Stage                                Figures
+==================================== ===========================================
+synthesis                            46,186 cells, 12,238 um2 (run 11: 46,548)
+global placement                     7.2 min
+tree                                 16 SRAM clock gates resized to ICGx8DC;
+                                     27 sinks across SRAM columns moved to nets
+                                     on their side, 7 drivers copied; setup
+                                     repair on 60 endpoints to +0.9 ps; hold
+                                     repair on 761 endpoints, 1,464 buffers, to
+                                     +5.0 ps; 9.2 min
+global routing                       no overflow after 29 extra passes (run 17:
+                                     15); 576,255 um of wire; setup repair from
+                                     -94.9 ps on 81 endpoints (the SRAM clock
+                                     gates' enables) to +1.2 ps; hold repair on
+                                     221 endpoints, 219 buffers, to +5.0 ps;
+                                     39.2 min
+detailed routing                     pin access 12 min; faults after pass 0:
+                                     26,140 (53 min); pass 1: 5,337 (68 min);
+                                     pass 2: 4,420 (about 50 min); still routing
+                                     when this record was written, in its
+                                     fourth pass, at up to 24 GB
+==================================== ===========================================
+
+The machine ran the top's placements of run 19 beside the detailed router,
+with 4 threads each, and the router's passes took about twice as long as
+run 11's (119 minutes for all of its passes at 8 threads).
+
+Open
+====
+
+Detailed routing of this layout, its GDS, the routed slice's views and the
+whole sign-off of the current RTL. The router's faults fell from 26,140 to
+4,420 in three passes, more slowly than run 11's; their places have not been
+read yet. A later ``make slice-final`` redoes the detailed routing stage
+from the saved global routing, whose inputs are unchanged.

@@ -40,9 +40,11 @@ mode had pushed its own buffers out of the bands' regions to the ends of the
 strip (-3.9 ns); placement now runs without it, with more stage chains and
 one region for the distributor under the stream pins. After the placement
 repair, one endpoint misses, by 113.2 ps: slice 5's write valid, against the
-plan's bar of -47 ps. The tree stage on those views stopped at the slices'
-clock taps (FLW-0985) and is to be run on the routed slice's views. The
-top's routing, GDS and sign-off of the current RTL are open.
+plan's bar of -47 ps. The tree stage on those views first stopped at the
+slices' clock taps (FLW-0985), since the tap search left out the trunk's own
+buffers; with them each slice found its tap. The rest of the top's tree
+stage, its routing, GDS and sign-off of the current RTL are open, as is the
+slice's detailed routing.
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -54,7 +56,7 @@ or commit that gave it.
 | Harsh mix (one 8,192 block in eight) | stated, no bar | 31,609 in, 29,543 out | `+test=harsh`, commit ed35cea |
 | Saturated ports, N = 4,608 back to back | no gap | 0 gap cycles | `+test=cases`, commit ed35cea |
 | Testbench, 12 runs | all pass, under 40 s | all pass at both levels | commit ed35cea |
-| Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20; top 29 and 18, the 3 survivors argued equivalent (DR-27) | CI, commit 7cc2f92 |
+| Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20 (commit 7cc2f92); top 29 and 18 (96.7% and 90.0%), the 3 survivors argued equivalent (DR-27) | CI from a clean clone, commit 2ed976f |
 | Coverage, lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% (one branch of rtl/deint_side_control.sv missed) | sign-off's coverage check, commit bba730e |
 | Slice cells at synthesis | about 22,000 | 46,186 (run 18); run 11's 46,548 were 42,760 without buffers (sign-off's size check passes) | runs 11 and 18 |
 | Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 41,162 without buffers and ties | DR-25 row |
