@@ -35,9 +35,9 @@ global routing                       no overflow after 29 extra passes (run 17:
                                      39.2 min
 detailed routing                     pin access 12 min; faults after pass 0:
                                      26,140 (53 min); pass 1: 5,337 (68 min);
-                                     pass 2: 4,420 (about 50 min); still routing
-                                     when this record was written, in its
-                                     fourth pass, at up to 24 GB
+                                     pass 2: 4,420; pass 3: 176; pass 4: 0;
+                                     3 h 47 min, 8 threads, 24.7 GB at most;
+                                     54% utilization, 14,490 um2 of cells
 ==================================== ===========================================
 
 The machine ran the top's placements of run 19 beside the detailed router,
@@ -47,8 +47,5 @@ run 11's (119 minutes for all of its passes at 8 threads).
 Open
 ====
 
-Detailed routing of this layout, its GDS, the routed slice's views and the
-whole sign-off of the current RTL. The router's faults fell from 26,140 to
-4,420 in three passes, more slowly than run 11's; their places have not been
-read yet. A later ``make slice-final`` redoes the detailed routing stage
-from the saved global routing, whose inputs are unchanged.
+GDS, the routed slice's views and the whole sign-off of this layout were
+not reached when this record was written.

@@ -34,7 +34,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 15    top first sign-off        sign-off       -1,309.8  -522.0      -100.9    19,257   57,637 256,415 (die)
 16    top input stages          tree           -256.3    -10.3       -48.4     n/a      n/a    256,415 (die)
 17    slice hold, clock, joints global route   +0.006    0           +5.0      0        n/a    28,162 (die)
-18    slice layout, DR-19 RTL   detailed route +1.2      0           +5.0      0        4,420  28,082 (die)
+18    slice layout, DR-19 RTL   detailed route +1.2      0           +5.0      0        0      28,082 (die)
 19    top placement, DR-19 RTL  placement      -115.2    -0.1        -0.6      n/a      n/a    255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
@@ -67,5 +67,4 @@ Run 19's figures are those of the placed report (``make top-placed-report``
 on step n's placement, which the flow's placement repair has been through),
 on placement views of the slice of run 18. Run 18's WNS and hold are those of
 the flow's repairs at global routing, and its DRC figure the router's faults
-after its third pass; it was still in detailed routing when this table was
-written.
+after its last pass.

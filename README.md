@@ -34,7 +34,8 @@ run passes at both levels, and the mutant and coverage bars are met.
 
 The slice of the current RTL went through placement, the tree and global
 routing with no overflow, with +1.2 ps of setup and +5.0 ps of hold at
-global routing, and is in detailed routing (run 18). The top of the current
+global routing, and its detailed routing ended with no faults after five
+passes (run 18). The top of the current
 RTL was placed on that slice's placement views (run 19). The placer's timing
 mode had pushed its own buffers out of the bands' regions to the ends of the
 strip (-3.9 ns); placement now runs without it, with more stage chains and
@@ -43,8 +44,8 @@ repair, one endpoint misses, by 113.2 ps: slice 5's write valid, against the
 plan's bar of -47 ps. The tree stage on those views first stopped at the
 slices' clock taps (FLW-0985), since the tap search left out the trunk's own
 buffers; with them each slice found its tap. The rest of the top's tree
-stage, its routing, GDS and sign-off of the current RTL are open, as is the
-slice's detailed routing.
+stage, its routing, GDS and sign-off of the current RTL are open, as are the
+slice's GDS, routed views and sign-off.
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -87,7 +88,7 @@ or commit that gave it.
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions and the cell count of both levels. Open:
-the slice's detailed routing, GDS, views and sign-off of the current RTL (run
+the slice's GDS, views and sign-off of the current RTL (run
 11's clock-pin slew, trunk layers and spacing faults were of the old RTL);
 the top's placed timing on the current RTL (-115.2 ps), its tree on the
 routed slice's views, its routing, timing after routing, clock insertion
