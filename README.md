@@ -11,7 +11,7 @@ once and placed six times by the top (`deint`).
 
 ![Routed slice](doc/pictures/slice_routed.png)
 
-The routed slice above: the 16 SRAMs stand in two facing pairs of columns,
+The routed slice above (run 18): the 16 SRAMs stand in two facing pairs of columns,
 with the per-bank registers in the channels and the read logic in the centre.
 The routed top (run 15) is doc/pictures/top_routed.png: six slices in a row
 between the north band, which carries the stream, and the south band, which
