@@ -44,8 +44,28 @@ The machine ran the top's placements of run 19 beside the detailed router,
 with 4 threads each, and the router's passes took about twice as long as
 run 11's (119 minutes for all of its passes at 8 threads).
 
+Sign-off
+========
+
+GDS, parasitics and the IR report of the flow's final stage: 0.60% worst
+static drop. The slice's views were then written from the routed layout
+(``make slice-abstract``), and its whole sign-off run started
+(``signoff run signoff/deint_slice.toml -j 8 --record``). When this record was
+written, these checks had ended:
+
+::
+
+   PASS  lock, placement, size, design, structure, crossings, equiv,
+         parasitics, corners, lvs, grid, macros
+   FAIL  slack        35 of 36 items passed, 281 s
+         fail setup/func/SS: -0.004298 ns (at least 0), u_read/u_arbiter/pending[3]$_SDFF_PN0_/QN
+         to u_banks/u_sram_s0_b2/u_ram/addr_in[2]; 2 of 22085 endpoints miss, by 0.004962 ns in all
+
+Bench, coverage, mutants, gate-level runs, DRC, routing, clocks, electrical,
+power, IR and the rest were still running; the verdict is open.
+
 Open
 ====
 
-GDS, the routed slice's views and the whole sign-off of this layout were
-not reached when this record was written.
+The two setup misses of 4.3 and 0.7 ps into the SRAM address of bank s0_b2
+(signoff/pending), and the rest of the whole sign-off run.

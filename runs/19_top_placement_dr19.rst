@@ -200,9 +200,20 @@ each tap:
    [INFO FLW-0981] slices tapped, slow: registers 1344.7 ps, slice port registers 1249 1261 1283 1263 1211 1258
    [INFO FLW-0981] slices tapped, fast: registers 909.8 ps, slice port registers 826 834 854 836 800 834
 
-The stage was still delaying the slices' taps when this record was written;
-its hold repair, global and detailed routing, GDS and sign-off are to follow
-on the routed slice's views.
+The delays at the taps brought the slices' port registers to 1,343 to 1,358
+ps at SS (876 to 887 ps at FF). The stage ended after 50.5 minutes; its hold
+repair at FF inserted 8,930 buffers and left -141.5 ps, the worst into a
+decoder port's skid register (RSZ-0064):
+
+::
+
+   [INFO FLW-0981] slices padded, slow: registers 1344.7 ps, slice port registers 1358 1347 1343 1348 1345 1343
+   [INFO FLW-0955] axil_clk root: 15 delay buffers, gap 16.2 ps
+       final |      64 |    8930 |            0 |    +0.4% | -141.478 | -15560.185 | u_crossbar/g_port[2].u_skid/skid_valid$_SDFF_PN0_/D
+
+At the register block the tree left clk at 1,358.6 ps and axil_clk at
+1,445.0 ps at SS, and 902.7 and 886.5 ps at FF. Global and detailed routing,
+GDS and sign-off of the top are to follow, on the routed slice's views.
 
 The registers' mean insertion of 1.34 ns at SS is 0.54 ns over the plan's
 0.8 ns (DR-24). The slice views of this run come from the slice's global
