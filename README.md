@@ -61,10 +61,10 @@ or commit that gave it.
 | Coverage, lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% (one branch of rtl/deint_side_control.sv missed) | sign-off's coverage check, commit bba730e |
 | Slice cells at synthesis | about 22,000 | 46,186 (run 18); run 11's 46,548 were 42,760 without buffers (sign-off's size check passes) | runs 11 and 18 |
 | Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 41,162 without buffers and ties | DR-25 row |
-| Slice setup at SS, routed, end of life | met | +9.1 ps | run 11 |
+| Slice setup at SS, routed, end of life | met | -4.3 ps on 2 of 22,085 endpoints, the SRAM address of bank s0_b2 (sign-off; run 11's old RTL: +9.1 ps) | run 18 |
 | Slice hold, routed | met | +5.0 ps at FF | run 11 |
 | Slice clock-pin slew | 60 ps | 162 ps at SS on 83 leaf pins (open) | run 11 |
-| Slice IR drop | 0.6% | 0.30% | run 11 |
+| Slice IR drop | 0.6% | 0.60% worst static drop in the flow's final stage (run 18); 0.30% at sign-off (run 11) | runs 11 and 18 |
 | Slice power at TT | stated | 29.3 mW | run 11 |
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | -115.2 ps on 3 endpoints, TNS -0.1 ns, slice 5's write port (open); the RTL of run 13 had +33.2 ps | run 19, step n |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
@@ -83,7 +83,7 @@ or commit that gave it.
 | Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL | run 19 |
 | SLVT share | at most 35% | slice 17.0%, top 9.1% | runs 11 and 15 |
 | Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; open: clock slew (electrical, clocks), 12 M4 spacing faults | runs 11 and 14 |
+| Slice sign-off | SIGNOFF PASS | current RTL: whole run started, 12 checks pass (LVS and equivalence among them), setup misses by 4.3 ps on 2 endpoints, the rest had not ended (run 18); old RTL: SIGNOFF OPEN, 25 checks pass (runs 11 and 14) | runs 11, 14 and 18 |
 | Top sign-off | SIGNOFF PASS | not finished: 14 checks pass; electrical, slack, clocks, constrained, IR and LVS fail; DRC, routing and levels not reached | run 15 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
