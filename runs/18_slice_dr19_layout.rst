@@ -56,13 +56,14 @@ written, these checks had ended:
 ::
 
    PASS  lock, placement, size, design, structure, crossings, equiv,
-         parasitics, corners, lvs, grid, macros
+         parasitics, corners, lvs, grid, macros, rtl, exceptions,
+         constrained, sdc, coverage, bench, power
    FAIL  slack        35 of 36 items passed, 281 s
          fail setup/func/SS: -0.004298 ns (at least 0), u_read/u_arbiter/pending[3]$_SDFF_PN0_/QN
          to u_banks/u_sram_s0_b2/u_ram/addr_in[2]; 2 of 22085 endpoints miss, by 0.004962 ns in all
 
-Bench, coverage, mutants, gate-level runs, DRC, routing, clocks, electrical,
-power, IR and the rest were still running; the verdict is open.
+Mutants, gate-level runs, DRC, routing, clocks, electrical, IR and the rest
+were still running after 25 minutes; the verdict is open.
 
 Open
 ====

@@ -83,7 +83,7 @@ or commit that gave it.
 | Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL | run 19 |
 | SLVT share | at most 35% | slice 17.0%, top 9.1% | runs 11 and 15 |
 | Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
-| Slice sign-off | SIGNOFF PASS | current RTL: whole run started, 12 checks pass (LVS and equivalence among them), setup misses by 4.3 ps on 2 endpoints, the rest had not ended (run 18); old RTL: SIGNOFF OPEN, 25 checks pass (runs 11 and 14) | runs 11, 14 and 18 |
+| Slice sign-off | SIGNOFF PASS | current RTL: whole run started, 19 checks pass (LVS, equivalence, bench and coverage among them), setup misses by 4.3 ps on 2 endpoints, the rest had not ended (run 18); old RTL: SIGNOFF OPEN, 25 checks pass (runs 11 and 14) | runs 11, 14 and 18 |
 | Top sign-off | SIGNOFF PASS | not finished: 14 checks pass; electrical, slack, clocks, constrained, IR and LVS fail; DRC, routing and levels not reached | run 15 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
