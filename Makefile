@@ -42,7 +42,12 @@ json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 # Slice
 # ============================================================================
 
-SLICE_FLOW    = $(ORFS) DESIGN_CONFIG=flow/deint_slice/config.mk WORK_HOME=build/deint_slice
+# The finishing stage swaps thresholds on the routed layout ahead of its
+# report (flow/deint_slice/eco.tcl). The hook is named here rather than in
+# config.mk, since any change there redoes synthesis; its file is an input of
+# the finishing stage alone.
+SLICE_FLOW    = $(ORFS) DESIGN_CONFIG=flow/deint_slice/config.mk WORK_HOME=build/deint_slice \
+                PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/deint_slice/eco.tcl
 SLICE_RESULTS = build/deint_slice/results/asap7/deint_slice/base
 SLICE_VIEWS   = $(SLICE_RESULTS)/deint_slice.lef $(foreach corner,slow typical fast,$(SLICE_RESULTS)/deint_slice_$(corner).lib)
 
@@ -55,6 +60,7 @@ SLICE_STAGE_INPUTS = \
   --cts       flow/deint_slice/cts.mk flow/post_cts.tcl flow/deint_slice/post_cts.tcl \
               flow/deint_slice/repair.tcl \
   --route     flow/deint_slice/route.mk flow/deint_slice/pre_grt.tcl \
+  --finish    flow/deint_slice/eco.tcl \
   --views     flow/abstract.tcl
 
 .PHONY: slice-stamps slice-synth slice-floorplan slice-global-place slice-place slice-placed-report
