@@ -23,14 +23,24 @@ utl::info FLW 990 "eco: threshold swap on paths below the setup margin"
 set ::eco_margin 12.0
 set ::eco_rounds 8
 
-# Extraction for this session alone; the final report extracts again and
+# Extraction in a session of its own: extraction in this one re-encodes the
+# routed wires and drops their patches, which then miss from the GDS (five M2
+# patches at flops in the first trial). The final report extracts again and
 # writes the parasitics that the views and sign-off read.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set ::eco_spef $::env(RESULTS_DIR)/eco.spef
-write_spef $::eco_spef
-read_spef $::eco_spef
-file delete $::eco_spef
+set ::eco_base $::env(RESULTS_DIR)/eco_extract
+write_db $::eco_base.odb
+set script [open $::eco_base.tcl w]
+puts $script "read_db $::eco_base.odb"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $::eco_base.spef"
+close $script
+exec $::env(OPENROAD_EXE) -no_init -exit $::eco_base.tcl >& $::eco_base.log
+if {![file exists $::eco_base.spef]} {
+  error "eco: the extraction wrote no parasitics (log in $::eco_base.log)"
+}
+read_spef $::eco_base.spef
+file delete $::eco_base.odb $::eco_base.tcl $::eco_base.spef $::eco_base.log
 set_propagated_clock [all_clocks]
 
 # Cells whose delay enters a port path
@@ -118,7 +128,3 @@ proc eco_swap {} {
 }
 
 eco_swap
-
-# The session's own extraction is not kept in the layout database
-set ::eco_block [ord::get_db_block]
-$::eco_block destroyParasitics [$::eco_block getNets]
