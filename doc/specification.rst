@@ -431,9 +431,11 @@ and reorder buffer of the read side about 9,000 cells.
 ---------
 
 The slice outline is derived from the placed area at 52% utilization (cells,
-taps and SRAMs over the core). The placed slice holds about 13,900 um2 of cells
-and SRAMs, which gives a core of 26,648 um2. At an aspect ratio of 0.65 and a
-core margin of 2.16 um the die is 206.99 x 136.06 um (28,162 um2). The SRAMs
+taps and SRAMs over the core). The placed slice of the frozen RTL (run 18)
+holds about 13,840 um2 of cells and SRAMs, which gives a core of 26,620 um2. At
+an aspect ratio of 0.65 and a core margin of 2.16 um the core is 202.37 x
+131.54 um and the die 206.69 x 135.86 um (28,082 um2). The routed slice of run
+18 has 54% utilization over its core, repair and hold buffers included. The SRAMs
 stand in four columns of four as two facing pairs. The columns of a pair turn
 their pin edges (MY and R0) towards a channel of 15 um, which holds each bank's
 registers. The centre, between the backs of the pairs, holds the read unit. The
@@ -447,11 +449,11 @@ above the leaves on M5 and M6.
 6.3 Top
 -------
 
-The top is a strip of 1,339.47 x 191.43 um (256,415 um2, 7.0:1), derived from
-the slice outline (``flow/deint/outline.py``). The six slices sit in one row,
-``u_slice_0`` at the west, with channels of 8.63 um between them. A north band
-of 25.4 um carries the stream broadcast and a south band of 25.7 um the decoder
-port buses. The west end of 40 um holds the register block and the entry of
+The top is a strip of 1,337.69 x 191.16 um (255,712 um2, 7.0:1), derived from
+the slice outline (``flow/deint/outline.py``, run 19). The six slices sit in one row,
+``u_slice_0`` at the west, with channels of 8.61 to 8.66 um between them. A
+north band of 25.6 um carries the stream broadcast and a south band of 25.4 um
+the decoder port buses. The west end of 40 um holds the register block and the entry of
 clock, AXI4-Lite and scan. Over a slice the top routes only on M7, so every
 east-west signal and the clock trunk run in the bands. M8 and M9 carry power.
 
@@ -523,6 +525,10 @@ The top's RTL changed after the freeze for these reasons:
   skid register, so that no input port drives a load enable across a band
   (design review DR-25, run 14). Neither adds a cycle to the latencies of
   section 4.4.
+- The distributor's pair stage keeps one register a pair for the first, last
+  and abort flags, which synthesis had merged into one register driving all
+  six slices from the east end of the strip (design review DR-28, run 19).
+  The function and the latencies do not change.
 
 The slice's RTL changed after the freeze for this reason:
 

@@ -36,6 +36,8 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 17    slice hold, clock, joints global route   +0.006    0           +5.0      0        n/a    28,162 (die)
 18    slice layout, DR-19 RTL   detailed route +1.2      0           +5.0      0        0      28,082 (die)
 19    top placement, DR-19 RTL  placement      -115.2    -0.1        -0.6      n/a      n/a    255,712 (die)
+20    slice threshold swap      sign-off       +12.3     0           +2.0      0        0      28,082 (die)
+21    top on routed views       global route   -7.1      -0.007      -118.8    194,810  n/a    255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -68,3 +70,10 @@ on step n's placement, which the flow's placement repair has been through),
 on placement views of the slice of run 18. Run 18's WNS and hold are those of
 the flow's repairs at global routing, and its DRC figure the router's faults
 after its last pass.
+
+Run 20's figures are sign-off's, on run 18's routed slice after the
+threshold swap of the finishing stage (DRC column: sign-off's routing
+check). Run 21's WNS and TNS are those of the setup repair with ideal clocks
+at the start of the tree stage, its hold that left after the tree at FF
+(placement parasitics), and its overflow that of global routing after 20
+extra passes.
