@@ -309,3 +309,16 @@ yet.
        register a pair (``deint_distributor.sv``). No function changes.
      - Synthesis of run 19, step m: nine flag registers, three a pair.
        Bench: 16 of 16 items pass (``signoff run --only bench`` on the top).
+   * - DR-29
+     - Each pair stage of the stream bus sits between its two slices and
+       sends each of its 334 bits about 215 um along the north band to both
+       slices' write ports. West of the middle the band also carries the
+       broadcast to pair 0: 1,261 nets cross x = 550 um with every pin in
+       the band, against about 1,150 east-west tracks. Global routing after
+       the tree ends with an overflow of 194,810 there and over slice 2.
+     - high
+     - Open. One stage per slice, above its own pins, routes every east-west
+       wire at placement (trial of run 22), but adds 989 cells over the
+       top's ceiling of 42,000 and needs its stage chains; it is not in the
+       RTL.
+     - Runs 21 and 22.

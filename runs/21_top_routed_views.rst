@@ -106,12 +106,12 @@ The congestion report's first 20,000 places hold 63,224 of the overflow:
 y = 140 to 160 um and 11,474 at 120 to 140 um, which is over the top of slice
 2, where the top has only M7. The band's wires are pushed there from the
 north band's west of the middle. The nets named most in those places are
-repeater chains of the long-wire repair (``wire*``, BUFx12f), which run
-west from the distributor region's west edge at x = 569 um, where they are
-legalized, to x = 492 um, and the distributor's own stage nets: the stream
-bus on its way west to pair 0 and to slice 2. The repair's buffers join no
-region, so they pile up at the region's edge, as the placer's buffers did in
-run 19.
+repeater chains of the long-wire repair (``wire*``, BUFx12f) between x = 492
+and 569 um. Traced through their buffers (run 22), they carry the pair
+stages' payload to the slices' write ports. The cells of the band stay at or
+below 61% of its area in every 25 um of x from 400 to 850 um, so the
+repeaters do not crowd the rows; the band's east-west tracks are what runs
+out (design review DR-29).
 
 Detailed routing
 ================

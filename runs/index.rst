@@ -38,6 +38,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 19    top placement, DR-19 RTL  placement      -115.2    -0.1        -0.6      n/a      n/a    255,712 (die)
 20    slice threshold swap      sign-off       +12.3     0           +2.0      0        0      28,082 (die)
 21    top on routed views       global route   -7.1      -0.007      -118.8    194,810  n/a    255,712 (die)
+22    top stage a slice, trial  global route   -561.4    -6.9        n/a       24,514   n/a    255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -77,3 +78,7 @@ check). Run 21's WNS and TNS are those of the setup repair with ideal clocks
 at the start of the tree stage, its hold that left after the tree at FF
 (placement parasitics), and its overflow that of global routing after 20
 extra passes.
+
+Run 22's figures are those of its placement before any repair, with ideal
+clocks, and of global routing on that placement without a tree (5 extra
+passes); run 21's placement, routed the same way, had an overflow of 31,140.

@@ -22,7 +22,8 @@ carries the decoder ports.
 The design is not signed off. The RTL is frozen (section 6.4 of the
 specification, with the slice and die outlines); its last change, the
 distributor's pair flags of design review DR-28, came before the slice's
-layout of run 18, and no report since has called for another.
+layout of run 18. Design review DR-29 (run 21) now gives a reason to change
+the distributor's write stages; the change is not made.
 
 The slice is routed and its whole sign-off run ends with two open items
 (run 20). Run 18's routed slice missed setup by 4.3 ps into an SRAM address;
@@ -38,12 +39,15 @@ utilization (54.5% routed against 52%).
 The top of the current RTL went through placement, the tree and global
 routing on the routed slice's views (run 21). At the start of the tree
 stage its setup repair with ideal clocks leaves -7.1 ps on one endpoint,
-within the bar of -47 ps. After the tree, hold misses by up to 149.7 ps on
-input ports into their first registers. Global routing ends with an overflow
-of 194,810, most of it west of the middle of the north band, where repeater
-chains of the long-wire repair pile up at the distributor region's edge and
-push the stream bus over slice 2. The last whole sign-off run of the top is
-run 15, on the layout of run 14's RTL.
+within the bar of -47 ps. After the tree, hold misses by up to 118.8 ps at
+FF and 151.7 ps at SS on input ports into their first registers. Global routing ends with an overflow
+of 194,810, most of it west of the middle of the north band and over slice
+2: each pair stage of the stream bus sends its 334 bits along the band to
+both of its slices, and the band runs out of east-west tracks (design review
+DR-29). A trial with one stage per slice routes every east-west wire at
+placement, but adds 989 cells over the top's ceiling (run 22). Detailed
+routing was stopped in its first pass. The last whole sign-off run of the
+top is run 15, on the layout of run 14's RTL.
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -91,8 +95,8 @@ slice's routed timing, LVS, DRC and IR, and the top's placed timing (run
 21). Open: the slice's transition, clock trunk layers and routed
 utilization; the top's global routing overflow, its hold at the input ports
 after the tree, clock insertion (DR-24) and the axil_clk balance at SS, and
-its detailed routing, GDS and sign-off on the current RTL; the read rates of
-DR-26.
+its detailed routing, GDS and sign-off on the current RTL (DR-29 first);
+the read rates of DR-26.
 
 ## Documents
 
