@@ -83,6 +83,18 @@ Their minimum input delay is 0 from the registers' mean arrival, and these
 registers are clocked after that mean, so a hold buffer must make up the
 difference at both corners.
 
+The worst, ``dec1_ready`` into ``u_crossbar/port_taken[1]``, shows why the
+repair stopped there. The SDC written after the tree refers the port's
+delay to a register clocked at 837.7 ps at FF; ``port_taken[1]`` is clocked
+at 995.7 ps at FF and 1,470.9 ps at SS, 120 ps after the SS register mean of
+1,350.9 ps, on a leaf of the tree builder below the south band's
+ungated branch. The repair put one hold buffer on the path. The window is
+too narrow for more: hold misses by 118.8 ps at FF and 151.7 ps at SS, and
+setup has 288.4 ps at FF and 135.3 ps at SS. Delay cells that mend hold at
+FF add about 1.6 times as much at SS, about 190 ps, over the setup slack
+there. The port registers' clock must come earlier, towards the mean, before
+hold buffers can close the rest.
+
 Global routing
 ==============
 
