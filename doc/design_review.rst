@@ -242,7 +242,10 @@ yet.
        5% OCV on the longer insertion costs the input ports' paths.
      - Run 13: 1,488 ps mean at SS, registers from 762 to 1,836 ps. Run 14:
        1,115.5 ps mean at SS and 682.8 ps at FF; the means of the 122 clock
-       gates and ungated groups within 44.6 ps at SS.
+       gates and ungated groups within 44.6 ps at SS. Run 21: 1,350.9 ps mean
+       at SS; at ``dec1_ready`` the derates over the insertion take 184.5 ps
+       of the port's window at SS, which leaves setup and hold together at
+       -16.4 ps, so the input ports' hold cannot close at this insertion.
    * - DR-25
      - Input ports drive load enables across a band: ``s_axis_tvalid`` the
        enable of the 256-bit stream input register, 200 um wide, and each

@@ -85,15 +85,19 @@ difference at both corners.
 
 The worst, ``dec1_ready`` into ``u_crossbar/port_taken[1]``, shows why the
 repair stopped there. The SDC written after the tree refers the port's
-delay to a register clocked at 837.7 ps at FF; ``port_taken[1]`` is clocked
-at 995.7 ps at FF and 1,470.9 ps at SS, 120 ps after the SS register mean of
-1,350.9 ps, on a leaf of the tree builder below the south band's
-ungated branch. The repair put one hold buffer on the path. The window is
-too narrow for more: hold misses by 118.8 ps at FF and 151.7 ps at SS, and
-setup has 288.4 ps at FF and 135.3 ps at SS. Delay cells that mend hold at
-FF add about 1.6 times as much at SS, about 190 ps, over the setup slack
-there. The port registers' clock must come earlier, towards the mean, before
-hold buffers can close the rest.
+delay to a register near the mean arrival. Timed at SS without the derates,
+the reference arrives at 1,293.0 ps and ``port_taken[1]`` at about 1,356 ps,
+and hold is met by 32.8 ps. With the grade's derates, the reference path
+takes the early factor and the capture path the late one, end-of-life
+included, over their full 1.3 ns, and no reconvergence credit applies
+between a port and a register: the reference falls to 1,228.3 ps, the
+capture rises to 1,470.9 ps, and hold misses by 151.7 ps (118.8 ps at FF).
+The derates thus take 184.5 ps of the port's window at SS. Setup has 135.3
+ps at SS and 288.4 ps at FF, so the window at SS, setup and hold together,
+is -16.4 ps: no delay cell and no shift of the register's clock can meet
+both. The repair put one hold buffer on the path and stopped. The clock
+insertion of 1.35 ns, against the plan's 0.8 ns (DR-24), is the cause;
+at 0.8 ns the derates would take about 110 ps of the window.
 
 Global routing
 ==============

@@ -40,7 +40,10 @@ The top of the current RTL went through placement, the tree and global
 routing on the routed slice's views (run 21). At the start of the tree
 stage its setup repair with ideal clocks leaves -7.1 ps on one endpoint,
 within the bar of -47 ps. After the tree, hold misses by up to 118.8 ps at
-FF and 151.7 ps at SS on input ports into their first registers. Global routing ends with an overflow
+FF and 151.7 ps at SS on input ports into their first registers: the
+grade's derates over the 1.35 ns clock insertion take 184.5 ps of a port's
+window at SS, more than setup leaves, so the insertion of DR-24 has to come
+down first. Global routing ends with an overflow
 of 194,810, most of it west of the middle of the north band and over slice
 2: each pair stage of the stream bus sends its 334 bits along the band to
 both of its slices, and the band runs out of east-west tracks (design review
