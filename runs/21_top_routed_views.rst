@@ -33,7 +33,7 @@ global routing                  20 extra passes, 79 min; overflow 194,810
 
 The setup repair at the start of the tree stage (``flow/deint/pre_cts.tcl``)
 works on the placement with ideal clocks, as the placed report does. Its
--7.1 ps lies within issue 2's bar of -47 ps (5% of the period); the placed
+-7.1 ps lies within the placed bar of -47 ps (5% of the period); the placed
 report of run 19 read -115.2 ps on the slice's placement views, before that
 repair.
 
