@@ -57,6 +57,16 @@ block within 21.2 ps at FF but 79.4 ps at SS: the balance step
 two corners, and a chain of delay buffers grows faster than the trunk from FF
 to SS. The plan's bar of 50 ps at both corners (DR-10) is not met in the flow.
 
+The chain's three rounds put axil_clk at 1,098.9, 1,251.3 and 1,423.1 ps at
+SS and 674.4, 773.1 and 873.2 ps at FF. Its path grows by 1.63 from FF to
+SS, the trunk of clk by 1.50 (1,343.7 against 894.4 ps). The step stops once
+axil_clk is no more than 25 ps early at any corner and does not weigh how
+late it then is at the other. By length alone, the best chain would meet clk
+within about 43 ps at both corners (axil_clk at about 1,387 ps at SS); with
+whole buffers of about 30 ps at SS and 20 ps at FF, one buffer less than the
+15 placed would give about 50 ps at SS and 41 ps at FF. A margin needs a
+path that changes with the corner as the trunk does.
+
 The hold repair after the tree found 4,722 endpoints and inserted 7,668
 buffers. It left -149.7 ps and 15.0 ns of TNS at the two corners together
 (RSZ-0064). A session on the tree's database with placement parasitics
