@@ -323,5 +323,12 @@ yet.
      - Open. One stage per slice, above its own pins, routes every east-west
        wire at placement (trial of run 22), but adds 989 cells over the
        top's ceiling of 42,000 and needs its stage chains; it is not in the
-       RTL.
+       RTL. The cells could come from the data registers: ASAP7's flop has
+       only QN, so each bit of a ``deint_data_register`` costs a flop and an
+       inverter at synthesis (334 DFFHQNx1 and 334 INVx3 in each pair
+       stage, run 21). A register that hands on its QN to the next stage,
+       and a next stage that stores that complement and drives its QN, need
+       no inverter: on the broadcast register and six slice stages about
+       2,300 cells, if synthesis keeps the two inverters of each pair in one
+       module and cancels them. Not tried.
      - Runs 21 and 22.
