@@ -328,7 +328,9 @@ yet.
        inverter at synthesis (334 DFFHQNx1 and 334 INVx3 in each pair
        stage, run 21). A register that hands on its QN to the next stage,
        and a next stage that stores that complement and drives its QN, need
-       no inverter: on the broadcast register and six slice stages about
-       2,300 cells, if synthesis keeps the two inverters of each pair in one
-       module and cancels them. Not tried.
+       no inverter. A second trial did so: 45,621 cells at synthesis, 1,349
+       below run 21, bench 16 of 16, no east-west overflow at placement;
+       but 863 endpoints miss before the repair (broadcast into slice 0's
+       stage -565.3 ps), so a broadcast register a half-strip or extended
+       stage chains must come with it.
      - Runs 21 and 22.

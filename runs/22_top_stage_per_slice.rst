@@ -70,4 +70,41 @@ The trial is not taken into the design:
   ``flow/deint/stage_chains.tcl`` were written for pair stages, and the
   trial did not move the new stages' flags.
 
+Second trial: no inverters between the stages
+=============================================
+
+ASAP7's flop has only QN, so each bit of a ``deint_data_register`` is a flop
+and an inverter at synthesis (334 DFFHQNx1 and 334 INVx3 in each pair stage
+of run 21). In the second trial the register takes a parameter that drives
+its output inverted, so that the two inverters cancel inside it and the
+flop's QN is the output. The broadcast register hands on the complement of
+the stream, and each slice stage stores that complement and drives the true
+value. The bench passes (``signoff run signoff/deint.toml --only
+lock,design,bench`` in the trial's folder: 16 of 16 items). The trial was
+then placed and routed globally as above, with 6 threads.
+
+====================================== ================= =================
+Figure, placed, no tree                Run 21 (pair)     Second trial
+====================================== ================= =================
+cells at synthesis, with the slices    46,970            45,621
+slice stage (or pair stage), cells     668               334
+global routing demand                  3,099,967         2,331,974
+overflow, M2, M4, M6 (east-west)       4,809, 5,111,     0, 0, 0
+                                       1,113
+overflow, total                        31,140            25,466
+setup WNS before repair, ideal clock   -362.3 ps, 26     -789.5 ps, 863
+and failing endpoints
+====================================== ================= =================
+
+The cells now lie 1,349 below run 21's, so the ceiling no longer stands in
+the way. Timing does: the broadcast register, near the middle of the strip,
+reaches the stages of the end slices up to 520 um away, where the pair
+stages lay 420 um away, and each bit's flop drives that wire and six stages
+from its QN. 863 endpoints miss before the repair, the worst of the
+broadcast -565.3 ps into slice 0's stage, and a capture buffer's return
+stage -789.5 ps (which the stage chains of ``flow/deint/stage_chains.tcl``
+move in the committed flow; the trial did not adapt them). A broadcast
+register for each half of the strip, or the stage chains extended to the
+new stages, is the next step; neither is tried.
+
 Design review DR-29 records the finding.

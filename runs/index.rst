@@ -39,6 +39,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 20    slice threshold swap      sign-off       +12.3     0           +2.0      0        0      28,082 (die)
 21    top on routed views       global route   -7.1      -0.007      -118.8    194,810  n/a    255,712 (die)
 22    top stage a slice, trial  global route   -561.4    -6.9        n/a       24,514   n/a    255,712 (die)
+22b   22, no inverters, trial   global route   -789.5    -208.5      n/a       25,466   n/a    255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
