@@ -3,9 +3,9 @@
    21_top_routed_views.rst  Top of the current RTL on the routed slice's views
    ---------------------------------------------------------------------------
 
-=========================================================
+==========================================================
 Run 21: Top of the Current RTL on the Routed Slice's Views
-=========================================================
+==========================================================
 
 This run took the top of the current RTL through the committed flow
 (``make top-final THREADS=8``, from an empty top build folder) on the views
