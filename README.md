@@ -47,8 +47,10 @@ down first. Global routing ends with an overflow
 of 194,810, most of it west of the middle of the north band and over slice
 2: each pair stage of the stream bus sends its 334 bits along the band to
 both of its slices, and the band runs out of east-west tracks (design review
-DR-29). A trial with one stage per slice routes every east-west wire at
-placement, but adds 989 cells over the top's ceiling (run 22). Detailed
+DR-29). Trials with one stage per slice route every east-west wire at
+placement; with each flop's QN handed on, so that the data registers need
+no inverters, the top has 1,349 cells fewer than now, but the broadcast
+misses by up to 565.3 ps into the end slices' stages (run 22). Detailed
 routing was stopped in its first pass. The last whole sign-off run of the
 top is run 15, on the layout of run 14's RTL.
 
