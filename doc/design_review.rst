@@ -308,8 +308,9 @@ yet.
        slices, up to 1 mm away: ``g_pair[2].pair_abort`` into
        ``u_slice_0/wr_abort`` missed by 297.3 ps before the placement repair.
      - medium
-     - Fixed in the RTL: ``(* keep *)`` on the pair stage's process holds one
-       register a pair (``deint_distributor.sv``). No function changes.
+     - Fixed in the RTL: ``(* keep *)`` on the stage's process holds one
+       register a stage, a pair then and a slice since DR-29
+       (``deint_distributor.sv``). No function changes.
      - Synthesis of run 19, step m: nine flag registers, three a pair.
        Bench: 16 of 16 items pass (``signoff run --only bench`` on the top).
    * - DR-29
@@ -320,17 +321,17 @@ yet.
        the band, against about 1,150 east-west tracks. Global routing after
        the tree ends with an overflow of 194,810 there and over slice 2.
      - high
-     - Open. One stage per slice, above its own pins, routes every east-west
-       wire at placement (trial of run 22), but adds 989 cells over the
-       top's ceiling of 42,000 and needs its stage chains; it is not in the
-       RTL. The cells could come from the data registers: ASAP7's flop has
-       only QN, so each bit of a ``deint_data_register`` costs a flop and an
-       inverter at synthesis (334 DFFHQNx1 and 334 INVx3 in each pair
-       stage, run 21). A register that hands on its QN to the next stage,
-       and a next stage that stores that complement and drives its QN, need
-       no inverter. A second trial did so: 45,621 cells at synthesis, 1,349
-       below run 21, bench 16 of 16, no east-west overflow at placement;
-       but 863 endpoints miss before the repair (broadcast into slice 0's
-       stage -565.3 ps), so a broadcast register a half-strip or extended
-       stage chains must come with it.
-     - Runs 21 and 22.
+     - Fixed in the RTL. Each slice has a write stage of its own, in a
+       region of 200 um centred on the slice, so that the bus runs along the
+       band once. The decision stage and the write stages hand on their
+       flops' QN, so that their data registers need no output inverters
+       (``deint_data_register``, parameter ``INVERTED``). A flop's QN alone
+       drove the 1 mm broadcast through chains of BUFx2 every 15 um, which
+       the placement repair paces by the driver (-788.7 ps, 39,422 buffers);
+       a BUFx6f behind every flop whose net spans more than 80 um
+       (``flow/deint/drive.tcl``) gave strong repeaters every 80 um or so.
+     - Runs 21 and 22; run 23: 45,470 cells at synthesis, bench 16 of 16,
+       mutants 29 of 30 and 19 of 20; placed, 6 endpoints below 0 before the
+       repair (-245.5 ps); global routing at placement without a tree, 2
+       east-west overflow and a demand of 2.19 million against run 21's
+       3.10 million.

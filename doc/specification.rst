@@ -276,7 +276,7 @@ blocks a slice.
 -------
 
 The distributor registers the stream at the pins and sends it east and west
-along the north band to the slices. It checks the descriptor on the first beat
+along the north band to a write stage above each slice's write port. It checks the descriptor on the first beat
 and picks the slice for the block among those with a free side and a set
 ``SLICE_MASK`` bit: the one whose queued reads end first. A slice with a block
 still in flight to it is left out, so a full slice is never chosen. A block in
@@ -462,8 +462,8 @@ leave side by side at the middle of the south edge, 150 um each, port 0 at the
 west, because each port takes beats from the lanes of all three pairs. Ports 1
 and 2 are 120 um apart, and the allocator sits between them. Each
 band is split in height for placement. The half next to the slices holds the
-stages that serve one pair or one slice: the stream bus's pair stages (200 um
-wide, centred on the pair) in the north band, and each pair's two capture
+stages that serve one pair or one slice: each slice's write stage (200 um
+wide, centred on the slice) in the north band, and each pair's two capture
 buffers and lane stages (from 75 um west of the first slice's centre to 75 um
 east of the second's) in the south band. The outer half holds the stream's
 input stages and each port's window and port registers above the port's pins,
@@ -529,6 +529,11 @@ The top's RTL changed after the freeze for these reasons:
   and abort flags, which synthesis had merged into one register driving all
   six slices from the east end of the strip (design review DR-28, run 19).
   The function and the latencies do not change.
+- Each slice has a write stage of its own in place of one for each pair of
+  slices, and the decision stage and the write stages hand on their flops'
+  inverted outputs, so that their data registers need no output inverters
+  (design review DR-29, runs 21 to 23). The function and the latencies do
+  not change.
 
 The slice's RTL changed after the freeze for this reason:
 

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module deint_data_register #(
-  parameter int WIDTH = 8
+  parameter int WIDTH    = 8,
+  parameter bit INVERTED = 1'b0
 ) (
   input  logic             clk,
   input  logic             in_reset,
@@ -13,7 +14,8 @@ module deint_data_register #(
   output logic [WIDTH-1:0] data_out
 );
 
-  logic gated_clk;
+  logic             gated_clk;
+  logic [WIDTH-1:0] stored;
 
   deint_clock_gate u_clock_gate (
     .clk       (clk),
@@ -24,7 +26,10 @@ module deint_data_register #(
   );
 
   always_ff @(posedge gated_clk) begin
-    data_out <= data_in;
+    stored <= data_in;
   end
+
+  // Inverted, the output is the flop's QN with no inverter behind it.
+  assign data_out = INVERTED ? ~stored : stored;
 
 endmodule

@@ -47,7 +47,6 @@ module deint_distributor
 );
 
   localparam int DATA_W    = BEAT_LLRS * LLR_W;
-  localparam int NUM_PAIRS = (NUM_SLICES + 1) / 2;
   localparam int CREDIT_W  = $clog2(WR_CREDITS + 1);
   localparam int HOLD_W    = $clog2(HOLD_CYCLES + 1);
   localparam int BEATS_W   = LENGTH_W - 3;
@@ -385,8 +384,8 @@ module deint_distributor
   logic                  s1_first;
   logic                  s1_last;
   logic                  s1_abort;
-  logic [DATA_W-1:0]     s1_data;
-  logic [DESC_W-1:0]     s1_desc;
+  logic [DATA_W-1:0]     s1_data_n;
+  logic [DESC_W-1:0]     s1_desc_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -429,77 +428,78 @@ module deint_distributor
     event_stall <= s_axis_tvalid && !s_axis_tready && stream_rst_n;
   end
 
-  deint_data_register #(.WIDTH(DATA_W)) u_s1_data (
+  // The decision stage's data registers drive their flops' inverted outputs,
+  // which saves an inverter a bit (ASAP7's flops have QN alone). The write
+  // stages invert them back.
+  deint_data_register #(.WIDTH(DATA_W), .INVERTED(1'b1)) u_s1_data (
     .clk      (clk),
     .in_reset (!rst_n),
     .scan_en  (scan_en),
     .enable   (send),
     .data_in  (s0_data),
-    .data_out (s1_data)
+    .data_out (s1_data_n)
   );
 
-  deint_data_register #(.WIDTH(DESC_W)) u_s1_desc (
+  deint_data_register #(.WIDTH(DESC_W), .INVERTED(1'b1)) u_s1_desc (
     .clk      (clk),
     .in_reset (!rst_n),
     .scan_en  (scan_en),
     .enable   (start_block),
     .data_in  (s0_desc),
-    .data_out (s1_desc)
+    .data_out (s1_desc_n)
   );
 
   // ==========================================================================
-  // Broadcast stage, one per pair of slices
+  // Write stage, one per slice
   // ==========================================================================
 
-  for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
-    localparam int FIRST_SLICE = 2 * p;
-    localparam int PAIR_SIZE   = (NUM_SLICES - FIRST_SLICE >= 2) ? 2 : 1;
+  // Each slice has its own stage above its write port, so that the bus runs
+  // along the north band once. A stage shared by two slices sent every bit
+  // 215 um along the band to both ports, which the band's tracks could not
+  // carry.
+  for (genvar s = 0; s < NUM_SLICES; s++) begin : g_stage
+    logic              stage_valid;
+    logic              stage_first;
+    logic              stage_last;
+    logic              stage_abort;
+    logic [DATA_W-1:0] stage_data;
+    logic [DESC_W-1:0] stage_desc;
 
-    logic [PAIR_SIZE-1:0] pair_valid;
-    logic                 pair_first;
-    logic                 pair_last;
-    logic                 pair_abort;
-    logic [DATA_W-1:0]    pair_data;
-    logic [DESC_W-1:0]    pair_desc;
-    logic                 pair_load;
-
-    assign pair_load = |s1_valid[FIRST_SLICE +: PAIR_SIZE];
-
-    // The flags of the three pairs hold the same values, and synthesis merged
-    // them into one register, which then drove all six slices from the east
-    // end of the strip. Keep holds one register for each pair.
+    // The flags of the six stages hold the same values, and synthesis merges
+    // equal registers into one, which then drives all six slices from one
+    // end of the strip. Keep holds one register for each stage.
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        pair_valid <= '0;
-        pair_first <= 1'b0;
-        pair_last  <= 1'b0;
-        pair_abort <= 1'b0;
+        stage_valid <= 1'b0;
+        stage_first <= 1'b0;
+        stage_last  <= 1'b0;
+        stage_abort <= 1'b0;
       end else begin
-        pair_valid <= s1_valid[FIRST_SLICE +: PAIR_SIZE];
-        pair_first <= s1_first;
-        pair_last  <= s1_last;
-        pair_abort <= s1_abort;
+        stage_valid <= s1_valid[s];
+        stage_first <= s1_first;
+        stage_last  <= s1_last;
+        stage_abort <= s1_abort;
       end
     end
 
-    deint_data_register #(.WIDTH(DATA_W + DESC_W)) u_pair_payload (
+    // The decision stage holds the complement of the beat, so this stage
+    // stores the complement again and drives the true value.
+    deint_data_register #(.WIDTH(DATA_W + DESC_W), .INVERTED(1'b1)) u_stage_payload (
       .clk      (clk),
       .in_reset (!rst_n),
       .scan_en  (scan_en),
-      .enable   (pair_load),
-      .data_in  ({s1_desc, s1_data}),
-      .data_out ({pair_desc, pair_data})
+      .enable   (s1_valid[s]),
+      .data_in  ({s1_desc_n, s1_data_n}),
+      .data_out ({stage_desc, stage_data})
     );
 
-    for (genvar member = 0; member < PAIR_SIZE; member++) begin : g_member
-      assign wr_valid[FIRST_SLICE + member] = pair_valid[member];
-      assign wr_first[FIRST_SLICE + member] = pair_first;
-      assign wr_last[FIRST_SLICE + member]  = pair_last;
-      assign wr_abort[FIRST_SLICE + member] = pair_abort;
-      assign wr_data[FIRST_SLICE + member]  = pair_data;
-      assign wr_desc[FIRST_SLICE + member]  = pair_desc;
-    end
+    assign wr_valid[s] = stage_valid;
+    assign wr_first[s] = stage_first;
+    assign wr_last[s]  = stage_last;
+    assign wr_abort[s] = stage_abort;
+    assign wr_data[s]  = stage_data;
+    assign wr_desc[s]  = stage_desc;
   end
 
   // ==========================================================================

@@ -150,16 +150,19 @@ set pair_count [expr {[dict size $slices] / 2}]
 # Stages of a pair or a slice, next to the slices
 # ----------------------------------------------------------------------------
 
-set pair_width    [microns 200.0]
+# Each slice's write stage lies above its write port. Instance names keep
+# the escaped brackets of the netlist.
+set stage_width [microns 200.0]
+foreach index [lsort -integer [dict keys $slices]] {
+  set centre [dict get $slice_centre $index]
+  band_region stream_slice_$index [expr {$centre - $stage_width / 2}] [expr {$centre + $stage_width / 2}] \
+    {*}$north_inner [list [format {^u_distributor/g_stage\\\[%d\\\]\.} $index]]
+}
+
 set capture_width [microns 150.0]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
   set first  [expr {2 * $pair}]
   set second [expr {2 * $pair + 1}]
-  set centre [expr {([dict get $slice_centre $first] + [dict get $slice_centre $second]) / 2}]
-
-  # Instance names keep the escaped brackets of the netlist.
-  band_region stream_pair_$pair [expr {$centre - $pair_width / 2}] [expr {$centre + $pair_width / 2}] \
-    {*}$north_inner [list [format {^u_distributor/g_pair\\\[%d\\\]\.} $pair]]
 
   # The pair's two capture buffers and its lane stages share one region, which
   # spans both slices.
@@ -203,7 +206,7 @@ for {set port 0} {$port < 4} {incr port} {
 band_region allocator [expr {$die_middle - $allocator_span / 2}] [expr {$die_middle + $allocator_span / 2}] \
   {*}$south_outer [list {^u_allocator/}]
 
-# The distributor, but for its pair stages, sits under the stream pins in the
+# The distributor, but for its write stages, sits under the stream pins in the
 # outer half of the north band: the stream's input stage, the broadcast
 # register after it, and the decision logic with each slice's credits and
 # queue counts. Without a region the input stage went up to 130 um west of
@@ -217,7 +220,7 @@ band_region allocator [expr {$die_middle - $allocator_span / 2}] [expr {$die_mid
 # the decision logic, 463 um2 beside the input stage's 269 um2.
 set distributor_span [microns 200.0]
 band_region distributor [expr {$die_middle - $distributor_span / 2}] [expr {$die_middle + $distributor_span / 2}] \
-  {*}$north_outer [list {^u_distributor/(?!g_pair)}]
+  {*}$north_outer [list {^u_distributor/(?!g_stage)}]
 
 # ----------------------------------------------------------------------------
 # Logic of each region
