@@ -145,9 +145,10 @@ TOP_STAGE_INPUTS = \
   --floorplan flow/deint/floorplan.tcl flow/deint/outline.py flow/deint/pdn.tcl flow/deint/setup.tcl \
               flow/scan_replace.tcl flow/pdn_check.tcl \
   --place     flow/deint/pins.tcl flow/deint/regions_off.tcl flow/deint/stage_chains.tcl flow/deint/scan_order.tcl \
+              flow/deint/drive.tcl \
               flow/supplies.tcl \
   --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/balance.tcl \
-  --route     flow/deint/pre_grt.tcl flow/deint/route.mk
+  --route     flow/deint/pre_grt.tcl flow/deint/route.mk flow/deint/guides.tcl
 
 .PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-final clean-top
 

@@ -35,15 +35,16 @@ proc block_latency {clock} {
   return $means
 }
 
-proc worst_gap {} {
+# clk less axil_clk at the register block, in ps, at each corner
+proc corner_gaps {} {
   set core [block_latency clk]
   set axil [block_latency axil_clk]
-  set gap -1e9
+  set gaps {}
   dict for {corner value} $core {
-    set gap [expr {max($gap, $value - [dict get $axil $corner])}]
+    dict set gaps $corner [expr {$value - [dict get $axil $corner]}]
     utl::info FLW 953 [format "register block, %s: clk %.1f ps, axil_clk %.1f ps" $corner $value [dict get $axil $corner]]
   }
-  return $gap
+  return $gaps
 }
 
 # In a trial, the chain of delay buffers alone matched the fast corner and
@@ -53,9 +54,9 @@ proc worst_gap {} {
 # register block, trunk, tree and delay buffers, each of the same cell at the
 # same place, so that its wires are as long; the chain below then makes up
 # the rest.
+global clock_root delay_count
 set block [ord::get_db_block]
-set root [[$block findBTerm axil_clk] getNet]
-global clock_root
+set axil_root [[$block findBTerm axil_clk] getNet]
 set clock_root [[$block findBTerm clk] getNet]
 
 # The buffers and clock gates on the clock path of a register, from the clk
@@ -109,13 +110,13 @@ if {$sample eq ""} {
   utl::error FLW 956 "no register of the register block hangs on the clk trunk"
 }
 set loads {}
-foreach iterm [$root getITerms] {
+foreach iterm [$axil_root getITerms] {
   if {[$iterm isInputSignal]} {
     lappend loads [sta::find_pin [$iterm getName]]
   }
 }
 # Every buffer of the path but the last, whose place axil_clk's own tree takes
-set net [$root getName]
+set net [$axil_root getName]
 set copied 0
 foreach inst [lrange $trunk 0 end-1] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -129,31 +130,112 @@ foreach inst [lrange $trunk 0 end-1] {
 estimate_parasitics -placement
 utl::info FLW 966 "axil_clk through a copy of the $copied trunk buffers ahead of [$sample getName]"
 
-# A chain sized by the gap goes in at once and is measured again. The first
-# round assumes 30 ps a buffer, more than a buffer gives, so that the chain
-# stays short of the target; later rounds use the delay the chain showed.
-set inserted 0
-set per_buffer 30.0
-set gap [worst_gap]
-for {set round 0} {$round < 4 && $gap > 25.0} {incr round} {
-  set count [expr {max(1, min(150 - $inserted, int(floor($gap / $per_buffer))))}]
-  if {$inserted + $count > 150} {
+# A chain of delay buffers makes up the rest. A buffer's delay grows more
+# from FF to SS than the trunk's long wires do: a chain that stopped once
+# axil_clk was no longer early at either corner left it 79.4 ps late at SS
+# and 21.2 ps early at FF (run 21). The chain's length is therefore chosen for
+# the smallest of the larger gap of the two corners, from each corner's
+# measured delay a buffer. The first round goes in at 30 ps a buffer, more
+# than a buffer gives, and the later rounds add or take away buffers.
+# insert_buffer can leave the port on a new net, so the root net is looked
+# up from the port each time.
+proc axil_port_net {} {
+  return [[[ord::get_db_block] findBTerm axil_clk] getNet]
+}
+
+proc add_delay {count} {
+  global delay_count
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -net [[axil_port_net] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+      -buffer_name axil_clk_delay_$delay_count -net_name axil_clk_delayed_$delay_count
+    incr delay_count
+  }
+}
+
+# The buffer next to the port goes first; its loads move to the port's net.
+proc remove_delay {count} {
+  global delay_count
+  for {set step 0} {$step < $count} {incr step} {
+    set root [axil_port_net]
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [string match axil_clk_delay_* [[$iterm getInst] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 957 "no delay buffer on the axil_clk port's net"
+    }
+    set output [[$driver findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        $iterm disconnect
+        $iterm connect $root
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+    incr delay_count -1
+  }
+}
+
+proc larger_gap {gaps} {
+  set worst 0.0
+  dict for {corner gap} $gaps {
+    set worst [expr {max($worst, abs($gap))}]
+  }
+  return $worst
+}
+
+set delay_count 0
+set gaps [corner_gaps]
+set smaller 1e9
+dict for {corner gap} $gaps {
+  set smaller [expr {min($smaller, $gap)}]
+}
+set per_buffer {}
+if {$smaller > 25.0} {
+  set count [expr {max(1, min(150, int(floor($smaller / 30.0))))}]
+  add_delay $count
+  estimate_parasitics -placement
+  set after [corner_gaps]
+  dict for {corner gap} $gaps {
+    dict set per_buffer $corner [expr {max(1.0, ($gap - [dict get $after $corner]) / $count)}]
+  }
+  set gaps $after
+}
+for {set round 0} {$round < 3 && [dict size $per_buffer] > 0} {incr round} {
+  set best 0
+  set best_gap [larger_gap $gaps]
+  for {set change [expr {-$delay_count}]} {$delay_count + $change <= 150} {incr change} {
+    set predicted {}
+    dict for {corner gap} $gaps {
+      dict set predicted $corner [expr {$gap - $change * [dict get $per_buffer $corner]}]
+    }
+    if {[larger_gap $predicted] < $best_gap} {
+      set best $change
+      set best_gap [larger_gap $predicted]
+    }
+  }
+  if {$best == 0} break
+  if {$best > 0} {
+    add_delay $best
+  } elseif {[catch {remove_delay [expr {-$best}]} message]} {
+    utl::warn FLW 958 "axil_clk chain not shortened: $message"
     break
   }
-  for {set step 0} {$step < $count} {incr step} {
-    set net [[ord::get_db_block] findNet [$root getName]]
-    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
-      -buffer_name axil_clk_delay_$inserted -net_name axil_clk_delayed_$inserted
-    incr inserted
-  }
   estimate_parasitics -placement
-  set before $gap
-  set gap [worst_gap]
-  if {$before > $gap} {
-    set per_buffer [expr {($before - $gap) / $count}]
+  set after [corner_gaps]
+  dict for {corner gap} $gaps {
+    set moved [expr {($gap - [dict get $after $corner]) / $best}]
+    if {$moved > 1.0} {
+      dict set per_buffer $corner $moved
+    }
   }
+  set gaps $after
 }
-if {abs($gap) > 25.0} {
-  utl::warn FLW 954 [format "axil_clk and clk %.1f ps apart after %d buffers" $gap $inserted]
+set gap [larger_gap $gaps]
+if {$gap > 50.0} {
+  utl::warn FLW 954 [format "axil_clk and clk %.1f ps apart after %d buffers" $gap $delay_count]
 }
-utl::info FLW 955 [format "axil_clk root: %d delay buffers, gap %.1f ps" $inserted $gap]
+utl::info FLW 955 [format "axil_clk root: %d delay buffers, larger gap %.1f ps" $delay_count $gap]

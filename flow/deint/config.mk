@@ -83,6 +83,7 @@ export SCAN_CHAINS = clk {24 25 26} axil_clk {27}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = flow/deint/scan_order.tcl
 export PRE_IO_PLACEMENT_TCL              = $(LEVEL_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL             = $(LEVEL_DIR)/stage_chains.tcl
+export PRE_RESIZE_TCL                    = $(LEVEL_DIR)/drive.tcl
 export PRE_DETAIL_PLACE_TCL              = $(LEVEL_DIR)/regions_off.tcl
 export POST_RESIZE_TCL                   = flow/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = flow/supplies.tcl

@@ -236,9 +236,9 @@ proc report_units {label means} {
 set per_buffer 35.0
 set means [unit_means]
 report_units "trunk built" $means
-for {set round 0} {$round < 6} {incr round} {
-  # The first round goes 80% of the way, since a chain cannot be shortened.
-  set share [expr {$round == 0 ? 0.8 : 1.0}]
+for {set round 0} {$round < 8} {incr round} {
+  # Each round goes 80% of the way, since a chain cannot be shortened.
+  set share 0.8
   set latest {}
   set overall -1e9
   dict for {leaf members} $leaf_units {
@@ -281,8 +281,12 @@ for {set round 0} {$round < 6} {incr round} {
       incr counted $count
     }
   }
-  if {$counted > 0 && $gained > 0} {
-    set per_buffer [expr {max(5.0, $gained / $counted)}]
+  # A leaf drives its units without a tree, so a unit's pads also change its
+  # neighbours' load. Measured on few buffers, a round read 5.0 ps a buffer,
+  # and the next round's 542 buffers put the latest unit 330 ps later (run 23).
+  # Pads gave 22.8 to 25.8 ps in the other rounds.
+  if {$counted >= 10 && $gained > 0} {
+    set per_buffer [expr {min(45.0, max(20.0, $gained / $counted))}]
   }
   report_units [format "padding round %d, %d buffers, %.1f ps a buffer" $round $inserted $per_buffer] $means
 }

@@ -57,7 +57,7 @@ utl::info FLW 973 "$taken slice clock pins taken off the tree"
 # its leaves serves the clock gates and registers of one eighth of a band. The
 # tree builder then builds below the leaves alone (CTS_ARGS), and
 # flow/deint/post_cts.tcl pads the early branches.
-global trunk_leaves trunk_gated trunk_direct gated_pins trunk_cell trunk_levels
+global trunk_leaves trunk_direct_nets trunk_gated trunk_direct gated_pins trunk_cell trunk_levels
 # The tree builder skips a net that a cell of its own buffer list drives or
 # loads (CTS-0105): with BUFx12 in the trunk, it built no tree below any leaf.
 set trunk_cell BUFx12f_ASAP7_75t_L
@@ -100,7 +100,7 @@ proc load_net {loads before} {
 # A leaf drives its clock gates, and its registers through a buffer of their
 # own, which flow/deint/post_cts.tcl delays to the gated registers.
 proc trunk_node {net sinks lo hi y level name} {
-  global trunk_levels trunk_leaves trunk_cell gated_pins
+  global trunk_levels trunk_leaves trunk_direct_nets trunk_cell gated_pins
   if {$level == $trunk_levels} {
     lappend trunk_leaves $net
     set direct {}
@@ -112,7 +112,9 @@ proc trunk_node {net sinks lo hi y level name} {
     if {[llength $direct] > 0} {
       insert_buffer -net $net -load_pins $direct -buffer_cell $trunk_cell \
         -location [list [expr {($lo + $hi) / 2.0}] $y] -buffer_name ${name}_direct -net_name ${name}_direct
-      lappend trunk_leaves [load_net $direct $net]
+      set direct_net [load_net $direct $net]
+      lappend trunk_leaves $direct_net
+      lappend trunk_direct_nets $direct_net
     }
     return
   }
@@ -201,6 +203,7 @@ set root_net [trunk_chain [$clock_net getName] $all_loads $pin_at [list $middle 
 
 # At the middle, one buffer for each band; the south one across the slice row
 set trunk_leaves {}
+set trunk_direct_nets {}
 foreach band {north south} y [list $north_y $south_y] {
   set members [dict get $sinks $band]
   if {[llength $members] == 0} continue
@@ -214,9 +217,13 @@ foreach band {north south} y [list $north_y $south_y] {
 utl::info FLW 993 [format "clock trunk: %d leaves over %d clock gates and %d registers" \
   [llength $trunk_leaves] [llength $trunk_gated] $trunk_direct]
 
-# The tree builder builds below the leaves, behind the clock gates and on
-# axil_clk, and leaves the trunk as it is.
-set tree_nets $trunk_leaves
+# The tree builder builds below the leaves' register buffers, behind the
+# clock gates and on axil_clk, and leaves the trunk as it is. A leaf drives
+# its eight or so clock gates and its register buffer itself: given a tree,
+# it put three levels of buffers in front of them (run 21), and the insertion
+# of 1.35 ns at SS took 184.5 ps of the input ports' hold window in derates
+# (DR-24).
+set tree_nets $trunk_direct_nets
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set gated [[$inst findITerm GCLK] getNet]

@@ -12,11 +12,11 @@
 # 25th; each round of 30 passes took 45 minutes.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# The first full pass of the top to sign-off holds the detailed router to two
-# passes (the setting is the index of the last, from 0); the faults left are
-# counted and reported. In run 15 the first pass took 25 to 45 minutes at 8
-# threads and left 249,707 faults, and the router needs 21 GB.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The detailed router is held to six passes (the setting is the index of the
+# last, from 0), so that a layout that does not converge still reaches
+# sign-off with its faults counted. In run 15 the first pass took 25 to 45
+# minutes at 8 threads and left 249,707 faults, and the router needs 21 GB.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # The flow's repairs at global routing are left out: its design repair, on
 # global routing's parasitics, had handled 5,000 of 80,439 nets after 8
@@ -32,3 +32,7 @@ export SKIP_ANTENNA_REPAIR = 1
 # After detailed routing the flow repeats the router while the antenna check
 # finds a violation, and the kit gives it no diode to insert.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Guides that cross a slice on M3 or M5 move to M7 before detailed routing
+# (flow/deint/guides.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/guides.tcl
