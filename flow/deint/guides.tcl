@@ -14,6 +14,9 @@
 set block  [ord::get_db_block]
 set tech   [ord::get_db_tech]
 set m7     [$tech findLayer M7]
+# The flow sources this file inside a procedure, and over_slice reads the
+# slices' boxes.
+global slices
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "deint_slice"} {
