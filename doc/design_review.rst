@@ -106,7 +106,9 @@ yet.
      - Insertion budget 0.8 ns, ``axil_clk`` balanced to ``clk`` at the register
        block within 50 ps, no chain mixes clocks.
      - Flat timing run with inter-clock skew at both corners (open until the
-       clock trees are built).
+       clock trees are built). Run 23, after the tree: ``axil_clk`` within
+       35.2 ps of ``clk`` at SS and 46.7 ps at FF at the register block, the
+       chain's length chosen for the worse corner (``flow/deint/balance.tcl``).
    * - DR-11
      - One-cycle paths from the west end to far slices need about 860 ps.
      - medium
@@ -246,6 +248,9 @@ yet.
        at SS; at ``dec1_ready`` the derates over the insertion take 184.5 ps
        of the port's window at SS, which leaves setup and hold together at
        -16.4 ps, so the input ports' hold cannot close at this insertion.
+       Run 23: the leaves drive their clock gates without a tree (1,234.6 ps
+       at SS before the padding), but each padding round moved the latest
+       unit later, and the mean ended at 1.34 ns.
    * - DR-25
      - Input ports drive load enables across a band: ``s_axis_tvalid`` the
        enable of the 256-bit stream input register, 200 um wide, and each

@@ -455,7 +455,10 @@ the slice outline (``flow/deint/outline.py``, run 19). The six slices sit in one
 north band of 25.6 um carries the stream broadcast and a south band of 25.4 um
 the decoder port buses. The west end of 40 um holds the register block and the entry of
 clock, AXI4-Lite and scan. Over a slice the top routes only on M7, so every
-east-west signal and the clock trunk run in the bands. M8 and M9 carry power.
+east-west signal and the clock trunk run in the bands. Global routing gives M7
+no capacity over a slice, so a guide that crosses a slice on M3 or M5 is
+moved to M7 before detailed routing (``flow/deint/guides.tcl``). M8 and M9
+carry power.
 
 The stream enters at the middle of the north edge. The four decoder ports
 leave side by side at the middle of the south edge, 150 um each, port 0 at the
@@ -478,21 +481,26 @@ resets, in the band that holds most of them, and the others at equal steps
 between the synchronizer and it. Each capture buffer, pair and port then
 resets its own registers from a local register. The top's scan chains are
 stitched in columns 20 um wide along the strip, once the stages are in place.
+Before the placement repair, every flop whose net spans more than 80 um gets
+a BUFx6f at its output (``flow/deint/drive.tcl``), because the repair spaces
+its repeaters by the strength of the net's driver.
 
 The clock enters at the north-west corner. Its trunk runs along the north
 band to the middle of the strip, and from there a binary tree in each band,
 with branches of equal length, reaches 16 leaves, one for each eighth of a
 band (``flow/deint/pre_cts.tcl``); leaves with no sinks are left out. A leaf
 drives the clock gates of its eighth, and its ungated registers through a
-buffer of their own. The tree builder builds the trees below the leaves,
-behind the clock gates and of ``axil_clk``. Delay buffers then bring each
+buffer of their own, without a tree in between. The tree builder builds the
+trees below those buffers, behind the clock gates and of ``axil_clk``. Delay buffers then bring each
 clock gate and each leaf's ungated registers to the latest of its leaf, and
 each leaf to the latest leaf, at SS (``flow/deint/post_cts.tcl``). Each slice
 hangs on that tree at a buffer near its clock pin, and a chain at the tap
 delays the slice's pin to the registers' mean arrival less the slice's own
 latency to its port registers, at SS. ``axil_clk`` runs through a copy of the
 trunk's buffers, placed where they are, and a chain of delay buffers, to meet
-``clk`` at the register block (``flow/deint/balance.tcl``).
+``clk`` at the register block (``flow/deint/balance.tcl``). A delay buffer
+grows more from FF to SS than the trunk does, so the chain's length is the
+one that gives the smallest gap at the worse of the two corners.
 
 6.4 RTL freeze
 --------------

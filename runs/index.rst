@@ -40,6 +40,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 21    top on routed views       global route   -7.1      -0.007      -118.8    194,810  n/a    255,712 (die)
 22    top stage a slice, trial  global route   -561.4    -6.9        n/a       24,514   n/a    255,712 (die)
 22b   22, no inverters, trial   global route   -789.5    -208.5      n/a       25,466   n/a    255,712 (die)
+23    top stage a slice         sign-off       -325.1    -136.2      -128.9    1,065    38,873 255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -83,3 +84,7 @@ extra passes.
 Run 22's figures are those of its placement before any repair, with ideal
 clocks, and of global routing on that placement without a tree (5 extra
 passes); run 21's placement, routed the same way, had an overflow of 31,140.
+
+Run 23's WNS, TNS and hold are sign-off's, at SS and FF, on a layout of one
+detailed routing pass (DRC column: the router's count); its overflow is
+that of global routing after the tree.

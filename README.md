@@ -20,10 +20,9 @@ carries the decoder ports.
 ## Status
 
 The design is not signed off. The RTL is frozen (section 6.4 of the
-specification, with the slice and die outlines); its last change, the
-distributor's pair flags of design review DR-28, came before the slice's
-layout of run 18. Design review DR-29 (run 21) now gives a reason to change
-the distributor's write stages; the change is not made.
+specification, with the slice and die outlines); its last change gives each
+slice a write stage of its own in the distributor, for the north band's
+east-west tracks (design review DR-29, run 23).
 
 The slice is routed and its whole sign-off run ends with two open items
 (run 20). Run 18's routed slice missed setup by 4.3 ps into an SRAM address;
@@ -37,22 +36,20 @@ and the project's own checks of clock trunk layers (86.7% on M5 and M6) and
 utilization (54.5% routed against 52%).
 
 The top of the current RTL went through placement, the tree and global
-routing on the routed slice's views (run 21). At the start of the tree
-stage its setup repair with ideal clocks leaves -7.1 ps on one endpoint,
-within the bar of -47 ps. After the tree, hold misses by up to 118.8 ps at
-FF and 151.7 ps at SS on input ports into their first registers: the
-grade's derates over the 1.35 ns clock insertion take 184.5 ps of a port's
-window at SS, more than setup leaves, so the insertion of DR-24 has to come
-down first. Global routing ends with an overflow
-of 194,810, most of it west of the middle of the north band and over slice
-2: each pair stage of the stream bus sends its 334 bits along the band to
-both of its slices, and the band runs out of east-west tracks (design review
-DR-29). Trials with one stage per slice route every east-west wire at
-placement; with each flop's QN handed on, so that the data registers need
-no inverters, the top has 1,349 cells fewer than now, but the broadcast
-misses by up to 565.3 ps into the end slices' stages (run 22). Detailed
-routing was stopped in its first pass. The last whole sign-off run of the
-top is run 15, on the layout of run 14's RTL.
+routing on the routed slice's views (run 23). Its placed setup with ideal
+clocks is +3.3 ps after the repair at the start of the tree stage. Global
+routing ends with an overflow of 1,065, against 194,810 for the pair stages
+of run 21: the write bus runs along the north band once, a buffer at the
+output of each flop that drives a long net lets the placement repair space
+its repeaters properly, and guides that cross a slice on a blocked layer are
+moved to M7. After the tree, ``axil_clk`` meets ``clk`` at the register
+block within 35.2 ps at SS and 46.7 ps at FF. Hold still misses by up to
+129.4 ps on input ports into their first registers: the grade's derates
+over the 1.34 ns clock insertion take more of a port's window than setup
+leaves (DR-24). The detailed router's first pass left 38,873 faults.
+GDS was written from the first detailed routing pass, and the whole
+sign-off run was still running when this was written: slack, clocks, LVS,
+electrical and parasitics miss on that layout (signoff/pending, run 23).
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -64,35 +61,35 @@ or commit that gave it.
 | Harsh mix (one 8,192 block in eight) | stated, no bar | 31,609 in, 29,543 out | `+test=harsh`, commit ed35cea |
 | Saturated ports, N = 4,608 back to back | no gap | 0 gap cycles | `+test=cases`, commit ed35cea |
 | Testbench, 12 runs | all pass, under 40 s | all pass at both levels | commit ed35cea |
-| Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20 (commit 7cc2f92); top 29 and 18 (96.7% and 90.0%), the 3 survivors argued equivalent (DR-27) | CI from a clean clone, commit 2ed976f |
+| Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20 (commit 7cc2f92); top 29 and 19 (96.7% and 95.0%), the 2 survivors among the 3 argued equivalent (DR-27) | top: commit bff5072; CI from a clean clone, commit 9546f94 |
 | Coverage, lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% (one branch of rtl/deint_side_control.sv missed) | sign-off's coverage check, commit bba730e |
 | Slice cells at synthesis | about 22,000 | 46,170 in sign-off's count (run 20); run 11's 46,548 were 42,760 without buffers (sign-off's size check passes) | runs 11 and 20 |
-| Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 41,162 without buffers and ties | DR-25 row |
+| Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 45,470 with buffers and ties, sign-off's size check passes | run 23 |
 | Slice setup at SS, routed, end of life | met | +12.3 ps after the threshold swap of 48 cells (sign-off); run 18 before it: -4.3 ps on 2 endpoints | run 20 |
 | Slice hold, routed | met | +2.0 ps at FF, +1.2 ps at SS (sign-off) | run 20 |
 | Slice transition | 60 ps on clocks, 100 ps on data | clock pins 94.7 ps at SS, 84.3 ps at TT on 2 registers; data 144.7 ps at SS; 70 pins over at SS (open) | run 20 |
 | Slice IR drop | 0.6% | sign-off's IR check passes; 0.60% worst static drop in the flow's final stage | run 20 |
 | Slice power at TT | stated | 28.4 mW | run 20 |
-| Top setup WNS at SS, placed, ideal clock | -47 ps or better | -7.1 ps on 1 endpoint (slice 5's write valid) after the setup repair at the tree stage's start; the placed report before that repair: -115.2 ps (run 19) | run 21 |
+| Top setup WNS at SS, placed, ideal clock | -47 ps or better | +3.3 ps after the setup repair at the tree stage's start (27 s); -245.5 ps on 6 endpoints before it | run 23 |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
-| Top hold after the clock tree and its repair | met | -118.8 ps at FF, -151.7 ps at SS, decoder ready inputs and the stream into their first registers (placement parasitics) | run 21 |
-| Top setup, routed, SS, end of life | met | -1,309.8 ps, 1,847 of 26,189 endpoints, worst a scan link across the bands (sign-off) | run 15 |
-| Top hold, routed | met | -117.9 ps at SS, -100.9 ps at FF, scan links and the stream's input stage (sign-off) | run 15 |
-| Top global routing | no overflow | 194,810 after 20 extra passes, west of the middle of the north band and over slice 2 (open) | run 21 |
-| Top detailed routing | no faults | 57,637 faults after two passes, most over slices 2 and 3; LVS finds 518 shorts | run 15 |
-| Clock insertion, top, at SS | 0.8 ns (plan) | 1.35 ns mean at the registers (open, DR-24) | run 21 |
-| Top clock skew between registers | balanced | mean arrivals of the 134 clock gates and ungated groups within 42.6 ps at SS | run 16 |
-| axil_clk to clk at the register block | within 50 ps | 79.4 ps at SS, 21.2 ps at FF after the tree (open); run 15: 17.1 ps at SS after routing | run 21 |
-| Slice port registers against the top's | balanced | within 12.4 ps of the register mean at SS and 20.5 ps at FF after the tree; run 15 routed: 155.8 ps apart (flat timing) | run 21 |
+| Top hold after the clock tree and its repair | met | -129.4 ps at the decoder ready inputs into their port registers after 9,470 hold buffers (placement parasitics) | run 23 |
+| Top setup, routed, SS, end of life | met | -325.1 ps, 1,209 of 28,824 endpoints, worst the stream into its input stage (sign-off, one routing pass) | run 23 |
+| Top hold, routed | met | -194.7 ps at SS, -128.9 ps at FF, counters into the AXI4-Lite read data (sign-off) | run 23 |
+| Top global routing | no overflow | 1,065 after 20 extra passes, 863 of it on M6 (run 21: 194,810) | run 23 |
+| Top detailed routing | no faults | 38,873 after the first pass, most in the south band; LVS finds 1,968 shorts | run 23 |
+| Clock insertion, top, at SS | 0.8 ns (plan) | 1.34 ns mean at the registers (open, DR-24) | run 23 |
+| Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 34.7 ps at SS after the tree | run 23 |
+| axil_clk to clk at the register block | within 50 ps | 35.2 ps at SS, 46.7 ps at FF after the tree | run 23 |
+| Slice port registers against the top's | balanced | within 12.9 ps of the register mean at SS and 22.9 ps at FF after the tree | run 23 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 86.7% (open) | run 20 |
-| Clock trunk on M6 and M7, top | at least 95% of length | 92.5% (open) | run 15 |
+| Clock trunk on M6 and M7, top | at least 95% of length | 91.1% (open) | run 23 |
 | Slice utilization | 52% | 54.5% cells and SRAMs over the core after routing (open) | run 20 |
 | Channels between slices | at most 10 um | 8.61 to 8.66 um | run 21 |
 | Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL | run 19 |
 | SLVT share | at most 35% | slice 21.5% (run 20), top 9.1% (run 15) | runs 15 and 20 |
 | Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | run 20 |
-| Top sign-off | SIGNOFF PASS | not finished: 14 checks pass; electrical, slack, clocks, constrained, IR and LVS fail; DRC, routing and levels not reached | run 15 |
+| Top sign-off | SIGNOFF PASS | not finished: 13 checks pass; parasitics and electrical fail, slack, clocks, constrained and LVS open; DRC and others not ended | run 23 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
