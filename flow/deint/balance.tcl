@@ -123,7 +123,7 @@ foreach inst [lrange $trunk 0 end-1] {
   lassign [$inst getLocation] x y
   insert_buffer -net $net -load_pins $loads -buffer_cell [[$inst getMaster] getName] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name axil_clk_trunk_$copied -net_name axil_clk_trunk_$copied
+    -buffer_name axil_clk_trunk_$copied -net_name axil_clk_trunk_${copied}_net
   set net [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName]
   incr copied
 }

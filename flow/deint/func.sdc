@@ -60,10 +60,24 @@ set_output_delay {*}$core_outside -min 0   $decoder_outputs
 # Scan
 # The scan ports keep the budget of the shift mode, since they carry nothing in
 # operation: test_mode and scan_en are constant and the chain ends are cut below.
-set_input_delay  {*}$core_outside -max 3000 [get_ports {test_mode scan_en scan_in*}]
-set_input_delay  {*}$core_outside -min 0    [get_ports {test_mode scan_en scan_in*}]
-set_output_delay {*}$core_outside -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
+# The last chain is the top's own chain of axil_clk, as in shift.sdc: timed
+# against clk, its false path from scan_in crossed into axil_clk and left the
+# crossing into u_regs/s_axil_rdata[14] without a bound (run 23).
+set axil_chain  [expr {[llength [get_ports scan_in*]] - 1}]
+set scan_core_inputs  [list test_mode scan_en]
+set scan_core_outputs {}
+for {set chain 0} {$chain < $axil_chain} {incr chain} {
+  lappend scan_core_inputs  "scan_in\[$chain\]"
+  lappend scan_core_outputs "scan_out\[$chain\]"
+}
+set_input_delay  {*}$core_outside -max 3000 [get_ports $scan_core_inputs]
+set_input_delay  {*}$core_outside -min 0    [get_ports $scan_core_inputs]
+set_output_delay {*}$core_outside -max 3000 [get_ports $scan_core_outputs]
+set_output_delay {*}$core_outside -min 0    [get_ports $scan_core_outputs]
+set_input_delay  {*}$axil_outside -max 3000 [get_ports "scan_in\[$axil_chain\]"]
+set_input_delay  {*}$axil_outside -min 0    [get_ports "scan_in\[$axil_chain\]"]
+set_output_delay {*}$axil_outside -max 3000 [get_ports "scan_out\[$axil_chain\]"]
+set_output_delay {*}$axil_outside -min 0    [get_ports "scan_out\[$axil_chain\]"]
 
 # The scan cells keep their scan-data checks with scan_en at 0, and the slice
 # views keep the arcs of their scan ports, but no scan data is captured or

@@ -214,7 +214,7 @@ proc pad_input {inst pin count} {
   for {set step 0} {$step < $count} {incr step} {
     set net [[$inst findITerm $pin] getNet]
     insert_buffer -net [$net getName] -load_pins [get_pins [$inst getName]/$pin] -buffer_cell $pad_cell \
-      -location [list $x $y] -buffer_name clk_pad_$trunk_padded -net_name clk_pad_$trunk_padded
+      -location [list $x $y] -buffer_name clk_pad_$trunk_padded -net_name clk_pad_${trunk_padded}_net
     incr trunk_padded
   }
 }
@@ -400,7 +400,7 @@ foreach name $order {
     set buffer_name [expr {$hop == 0 ? "slice_clock_tap_$index" : "slice_clock_tap_${index}_$hop"}]
     insert_buffer -net $net -load_pins [get_pins $name/clk] -buffer_cell $tap_cell \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name $buffer_name -net_name $buffer_name
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
     set net [pin_net $name/clk]
   }
   utl::info FLW 979 [format "%s: tap on %s, %.0f ps at the pin expected, target %.0f ps" $name [$best getName] $best_arrival $target]
@@ -433,7 +433,7 @@ foreach name $order {
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -net $tap_net -load_pins [get_pins $name/clk] -buffer_cell $delay_cell \
         -location [list $pin_x [ord::dbu_to_microns $tap_y]] \
-        -buffer_name slice_clock_pad_${index}_$padded -net_name slice_clock_pad_${index}_$padded
+        -buffer_name slice_clock_pad_${index}_$padded -net_name slice_clock_pad_${index}_${padded}_net
       set tap_net [pin_net $name/clk]
       incr padded
     }

@@ -75,7 +75,7 @@ proc trunk_chain {net loads from to hops name} {
     set y [expr {$from_y + $fraction * ($to_y - $from_y)}]
     set buffer_name [expr {$hop == $hops ? $name : "${name}_r$hop"}]
     insert_buffer -net $net -load_pins $loads -buffer_cell $trunk_cell \
-      -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name
+      -location [list $x $y] -buffer_name $buffer_name -net_name ${buffer_name}_net
     set net [load_net $loads $net]
   }
   return $net
@@ -111,7 +111,7 @@ proc trunk_node {net sinks lo hi y level name} {
     }
     if {[llength $direct] > 0} {
       insert_buffer -net $net -load_pins $direct -buffer_cell $trunk_cell \
-        -location [list [expr {($lo + $hi) / 2.0}] $y] -buffer_name ${name}_direct -net_name ${name}_direct
+        -location [list [expr {($lo + $hi) / 2.0}] $y] -buffer_name ${name}_direct -net_name ${name}_direct_net
       set direct_net [load_net $direct $net]
       lappend trunk_leaves $direct_net
       lappend trunk_direct_nets $direct_net

@@ -44,6 +44,43 @@ proc clock_port {iterm} {
   return ""
 }
 
+# The port buffer of a scan port: a buffer whose input (for scan_in) or output
+# (for scan_out) is on the port's net, scan inputs that the stitching moves
+# aside; or NULL
+proc port_buffer {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  set pin [expr {[$bterm getIoType] eq "INPUT" ? "A" : "Y"}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq $pin} {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# The net that a chain starts from: the input buffer's output, else the port's
+proc port_side_net {bterm} {
+  set buffer [port_buffer $bterm]
+  if {$buffer ne "NULL"} {
+    return [[$buffer findITerm Y] getNet]
+  }
+  return [$bterm getNet]
+}
+
+# Whether every cell on a net is a tie cell
+proc ties_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # ============================================================================
 # Order
 # ============================================================================
@@ -98,7 +135,11 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
       utl::error FLW 923 "no ports scan_in\[$port\] and scan_out\[$port\]"
     }
 
-    set previous [$scan_input getNet]
+    # Stitched again after the port buffers (flow/deint/stage_chains.tcl), a
+    # chain starts behind its input's buffer and ends ahead of its output's:
+    # taken from the port nets, the axil_clk chain left scan_in[27] unbuffered
+    # and its buffer without a load (run 23).
+    set previous [port_side_net $scan_input]
     foreach flop [lrange $ordered $first $last] {
       set input [$flop findITerm SI]
       if {[$input getNet] ne "NULL"} {
@@ -110,10 +151,19 @@ dict for {clock ports} $::env(SCAN_CHAINS) {
 
     # The output port leaves its tie cell, or an earlier chain's last flop,
     # for the last flop of this chain.
-    set old_net [$scan_output getNet]
-    $scan_output disconnect
-    $scan_output connect $previous
-    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+    set output_buffer [port_buffer $scan_output]
+    if {$output_buffer ne "NULL"} {
+      set end [$output_buffer findITerm A]
+      set old_net [$end getNet]
+      $end disconnect
+      $end connect $previous
+    } else {
+      set old_net [$scan_output getNet]
+      $scan_output disconnect
+      $scan_output connect $previous
+    }
+    # Only a tie cell is removed with a net left without loads.
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [ties_only $old_net]} {
       set sinks 0
       foreach iterm [$old_net getITerms] {
         if {[$iterm isInputSignal]} {
