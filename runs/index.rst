@@ -41,6 +41,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 22    top stage a slice, trial  global route   -561.4    -6.9        n/a       24,514   n/a    255,712 (die)
 22b   22, no inverters, trial   global route   -789.5    -208.5      n/a       25,466   n/a    255,712 (die)
 23    top stage a slice         sign-off       -325.1    -136.2      -128.9    1,065    38,873 255,712 (die)
+24    slice rebuilt, top ports  sign-off       +12.3     0           +1.2      0        0      28,082 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:

@@ -15,7 +15,7 @@ deint_slice,excepted_endpoints,0
 deint_slice,exceptions,4
 deint_slice,hold_slack_ns,0.001172
 deint_slice,period_ns,0.943
-deint_slice,power_mw,28.3855
+deint_slice,power_mw,28.3051
 deint_slice,setup_slack_ns,0.012284
 deint_slice,synth_cells,46170
 deint_slice,timed_endpoints,44336
