@@ -51,6 +51,14 @@ GDS was written from the first detailed routing pass, and the whole
 sign-off run was still running when this was written: slack, clocks, LVS,
 electrical and parasitics miss on that layout (signoff/pending, run 23).
 
+Run 24 rebuilt the slice from an empty build folder; its whole sign-off
+run gives run 20's verdict (25 checks pass; clocks and electrical open).
+Three of run 23's top misses were traced to the flow's scripts and fixed:
+the second scan stitching bypassed the scan ports' buffers (``scan_in[27]``
+unbuffered), the ``axil_clk`` chain's scan ports were timed against ``clk``
+(the unbound crossing), and nets named like their buffers lost their
+parasitics. The top has not yet been run with these fixes.
+
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
 
@@ -88,7 +96,7 @@ or commit that gave it.
 | Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL | run 19 |
 | SLVT share | at most 35% | slice 21.5% (run 20), top 9.1% (run 15) | runs 15 and 20 |
 | Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | run 20 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20 and 24 |
 | Top sign-off | SIGNOFF PASS | not finished: 13 checks pass; parasitics and electrical fail, slack, clocks, constrained and LVS open; DRC and others not ended | run 23 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
