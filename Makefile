@@ -150,7 +150,7 @@ TOP_STAGE_INPUTS = \
   --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/balance.tcl \
   --route     flow/deint/pre_grt.tcl flow/deint/route.mk flow/deint/guides.tcl
 
-.PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-final clean-top
+.PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-global-route top-final clean-top
 
 top-stamps: slice-abstract
 	$(STAMPS) --work build/deint --stamp build/stamps/deint.json $(TOP_STAGE_INPUTS)
@@ -170,6 +170,10 @@ top-placed-report: top-place
 	PICTURE_ODB=$(TOP_RESULTS)/3_6_place_repair_timing.odb PICTURE_WIDTH=6000 \
 	  PICTURE_PNG=build/deint/reports/asap7/deint/base/placed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Global routing alone, to judge it before detailed routing
+top-global-route: top-stamps
+	$(TOP_FLOW) grt
 
 top-final: top-stamps
 	$(TOP_FLOW) finish
