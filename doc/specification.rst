@@ -452,8 +452,10 @@ above the leaves on M5 and M6.
 The top is a strip of 1,337.69 x 191.16 um (255,712 um2, 7.0:1), derived from
 the slice outline (``flow/deint/outline.py``, run 19). The six slices sit in one row,
 ``u_slice_0`` at the west, with channels of 8.61 to 8.66 um between them. A
-north band of 25.6 um carries the stream broadcast and a south band of 25.4 um
-the decoder port buses. The west end of 40 um holds the register block and the entry of
+north band of 20.5 um carries the stream broadcast and a south band of 30.5 um
+the decoder port buses: the row sits 5.13 um north of the middle, since the
+south band's route guides took up to 65% of a layer's tracks between x = 300
+and 800 um with equal bands, and the north band's 43% (run 25). The west end of 40 um holds the register block and the entry of
 clock, AXI4-Lite and scan. Over a slice the top routes only on M7, so every
 east-west signal and the clock trunk run in the bands. Global routing gives M7
 no capacity over a slice, so a guide that crosses a slice on M3 or M5 is

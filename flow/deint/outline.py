@@ -18,6 +18,15 @@ EAST_END     = 10.0
 CHANNEL      = 8.64     # between slices, at most 10 um
 CORE_MARGIN  = 2.16
 MINIMUM_BAND = 20.0
+ROW_SHIFT    = 5.13     # slice row moved north of the middle, 19 rows
+
+# The south band carries the decoder ports' windows, the capture buffers and
+# the lanes, and its route guides between x = 300 and 800 um took 55% of the
+# M2 tracks, 65% of M4 and 48% of M6 at global routing after the tree, where
+# the north band took 35%, 43% and 24%; the first detailed routing pass of the
+# top left most of its faults there, on M2. With the row 5.13 um north of the
+# middle the bands are 30.5 and 20.5 um, and the most loaded layer of either
+# band took 54% (run 25).
 ROW          = 0.27
 SITE         = 0.054
 
@@ -39,8 +48,8 @@ def main():
     core_width = snap(row_width, SITE)
     core_height = snap((core_width + 2 * CORE_MARGIN) / ASPECT - 2 * CORE_MARGIN, ROW)
     band = snap((core_height - slice_height) / 2, ROW)
-    if band < MINIMUM_BAND:
-        raise SystemExit(f"outline: bands of {band:.2f} um are below {MINIMUM_BAND} um")
+    if band - ROW_SHIFT < MINIMUM_BAND:
+        raise SystemExit(f"outline: a band of {band - ROW_SHIFT:.2f} um is below {MINIMUM_BAND} um")
 
     die = (0.0, 0.0, core_width + 2 * CORE_MARGIN, core_height + 2 * CORE_MARGIN)
     core = (CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height)
@@ -53,7 +62,7 @@ def main():
         origins = []
         for index in range(SLICES):
             x = snap(CORE_MARGIN + WEST_END + index * (slice_width + CHANNEL), SITE)
-            y = snap(CORE_MARGIN + band, ROW)
+            y = snap(CORE_MARGIN + band + ROW_SHIFT, ROW)
             origins.append(f"{x:.3f} {y:.3f}")
         print(" ".join(origins))
 
