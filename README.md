@@ -13,9 +13,9 @@ once and placed six times by the top (`deint`).
 
 The routed slice above (run 18): the 16 SRAMs stand in two facing pairs of columns,
 with the per-bank registers in the channels and the read logic in the centre.
-The routed top (run 15) is doc/pictures/top_routed.png: six slices in a row
-between the north band, which carries the stream, and the south band, which
-carries the decoder ports.
+The routed top (run 25) is doc/pictures/top_routed.png: six slices in a row
+between the north band, which carries the stream, and the wider south band,
+which carries the decoder ports.
 
 ## Status
 
@@ -25,39 +25,38 @@ slice a write stage of its own in the distributor, for the north band's
 east-west tracks (design review DR-29, run 23).
 
 The slice is routed and its whole sign-off run ends with two open items
-(run 20). Run 18's routed slice missed setup by 4.3 ps into an SRAM address;
+(runs 20 and 25). Run 18's routed slice missed setup by 4.3 ps into an SRAM address;
 a scripted stage of the flow now swaps 48 logic cells on the failing paths
 one threshold down on the routed layout, which moves no pin, and sign-off
 reads +12.3 ps of setup and +1.2 ps of hold. LVS, DRC, routing, equivalence,
 gate-level simulation, bench, coverage, mutants, power and IR pass. Open:
-transition at 70 pins at SS (the leaf buffers under the write issue unit's
+transition at 69 pins at SS (the leaf buffers under the write issue unit's
 gated clock, two of its registers' clock pins, and read arbiter data pins),
 and the project's own checks of clock trunk layers (86.7% on M5 and M6) and
 utilization (54.5% routed against 52%).
 
-The top of the current RTL went through placement, the tree and global
-routing on the routed slice's views (run 23). Its placed setup with ideal
-clocks is +3.3 ps after the repair at the start of the tree stage. Global
-routing ends with an overflow of 1,065, against 194,810 for the pair stages
-of run 21: the write bus runs along the north band once, a buffer at the
-output of each flop that drives a long net lets the placement repair space
-its repeaters properly, and guides that cross a slice on a blocked layer are
-moved to M7. After the tree, ``axil_clk`` meets ``clk`` at the register
-block within 35.2 ps at SS and 46.7 ps at FF. Hold still misses by up to
-129.4 ps on input ports into their first registers: the grade's derates
-over the 1.34 ns clock insertion take more of a port's window than setup
-leaves (DR-24). The detailed router's first pass left 38,873 faults.
-GDS was written from the first detailed routing pass, and the whole
-sign-off run was still running when this was written: slack, clocks, LVS,
-electrical and parasitics miss on that layout (signoff/pending, run 23).
-
-Run 24 rebuilt the slice from an empty build folder; its whole sign-off
-run gives run 20's verdict (25 checks pass; clocks and electrical open).
-Three of run 23's top misses were traced to the flow's scripts and fixed:
-the second scan stitching bypassed the scan ports' buffers (``scan_in[27]``
-unbuffered), the ``axil_clk`` chain's scan ports were timed against ``clk``
-(the unbound crossing), and nets named like their buffers lost their
-parasitics. The top has not yet been run with these fixes.
+The top is routed with no detailed routing fault and has a whole sign-off
+run (run 25): SIGNOFF FAIL, where seven of the eight failed checks failed
+only on pending rows of run 23 that nothing fails under any more (removed
+since) and IR on a new item (row added). The slice row now sits 5.13 um north of
+the middle, so that the south band, which carries the decoder ports'
+windows, the capture buffers and the lanes, is 30.5 um high and the north
+band 20.5 um: at global routing after the tree the most loaded band layer
+took 65% of its tracks with equal bands and 54% now, global routing has no
+overflow, and the router's six passes end with no fault (34,178 after the
+first). The fixes of run 24 hold at sign-off: every port meets a buffer,
+every loaded net has full parasitics and no path crosses between the clocks
+unbound. Open at the top: setup -347.2 ps at SS, from the distributor's
+reset stage to the clock gate of slice 5's write stage 1 mm east; hold
+-232.2 ps at SS and -150.7 ps at FF from the counters into the AXI4-Lite
+read data, where flat timing reads the counters' clock 311.9 ps before
+``axil_clk`` (DR-24); slew at 3,272 pins, the slices' scan outputs and wire
+buffers on the routed parasitics; clock-pin slew on 3 pins; IR drop 15.4%
+on VDD; the clock trunk's layers (86.3% on M6 and M7). The top of this run
+was placed and routed on the slice's views from its global routing (the
+abstract is identical to the routed slice's), and signed off with the
+routed slice's views; the committed flow builds it on the routed slice's
+views, which has not been run.
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -80,33 +79,34 @@ or commit that gave it.
 | Slice power at TT | stated | 28.4 mW | run 20 |
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | +3.3 ps after the setup repair at the tree stage's start (27 s); -245.5 ps on 6 endpoints before it | run 23 |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
-| Top hold after the clock tree and its repair | met | -129.4 ps at the decoder ready inputs into their port registers after 9,470 hold buffers (placement parasitics) | run 23 |
-| Top setup, routed, SS, end of life | met | -325.1 ps, 1,209 of 28,824 endpoints, worst the stream into its input stage (sign-off, one routing pass) | run 23 |
-| Top hold, routed | met | -194.7 ps at SS, -128.9 ps at FF, counters into the AXI4-Lite read data (sign-off) | run 23 |
-| Top global routing | no overflow | 1,065 after 20 extra passes, 863 of it on M6 (run 21: 194,810) | run 23 |
-| Top detailed routing | no faults | 38,873 after the first pass, most in the south band; LVS finds 1,968 shorts | run 23 |
-| Clock insertion, top, at SS | 0.8 ns (plan) | 1.34 ns mean at the registers (open, DR-24) | run 23 |
-| Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 34.7 ps at SS after the tree | run 23 |
-| axil_clk to clk at the register block | within 50 ps | 35.2 ps at SS, 46.7 ps at FF after the tree | run 23 |
-| Slice port registers against the top's | balanced | within 12.9 ps of the register mean at SS and 22.9 ps at FF after the tree | run 23 |
-| Clock trunk on M5 and M6, slice | at least 95% of length | 86.7% (open) | run 20 |
-| Clock trunk on M6 and M7, top | at least 95% of length | 91.1% (open) | run 23 |
+| Top hold after the clock tree and its repair | met | -85.2 ps at a decoder port's skid register after 8,385 hold buffers (placement parasitics) | run 25 |
+| Top setup, routed, SS, end of life | met | -347.2 ps, 796 of 28,824 endpoints, worst the distributor's reset stage into slice 5's write stage clock gate; -39.6 ps at TT (sign-off; flat timing the same) | run 25 |
+| Top hold, routed | met | -232.2 ps at SS, -150.7 ps at FF, counters into the AXI4-Lite read data (sign-off); flat timing's block skew -311.9 ps at SS | run 25 |
+| Top global routing | no overflow | 0 (run 23: 1,065) | run 25 |
+| Top detailed routing | no faults | 0 after six passes (34,178 after the first); sign-off's routing check and LVS pass | run 25 |
+| Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
+| Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 28.9 ps at SS after the tree; port registers within sign-off's bar; counters' registers 311.9 ps before axil_clk on the crossing paths (flat timing, SS) | run 25 |
+| axil_clk to clk at the register block | within 50 ps | 39.4 ps at SS, 44.9 ps at FF after the tree | run 25 |
+| Slice port registers against the top's | balanced | within 7.1 ps of the register mean at SS and 23.5 ps at FF after the tree; slices' mean arrivals spread 82.5 ps at SS (flat timing) | run 25 |
+| Clock trunk on M5 and M6, slice | at least 95% of length | 86.7% (open) | runs 20 and 25 |
+| Clock trunk on M6 and M7, top | at least 95% of length | 86.3% (open) | run 25 |
 | Slice utilization | 52% | 54.5% cells and SRAMs over the core after routing (open) | run 20 |
-| Channels between slices | at most 10 um | 8.61 to 8.66 um | run 21 |
-| Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL | run 19 |
-| SLVT share | at most 35% | slice 21.5% (run 20), top 9.1% (run 15) | runs 15 and 20 |
-| Top IR drop | 1.4% | VDD 31.1%, VSS 9.0% (open) | run 15 |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20 and 24 |
-| Top sign-off | SIGNOFF PASS | not finished: 13 checks pass; parasitics and electrical fail, slack, clocks, constrained and LVS open; DRC and others not ended | run 23 |
+| Channels between slices | at most 10 um | 8.59 to 8.68 um | run 25 |
+| Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL; bands 30.5 um south and 20.5 um north | runs 19 and 25 |
+| SLVT share | at most 35% | slice 21.5%, top 14.1% | run 25 |
+| Top IR drop | 1.4% | VDD 15.4%, VSS 9.2% (open) | run 25 |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20, 24 and 25 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, routing, DRC, LVS, parasitics and constrained among them; seven checks failed only on stale pending rows (removed); electrical (slew), clocks (clock-pin slew), IR fail; slack and levels open | run 25 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
-slice's routed timing, LVS, DRC and IR, and the top's placed timing (run
-21). Open: the slice's transition, clock trunk layers and routed
-utilization; the top's global routing overflow, its hold at the input ports
-after the tree, clock insertion (DR-24) and the axil_clk balance at SS, and
-its detailed routing, GDS and sign-off on the current RTL (DR-29 first);
-the read rates of DR-26.
+slice's routed timing, LVS, DRC and IR, the top's global and detailed
+routing, its LVS, parasitics, port buffers, port-register skew and clock
+crossings (run 25). Open: the slice's transition, clock trunk layers and
+routed utilization; the top's setup (a reset into a clock gate 1 mm away)
+and hold (the counters' clock against axil_clk), its transition, clock-pin
+slew, IR drop and clock trunk layers, the clock insertion (DR-24), and the
+read rates of DR-26.
 
 ## Documents
 
@@ -133,6 +133,7 @@ from `signoff` counts as signed off.
 | `make model` | the reference model, reports in build/model |
 | `make slice-final` | the slice to GDS, with the threshold swap on the routed layout ahead of the final report (flow/deint_slice/eco.tcl) and the layout picture |
 | `make slice-abstract` | the slice's LEF and its Liberty view for each corner, each corner in a session of its own |
+| `make top-global-route` | the top through global routing, to judge a floorplan before detailed routing |
 | `make top-final` | the top to GDS on the slice's views |
 | `make power-sources` | writes the top's bump feed points for sign-off's IR analysis (signoff/deint.power.toml) |
 | `make slice-placed-report`, `make top-placed-report` | placed timing, congestion and picture |
