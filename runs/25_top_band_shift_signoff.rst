@@ -159,7 +159,12 @@ failed under any more (``nothing fails under the pending row ...: remove the
 row``): routing, DRC, LVS, parasitics, electrical port buffers, clocks port
 skew and the constrained crossings. Those rows are removed. IR failed on an
 item that had no row; its row is added. With signoff/pending as committed
-after this run, the same results read OPEN; that has not been run again.
+after this run, the eight checks concerned were run again on the same layout
+(``--only parasitics,electrical,clocks,constrained,lvs,routing,ir,levels``,
+its own ``--out``): parasitics, LVS, routing and constrained pass, and
+electrical, IR, clocks and levels are open under their rows (SIGNOFF
+PARTIAL, as any ``--only`` run is). A whole run with the new pending file
+has not been made.
 
 =========== ====== ============================================================
 Check       Result Figure

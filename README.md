@@ -38,7 +38,8 @@ utilization (54.5% routed against 52%).
 The top is routed with no detailed routing fault and has a whole sign-off
 run (run 25): SIGNOFF FAIL, where seven of the eight failed checks failed
 only on pending rows of run 23 that nothing fails under any more (removed
-since) and IR on a new item (row added). The slice row now sits 5.13 um north of
+since) and IR on a new item (row added); those checks, run again with the
+new rows, pass or are open under them. The slice row now sits 5.13 um north of
 the middle, so that the south band, which carries the decoder ports'
 windows, the capture buffers and the lanes, is 30.5 um high and the north
 band 20.5 um: at global routing after the tree the most loaded band layer
