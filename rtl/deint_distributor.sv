@@ -458,28 +458,44 @@ module deint_distributor
   // 215 um along the band to both ports, which the band's tracks could not
   // carry.
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_stage
-    logic              stage_valid;
-    logic              stage_first;
-    logic              stage_last;
-    logic              stage_abort;
+    logic              stage_valid_n;
+    logic              stage_first_n;
+    logic              stage_last_n;
+    logic              stage_abort_n;
     logic [DATA_W-1:0] stage_data;
     logic [DESC_W-1:0] stage_desc;
+    logic              stage_rst_n;
+
+    // Each stage resets from a register of its own beside it, as the capture
+    // buffers and ports do, so that the reset's run along the band to the
+    // stage has a cycle of its own ahead of the stage's clock gate and flags.
+    // The stage leaves reset one cycle after the distributor, while the
+    // decision stage still holds no beat.
+    deint_stage #(.WIDTH(1), .DEPTH(1)) u_stage_reset (
+      .clk      (clk),
+      .data_in  (rst_n),
+      .data_out (stage_rst_n)
+    );
 
     // The flags of the six stages hold the same values, and synthesis merges
     // equal registers into one, which then drives all six slices from one
-    // end of the strip. Keep holds one register for each stage.
+    // end of the strip. Keep holds one register for each stage. As the
+    // payload does, the flags are stored inverted, so that the flop's QN
+    // drives the slice's pin with no inverter behind it: the inverter of a
+    // flag was placed apart from its stage, and slice 5's valid ran about
+    // 700 um from the stage to the inverter and back (run 25, -243.0 ps).
     (* keep *)
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_valid <= 1'b0;
-        stage_first <= 1'b0;
-        stage_last  <= 1'b0;
-        stage_abort <= 1'b0;
+      if (!stage_rst_n) begin
+        stage_valid_n <= 1'b1;
+        stage_first_n <= 1'b1;
+        stage_last_n  <= 1'b1;
+        stage_abort_n <= 1'b1;
       end else begin
-        stage_valid <= s1_valid[s];
-        stage_first <= s1_first;
-        stage_last  <= s1_last;
-        stage_abort <= s1_abort;
+        stage_valid_n <= !s1_valid[s];
+        stage_first_n <= !s1_first;
+        stage_last_n  <= !s1_last;
+        stage_abort_n <= !s1_abort;
       end
     end
 
@@ -487,17 +503,17 @@ module deint_distributor
     // stores the complement again and drives the true value.
     deint_data_register #(.WIDTH(DATA_W + DESC_W), .INVERTED(1'b1)) u_stage_payload (
       .clk      (clk),
-      .in_reset (!rst_n),
+      .in_reset (!stage_rst_n),
       .scan_en  (scan_en),
       .enable   (s1_valid[s]),
       .data_in  ({s1_desc_n, s1_data_n}),
       .data_out ({stage_desc, stage_data})
     );
 
-    assign wr_valid[s] = stage_valid;
-    assign wr_first[s] = stage_first;
-    assign wr_last[s]  = stage_last;
-    assign wr_abort[s] = stage_abort;
+    assign wr_valid[s] = !stage_valid_n;
+    assign wr_first[s] = !stage_first_n;
+    assign wr_last[s]  = !stage_last_n;
+    assign wr_abort[s] = !stage_abort_n;
     assign wr_data[s]  = stage_data;
     assign wr_desc[s]  = stage_desc;
   end
