@@ -251,6 +251,52 @@ proc move_chains {label prefix {source {}} {target {}} {short 0}} {
   }
 }
 
+# ============================================================================
+# Capture registers
+# ============================================================================
+
+# Each slice's status, credit and block flags are captured in a register next
+# to the slice's pin, from which the chains towards the distributor and the
+# counters start. Left to the placer, the conflict flag's capture register of
+# slice 2 sat at the west end, about 700 um from its pin: the slice's own
+# output path and 17 wire buffers in one cycle (run 25, -219.0 ps). Each goes
+# to its pin, just outside the slice's edge.
+set captured 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_capture\\?\[(\d+)\\?\]\.u_capture/} [$inst getName]]} continue
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  set driver [lindex [driver_through [[$inst findITerm D] getNet]] 0]
+  if {$driver eq "NULL" || ![[$driver getMaster] isBlock]} {
+    utl::error FLW 946 "[$inst getName] is not driven by a slice's pin"
+  }
+  set pin ""
+  set net [[$inst findITerm D] getNet]
+  for {set step 0} {$step < 20} {incr step} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin $iterm
+      }
+    }
+    if {$pin eq "" || [$pin getInst] eq $driver} break
+    set net [[[$pin getInst] findITerm A] getNet]
+    set pin ""
+  }
+  if {$pin eq ""} {
+    utl::error FLW 945 "no slice pin found for [$inst getName]"
+  }
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 > $::slice_middle ? $slice_top + round(1.08 * $units)
+                                                                  : $slice_bottom - round(1.08 * $units)}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr captured
+}
+if {$captured == 0} {
+  utl::error FLW 944 "no capture register of a slice"
+}
+utl::info FLW 943 "$captured capture registers set at their slices' pins"
+
 set ::stale_buffers {}
 
 # A slice's reset chain ends at its reset pin, which its view times against
