@@ -136,7 +136,11 @@ clean-slice:
 # Top
 # ============================================================================
 
-TOP_FLOW    = $(ORFS) DESIGN_CONFIG=flow/deint/config.mk WORK_HOME=build/deint
+# As at the slice, the finishing stage's hook is named here: the repair of
+# the routed top ahead of the final report (flow/deint/eco.tcl), which sources
+# the supply layers' resistance (flow/deint/layer_rc.tcl) first.
+TOP_FLOW    = $(ORFS) DESIGN_CONFIG=flow/deint/config.mk WORK_HOME=build/deint \
+              PRE_FINAL_REPORT_TCL=$(CURDIR)/flow/deint/eco.tcl
 TOP_RESULTS = build/deint/results/asap7/deint/base
 
 TOP_STAGE_INPUTS = \
@@ -148,7 +152,8 @@ TOP_STAGE_INPUTS = \
               flow/deint/drive.tcl \
               flow/supplies.tcl \
   --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/balance.tcl \
-  --route     flow/deint/pre_grt.tcl flow/deint/route.mk flow/deint/guides.tcl
+  --route     flow/deint/pre_grt.tcl flow/deint/route.mk flow/deint/guides.tcl flow/deint/late_repair.tcl \
+  --finish    flow/deint/eco.tcl flow/deint/layer_rc.tcl flow/deint/late_repair.tcl
 
 .PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-global-route top-final clean-top
 

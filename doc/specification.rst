@@ -460,7 +460,9 @@ clock, AXI4-Lite and scan. Over a slice the top routes only on M7, so every
 east-west signal and the clock trunk run in the bands. Global routing gives M7
 no capacity over a slice, so a guide that crosses a slice on M3 or M5 is
 moved to M7 before detailed routing (``flow/deint/guides.tcl``). M8 and M9
-carry power.
+carry power. The top's grid has M5 and M6 straps at 5.4 um in the bands, M7
+at 10.8 um over the whole die, which meets the slices' M6 straps, M8 at 6.4 um
+(half of it metal) and M9 at 40 um (``flow/deint/pdn.tcl``).
 
 The stream enters at the middle of the north edge. The four decoder ports
 leave side by side at the middle of the south edge, 150 um each, port 0 at the
@@ -481,7 +483,9 @@ The core reset synchronizer sits at the middle of the south band. The last
 reset stage of each slice and port is set at the middle of the registers it
 resets, in the band that holds most of them, and the others at equal steps
 between the synchronizer and it. Each capture buffer, pair and port then
-resets its own registers from a local register. The top's scan chains are
+resets its own registers from a local register. Each slice's capture
+registers are set at the slice's pins, from which the status chains start.
+The top's scan chains are
 stitched in columns 20 um wide along the strip, once the stages are in place.
 Before the placement repair, every flop whose net spans more than 80 um gets
 a BUFx6f at its output (``flow/deint/drive.tcl``), because the repair spaces
@@ -503,6 +507,14 @@ trunk's buffers, placed where they are, and a chain of delay buffers, to meet
 ``clk`` at the register block (``flow/deint/balance.tcl``). A delay buffer
 grows more from FF to SS than the trunk does, so the chain's length is the
 one that gives the smallest gap at the worse of the two corners.
+
+At global routing, on its parasitics, ``axil_clk`` is balanced again, a clock
+pin over the clock slew limit gets a repeater halfway from its leaf buffer,
+hold buffers come off paths that miss setup where hold has room without them,
+and hold is repaired (``flow/deint/late_repair.tcl``). The same steps and a
+design repair run once more on the routed layout's extracted parasitics,
+ahead of the final report, and the changed nets are routed again
+(``flow/deint/eco.tcl``).
 
 6.4 RTL freeze
 --------------
@@ -544,6 +556,13 @@ The top's RTL changed after the freeze for these reasons:
   inverted outputs, so that their data registers need no output inverters
   (design review DR-29, runs 21 to 23). The function and the latencies do
   not change.
+- Each write stage resets from a register of its own beside it, and stores
+  its valid, first, last and abort flags inverted, so that the flops' QN drive
+  the slice's pins with no inverter (run 25: the distributor's reset into the
+  clock gate of slice 5's write stage, 1 mm in one cycle, -347.2 ps, and slice
+  5's valid through an inverter placed about 300 um from its stage, -243.0 ps). A
+  write stage leaves reset one cycle after the distributor, while the decision
+  stage holds no beat; the latencies of section 4.4 do not change.
 
 The slice's RTL changed after the freeze for this reason:
 
@@ -574,6 +593,15 @@ end-of-life late cell derate of 1.05 on top at SS. The SRAM view, which is
 typical only, takes 10% each way. The transition limit is 100 ps on data and
 60 ps on clocks. The static IR limit of 2% per rail is split as 0.6% in the
 slice and 1.4% at the top, since their drops add.
+
+The top's grid is fed on M9 at the chip's bumps. They are modelled as an area
+array with one bump a rail every 40 um in both directions: a feed point on
+each M9 strap of the rail, in rows 40 um apart about the die's mid-height
+(``signoff/deint.power.toml``, written by ``scripts/power_sources.tcl`` from
+the floorplan). The integration must give the block its supply bumps at least
+that densely over its whole area. Fed at one row of bumps along the middle of
+the strip, the grid of run 25 dropped 15.4% on VDD, the current of each M9
+strap running up to 95 um along it.
 
 8 Reference model
 =================

@@ -5,11 +5,34 @@
 # As after the tree (flow/deint/post_cts.tcl), the repair at global routing
 # mends hold only. Setup repairs on this design were stopped after 8 to 15
 # minutes in runs 08, 12 and 13. The flow's step calls repair_timing_helper without
-# arguments, so the helper is wrapped here.
+# arguments, so the helper is wrapped here. Ahead of the hold repair, on
+# global routing's parasitics (flow/deint/late_repair.tcl): axil_clk is
+# balanced to clk at the register block again, since the placement's estimate
+# left a gap of 289 ps on the routed layout of run 25; clock pins over the
+# clock slew limit get a repeater; and hold buffers come off the paths that
+# miss setup where hold has room without them.
 if {[info commands ::flow_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::flow_repair_timing_helper
   proc ::repair_timing_helper {args} {
+    source $::env(LEVEL_DIR)/late_repair.tcl
+    eco_axil_balance 25.0
+    eco_clock_repeaters
+    eco_unhold
     ::flow_repair_timing_helper -hold {*}$args
+  }
+}
+
+# The flow's design repair at global routing is left out: on global
+# routing's parasitics it handled 5,000 of 88,512 nets in 4 minutes (run 26)
+# and 5,000 of 80,439 in 8 (run 14). The repair of the routed top mends the
+# design rules (flow/deint/eco.tcl). A placement repair 30% below the slew
+# limit instead put 11,000 more wire buffers in the bands and left global
+# routing an overflow of 16,605 over slice 3 and the middle of the north band
+# (run 26, first trial; 0 in run 25).
+if {[info commands ::flow_repair_design_helper] eq ""} {
+  rename ::repair_design_helper ::flow_repair_design_helper
+  proc ::repair_design_helper {args} {
+    utl::info FLW 969 "design repair at global routing left out"
   }
 }
 
@@ -56,8 +79,8 @@ utl::info FLW 968 "non-default rules taken off $cleared nets"
 # recovery. With the repairs left out (flow/deint/route.mk) nothing changes the
 # netlist between the two calls. Allowed the overflow, the closing call left
 # no routing behind, and the step's last parasitic estimate stopped
-# (EST-0005, run 14). The pair is therefore skipped while the repairs are out;
-# the routing of the first call stands.
+# (EST-0005, run 14). The pair is therefore skipped whenever the repairs are
+# out; the routing of the first call stands.
 if {[info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {

@@ -1,0 +1,237 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Repair of the routed top on its extracted parasitics
+# ----------------------------------------------------------------------------
+
+# Sourced as PRE_FINAL_REPORT_TCL (Makefile, TOP_FLOW), on the routed and
+# filled layout, ahead of the final report, which extracts again and writes
+# the layout, netlist and parasitics that sign-off reads. Each step works on
+# the extracted wires, which the flow's repairs before routing only estimate:
+#
+# - axil_clk reached the register block 289 ps after clk at SS, 216 ps at TT
+#   and 177 ps at FF on the routed layout of run 25, against a gap within
+#   45 ps on the estimate after the tree. The chain of delay buffers at the
+#   axil_clk port is shortened or lengthened to the smallest gap at the worse
+#   corner.
+# - Clock pins over the clock slew limit get a repeater.
+# - Hold buffers come off paths that miss setup where hold has room without
+#   them (flow/deint/unhold.tcl).
+# - repair_design mends slew and capacitance: 3,272 pins broke the slew limit
+#   at SS in run 25, when no design rule was repaired after the placement.
+# - Hold is repaired again.
+#
+# Then the new and changed cells are legalised with every other cell locked,
+# the touched nets lose their wires, and global and detailed routing run
+# incrementally. The stage fails if the router leaves a fault or a net
+# unrouted. The figures before and after are logged (FLW-0901, FLW-0904).
+
+source $::env(LEVEL_DIR)/layer_rc.tcl
+source $::env(LEVEL_DIR)/late_repair.tcl
+
+utl::info FLW 900 "eco: repair of the routed top"
+
+# ============================================================================
+# Extracted parasitics
+# ============================================================================
+
+# Extraction in a session of its own: extraction in this one re-encodes the
+# routed wires and drops their patches, which then miss from the GDS.
+proc eco_extract {label} {
+  set base $::env(RESULTS_DIR)/eco_extract_$label
+  write_db $base.odb
+  set script [open $base.tcl w]
+  puts $script "read_db $base.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $base.spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $base.tcl >& $base.log
+  if {![file exists $base.spef]} {
+    error "eco: the extraction wrote no parasitics (log in $base.log)"
+  }
+  # One reading a corner: read once, the fast corner's hold was off.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $base.spef
+  }
+  file delete $base.odb $base.tcl $base.spef $base.log
+}
+
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+eco_extract before
+
+proc eco_slew_count {} {
+  return [sta::max_slew_violation_count]
+}
+
+proc eco_report {label} {
+  utl::info FLW 901 [format "eco, %s: setup %.1f ps, hold %.1f ps" $label [eco_worst max] [eco_worst min]]
+}
+
+eco_report "routed"
+
+# The incremental global routing follows the edits from here on. Fillers
+# leave room for new cells.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+remove_fillers
+global_route -start_incremental
+
+# Cells and nets that the stage adds, resizes or moves, by name
+set ::eco_before {}
+foreach inst [$::eco_block getInsts] {
+  dict set ::eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ============================================================================
+# Repairs (flow/deint/late_repair.tcl)
+# ============================================================================
+
+set ::eco_touched_nets {}
+eco_axil_balance 25.0
+eco_clock_repeaters
+eco_unhold
+utl::info FLW 909 "eco: [eco_slew_count] pins over the slew limit before the repair"
+repair_design -slew_margin 10 -cap_margin 10
+utl::info FLW 910 "eco: [eco_slew_count] pins over the slew limit after the repair"
+repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+eco_report "repaired"
+
+# ============================================================================
+# Placement of new and changed cells
+# ============================================================================
+
+set changed {}
+set locked 0
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::eco_before $name]
+      && [lindex [dict get $::eco_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::info FLW 911 "eco: [llength $changed] cells new or resized, $locked cells locked"
+detailed_placement
+foreach inst [$::eco_block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Every net of a new, resized or moved cell loses its wires and is routed
+# again.
+set nets [dict create]
+foreach name $::eco_touched_nets {
+  set net [$::eco_block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
+foreach inst [$::eco_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $::eco_before $name]
+      && [dict get $::eco_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set nets [$net getName] $net
+  }
+}
+set destroyed 0
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 912 "eco: [dict size $nets] nets to route again, $destroyed wires removed"
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# With nothing changed, the routing stands and only the fillers go back.
+global_connect
+# The detailed router can stop at a pin that has no access point on a net
+# that was not touched (DRT-1231): in a first trial on the routed top of run
+# 25, 15 minutes in, at the scan enable of a write stage's data flop. The
+# wires of the nets of that cell and of the cells beside it then go too, and
+# the router runs again. The pin is read from the stage's log.
+proc eco_detailed_route {} {
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 10 -verbose 1} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set logs [glob -nocomplain $::env(LOG_DIR)/*.log]
+    if {[llength $logs] == 0} {
+      error "eco: DRT-1231 and no log to read the pin from"
+    }
+    set log [lindex [lsort -command {apply {{a b} {expr {[file mtime $a] - [file mtime $b]}}}} $logs] end]
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {[llength $found] == 0} {
+      error "eco: DRT-1231 and no pin named in $log"
+    }
+    set pin [lindex $found end]
+    set inst [$::eco_block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: DRT-1231 at $pin, whose cell is not found"
+    }
+    set box [$inst getBBox]
+    set reach [expr {round(1.0 * [$::eco_block getDbUnitsPerMicron])}]
+    set cleared 0
+    foreach other [$::eco_block getInsts] {
+      set near [$other getBBox]
+      if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+          || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    utl::warn FLW 922 "eco: no access point at $pin; $cleared wires around it removed, routing again"
+    global_route -start_incremental
+    global_route -end_incremental
+  }
+  error "eco: detailed routing stopped at pins without access after $attempt attempts"
+}
+
+if {[dict size $nets] > 0} {
+  global_route -end_incremental
+  eco_detailed_route
+  set faults [detailed_route_num_drvs]
+  if {$faults > 0} {
+    error "eco: detailed routing left $faults faults"
+  }
+  if {![design_is_routed]} {
+    error "eco: nets left unrouted"
+  }
+} else {
+  global_route -end_incremental
+  utl::info FLW 920 "eco: nothing changed, the routing stands"
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+eco_extract after
+utl::info FLW 913 "eco: [eco_slew_count] pins over the slew limit on the new wires"
+eco_gaps
+eco_report "rerouted"
