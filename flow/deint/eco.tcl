@@ -95,7 +95,9 @@ eco_unhold
 utl::info FLW 909 "eco: [eco_slew_count] pins over the slew limit before the repair"
 repair_design -slew_margin 10 -cap_margin 10
 utl::info FLW 910 "eco: [eco_slew_count] pins over the slew limit after the repair"
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+# Hold buffers as after the tree (flow/deint/post_cts.tcl)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report "repaired"
 
 # ============================================================================

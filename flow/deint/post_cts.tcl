@@ -455,3 +455,11 @@ report_branch "slices padded"
 # stream input registers. A setup repair had brought the worst to -130 ps after
 # about 8 minutes and was stopped (run 13). Only hold is repaired here.
 set ::post_cts_repair_args {-hold}
+
+# The hold repair may use the kit's hold buffers, HB1xp67 to HB4xp67, which
+# the flow's list of cells not to use bars with the other xp cells. With
+# BUFx2 alone it put 11,041 hold buffers in, 4,500 of them in 150 um of the
+# north band at the stream pins, and global routing ended with an overflow of
+# 18,603 there and over slice 3 (run 26; 8,385 and no overflow in run 25).
+# HB4xp67 gives about 2.6 times the delay of BUFx2 at FF.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

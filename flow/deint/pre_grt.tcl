@@ -18,6 +18,8 @@ if {[info commands ::flow_repair_timing_helper] eq ""} {
     eco_axil_balance 25.0
     eco_clock_repeaters
     eco_unhold
+    # Hold buffers as after the tree (flow/deint/post_cts.tcl)
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     ::flow_repair_timing_helper -hold {*}$args
   }
 }
@@ -88,6 +90,12 @@ if {[info commands ::flow_global_route] eq ""} {
         && ("-start_incremental" in $args || "-end_incremental" in $args)} {
       utl::info FLW 967 "incremental global routing skipped: $args"
       return
+    }
+    # The flow's closing calls leave out -allow_congestion, so that an
+    # overflow left by the first call stopped the step after the repairs
+    # (GRT-0116, run 26); the overflow is reported as after the first call.
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
     }
     ::flow_global_route {*}$args
   }
