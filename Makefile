@@ -152,7 +152,7 @@ TOP_STAGE_INPUTS = \
               flow/deint/drive.tcl \
               flow/supplies.tcl \
   --cts       flow/post_cts.tcl flow/deint/pre_cts.tcl flow/deint/post_cts.tcl flow/deint/balance.tcl \
-  --route     flow/deint/pre_grt.tcl flow/deint/route.mk flow/deint/guides.tcl flow/deint/late_repair.tcl \
+  --route     flow/deint/pre_grt.tcl flow/deint/route.mk flow/deint/guides.tcl \
   --finish    flow/deint/eco.tcl flow/deint/layer_rc.tcl flow/deint/late_repair.tcl
 
 .PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-global-route top-final clean-top

@@ -5,19 +5,14 @@
 # As after the tree (flow/deint/post_cts.tcl), the repair at global routing
 # mends hold only. Setup repairs on this design were stopped after 8 to 15
 # minutes in runs 08, 12 and 13. The flow's step calls repair_timing_helper without
-# arguments, so the helper is wrapped here. Ahead of the hold repair, on
-# global routing's parasitics (flow/deint/late_repair.tcl): axil_clk is
-# balanced to clk at the register block again, since the placement's estimate
-# left a gap of 289 ps on the routed layout of run 25; clock pins over the
-# clock slew limit get a repeater; and hold buffers come off the paths that
-# miss setup where hold has room without them.
+# arguments, so the helper is wrapped here. The steps of
+# flow/deint/late_repair.tcl ran here ahead of it in a trial, on global
+# routing's parasitics; their edits of the database left the parasitic
+# estimate inconsistent (EST-0104, run 26), and they run on the routed top
+# alone (flow/deint/eco.tcl).
 if {[info commands ::flow_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::flow_repair_timing_helper
   proc ::repair_timing_helper {args} {
-    source $::env(LEVEL_DIR)/late_repair.tcl
-    eco_axil_balance 25.0
-    eco_clock_repeaters
-    eco_unhold
     # Hold buffers as after the tree (flow/deint/post_cts.tcl)
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     ::flow_repair_timing_helper -hold {*}$args

@@ -18,13 +18,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # minutes at 8 threads and left 249,707 faults, and the router needs 21 GB.
 export DETAILED_ROUTE_END_ITERATION = 5
 
-# The flow's timing repair at global routing runs on global routing's
-# parasitics (flow/deint/pre_grt.tcl): axil_clk balanced again, repeaters for
-# clock pins over the limit, hold buffers off the paths that miss setup, and
-# the hold repair. It was left out from run 14 to run 25; the routed layout of
-# run 25 had axil_clk 289 ps late at the register block and hold buffers on
-# paths that missed setup, which a repair after detailed routing costs a
-# detailed route. The design repair there stays out (flow/deint/pre_grt.tcl).
+# The flow's hold repair at global routing runs on global routing's
+# parasitics, with the kit's hold buffers (flow/deint/pre_grt.tcl). It was left
+# out from run 14 to run 25, with the design repair there, which stays out.
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # The kit has no antenna cell (GRT-0246), so the repair at global routing
