@@ -508,13 +508,14 @@ trunk's buffers, placed where they are, and a chain of delay buffers, to meet
 grows more from FF to SS than the trunk does, so the chain's length is the
 one that gives the smallest gap at the worse of the two corners.
 
-At global routing, on its parasitics, ``axil_clk`` is balanced again, a clock
-pin over the clock slew limit gets a repeater halfway from its leaf buffer,
-hold buffers come off paths that miss setup where hold has room without them,
-and hold is repaired (``flow/deint/late_repair.tcl``). The same steps and a
-design repair run once more on the routed layout's extracted parasitics,
-ahead of the final report, and the changed nets are routed again
-(``flow/deint/eco.tcl``).
+The hold repairs after the tree and at global routing may use the kit's hold
+buffers (HB1xp67 to HB4xp67). On the routed layout's extracted parasitics,
+ahead of the final report, ``axil_clk`` is balanced to ``clk`` at the
+register block again, a clock pin over the clock slew limit gets a repeater
+halfway from its leaf buffer, hold buffers come off paths that miss setup
+where hold has room without them, and hold is repaired
+(``flow/deint/late_repair.tcl``, ``flow/deint/eco.tcl``); the changed nets
+are then routed again.
 
 6.4 RTL freeze
 --------------

@@ -15,8 +15,8 @@
 # - Clock pins over the clock slew limit get a repeater.
 # - Hold buffers come off paths that miss setup where hold has room without
 #   them (flow/deint/unhold.tcl).
-# - repair_design mends slew and capacitance: 3,272 pins broke the slew limit
-#   at SS in run 25, when no design rule was repaired after the placement.
+# - No design repair yet (below): 3,272 pins broke the slew limit at SS in
+#   run 25.
 # - Hold is repaired again.
 #
 # Then the new and changed cells are legalised with every other cell locked,
@@ -92,9 +92,11 @@ set ::eco_touched_nets {}
 eco_axil_balance 25.0
 eco_clock_repeaters
 eco_unhold
-utl::info FLW 909 "eco: [eco_slew_count] pins over the slew limit before the repair"
-repair_design -slew_margin 10 -cap_margin 10
-utl::info FLW 910 "eco: [eco_slew_count] pins over the slew limit after the repair"
+# The design repair is left out for now: on run 25's routed top it took the
+# pins over the slew limit from 3,259 to 146 with 3,488 buffers, and the
+# incremental detailed routing of that many cells ran 15 minutes for 70% of
+# its first pass before it stopped at a pin without access (DRT-1231).
+utl::info FLW 909 "eco: [eco_slew_count] pins over the slew limit, no design repair"
 # Hold buffers as after the tree (flow/deint/post_cts.tcl)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
