@@ -76,6 +76,18 @@ eco_report "routed"
 # leave room for new cells.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_CLK_ROUTING_LAYER)
+# The fillers' masters are taken from the layout, since the final stage's
+# environment holds no FILL_CELLS (run 26).
+set ::eco_fill_masters {}
+foreach inst [$::eco_block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP)} $master]} {
+    dict set ::eco_fill_masters $master 1
+  }
+}
+if {[dict size $::eco_fill_masters] == 0} {
+  utl::error FLW 924 "no filler in the routed layout"
+}
 remove_fillers
 global_route -start_incremental
 
@@ -235,7 +247,8 @@ if {[dict size $nets] > 0} {
   global_route -end_incremental
   utl::info FLW 920 "eco: nothing changed, the routing stands"
 }
-filler_placement $::env(FILL_CELLS)
+write_db $::env(RESULTS_DIR)/eco_routed.odb
+filler_placement [dict keys $::eco_fill_masters]
 check_placement
 global_connect
 
