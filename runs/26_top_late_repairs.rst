@@ -95,3 +95,69 @@ step: the database edits left the parasitic estimate inconsistent (EST-0104),
 so they run on the routed top alone. The hold repair at global routing put in
 43 hold buffers. Detailed routing, six passes at 8 threads: 31,913 faults
 after the first pass, 5,418 after the second.
+
+Repair of the routed top
+========================
+
+The finishing stage's repair (``flow/deint/eco.tcl``) ran on the routed
+layout's extracted parasitics (``FLW-09xx`` lines of the final stage's log):
+
+================================== ==================================
+Step                               Result
+================================== ==================================
+routed, before the repair          setup -327.4 ps, hold -79.6 ps
+axil_clk at the register block     clk 1,162.7 ps, axil_clk 1,403.4 ps at
+                                   SS; 742.8 and 886.3 ps at FF; 9 of 13
+                                   delay buffers removed (26.6 ps and
+                                   15.1 ps a buffer) for a gap of 7.2 ps
+clock pins over 50 ps at SS        12 repeaters (worst 124.6 ps)
+hold buffers off failing paths     795 removed; setup -274.4 ps
+slew                               3,318 pins over the limit at SS, no
+                                   design repair
+hold repair                        hold -173.7 ps to -75.5 ps
+legalisation and routing           691 cells new or resized, 1,983 nets
+                                   routed again; 4,193 faults after the
+                                   first pass, 0 after the last
+================================== ==================================
+
+Two trials of the stage stopped on variables that the final stage's
+environment no longer holds (HOLD_SLACK_MARGIN, then FILL_CELLS after the
+incremental routing had ended with no fault); both are taken from elsewhere
+now. The stage took about 40 minutes, 30 of them in the incremental routing.
+
+Sign-off
+========
+
+``signoff run signoff/deint.toml -j 14 --record`` on the routed top, with
+the pending file of run 25 at its start:
+
+- Pass: lock, size, design, structure, placement, crossings, bench, equiv,
+  grid, coverage, macros, gatesim, parasitics, power, corners, rtl, mutants
+  (2 of 2; the two survivors of DR-27), lvs, exceptions, constrained, sdc,
+  routing.
+- IR: VDD 1.34% and VSS 1.28% (limit 1.4%); the check failed only because
+  run 25's pending row for the drop matched nothing any more (row removed).
+- Open under their rows: electrical (slew, 3,381 pins at SS, 1,282 at TT,
+  1,183 at FF; worst ``scan_out[12]`` 2.17 ns), slack (setup -274.3 ps at SS
+  on 396 of 28,836 endpoints, TNS -26.3 ns, worst ``u_slice_0/rd_valid`` into
+  a capture entry's clock gate; hold -69.8 ps at SS, -39.8 ps at TT and
+  -51.1 ps at FF at ``dec1_ready`` into ``port_taken[1]``, and -176.7 ps at SS
+  in shift mode from ``scan_in[27]`` into ``u_regs/s_axil_rdata[18]``),
+  clocks (clock-pin slew 94.4 ps at TT on 4 of 13,345 pins, under
+  ``g_capture[4].u_return``).
+
+The project's own checks on the routed top:
+
+======================== ======== ==============================================
+Check                    Result   Figure
+======================== ======== ==============================================
+scan flush               pass     28 chains, pattern of 8,898 bits
+reset check              pass     10 outputs known, 500 cycles after release
+SLVT share               pass     14.2% of standard cells (at most 35%)
+channels                 pass     8.59 to 8.68 um (at most 10)
+flat timing              fail     setup -283.9 ps at SS, hold -23.7 ps at FF in
+                                  func mode, -176.7 ps at SS in shift mode;
+                                  block skew -15.8 ps at SS, -10.7 ps at FF
+                                  (run 25: -311.9 ps); slices' spread 58.0 ps
+clock trunk layers       fail     85.4% on M6 and M7 (at least 95%)
+======================== ======== ==============================================

@@ -43,6 +43,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 23    top stage a slice         sign-off       -325.1    -136.2      -128.9    1,065    38,873 255,712 (die)
 24    slice rebuilt, top ports  sign-off       +12.3     0           +1.2      0        0      28,082 (die)
 25    top, wider south band     sign-off       -347.2    -100.5      -150.7    0        0      255,712 (die)
+26    top, stage resets, ECO    sign-off       -274.3    -26.3       -51.1     0        0      255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -94,3 +95,8 @@ that of global routing after the tree.
 Run 25's WNS, TNS and hold are sign-off's, at SS and FF, on the top routed
 with no router fault (DRC column: the router's count); its overflow is that
 of global routing after the tree. The slice of run 25 gave run 24's figures.
+
+Run 26's WNS, TNS and hold are sign-off's, at SS and FF, on the top after
+the repair of the routed top, whose incremental routing ended with no fault
+(DRC column: the router's count); its overflow is that of global routing
+after the tree.

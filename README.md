@@ -13,9 +13,9 @@ once and placed six times by the top (`deint`).
 
 The routed slice above (run 18): the 16 SRAMs stand in two facing pairs of columns,
 with the per-bank registers in the channels and the read logic in the centre.
-The routed top (run 25) is doc/pictures/top_routed.png: six slices in a row
+The routed top (run 26) is doc/pictures/top_routed.png: six slices in a row
 between the north band, which carries the stream, and the wider south band,
-which carries the decoder ports.
+which carries the decoder ports, under the M8 straps of the grid.
 
 ## Status
 
@@ -35,29 +35,25 @@ gated clock, two of its registers' clock pins, and read arbiter data pins),
 and the project's own checks of clock trunk layers (86.7% on M5 and M6) and
 utilization (54.5% routed against 52%).
 
-The top is routed with no detailed routing fault and has a whole sign-off
-run (run 25): SIGNOFF FAIL, where seven of the eight failed checks failed
-only on pending rows of run 23 that nothing fails under any more (removed
-since) and IR on a new item (row added); those checks, run again with the
-new rows, pass or are open under them. The slice row now sits 5.13 um north of
-the middle, so that the south band, which carries the decoder ports'
-windows, the capture buffers and the lanes, is 30.5 um high and the north
-band 20.5 um: at global routing after the tree the most loaded band layer
-took 65% of its tracks with equal bands and 54% now, global routing has no
-overflow, and the router's six passes end with no fault (34,178 after the
-first). The fixes of run 24 hold at sign-off: every port meets a buffer,
-every loaded net has full parasitics and no path crosses between the clocks
-unbound. Open at the top: setup -347.2 ps at SS, from the distributor's
-reset stage to the clock gate of slice 5's write stage 1 mm east; hold
--232.2 ps at SS and -150.7 ps at FF from the counters into the AXI4-Lite
-read data, where flat timing reads the counters' clock 311.9 ps before
-``axil_clk`` (DR-24); slew at 3,272 pins, the slices' scan outputs and wire
-buffers on the routed parasitics; clock-pin slew on 3 pins; IR drop 15.4%
-on VDD; the clock trunk's layers (86.3% on M6 and M7). The top of this run
-was placed and routed on the slice's views from its global routing (the
-abstract is identical to the routed slice's), and signed off with the
-routed slice's views; the committed flow builds it on the routed slice's
-views, which has not been run.
+The top was built by the committed flow on the routed slice's views and
+signed off whole in run 26. Its RTL gives each slice's write stage a local
+reset register and flags stored inverted, for run 25's worst paths; its
+grid has M8 at 6.4 um and core straps up to 0.54 um from the slices, and the
+bumps are modelled as an area array (one a rail every 40 um both ways),
+which the integration must provide. The hold repairs may use the kit's hold
+buffers (5,097 after the tree in place of 11,041 with BUFx2 alone), and
+global routing ends with no overflow. A scripted repair of the routed top,
+on its extracted parasitics, balances ``axil_clk`` to ``clk`` at the register
+block again (289 ps apart in run 25; 14 ps at SS after it), puts repeaters
+on clock pins over the limit, takes 795 hold buffers off paths that miss
+setup, repairs hold and routes the changed nets again with no fault. Static
+IR now passes (VDD 1.34%, VSS 1.28%, limit 1.4%). Open at the top: setup
+-274.3 ps at SS on 396 endpoints (run 25: -347.2 ps on 796), worst a slice's
+read valid into a capture entry's clock gate; hold -69.8 ps at SS, -51.1 ps
+at FF at a decoder port's ready input, and -176.7 ps in shift mode at the
+AXI4-Lite chain's scan input; slew at 3,381 pins (no design repair after
+placement yet); clock-pin slew 94.4 ps on 4 pins; the clock trunk's layers
+(85.4% on M6 and M7).
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -81,33 +77,35 @@ or commit that gave it.
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | +3.3 ps after the setup repair at the tree stage's start (27 s); -245.5 ps on 6 endpoints before it | run 23 |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
 | Top hold after the clock tree and its repair | met | -85.2 ps at a decoder port's skid register after 8,385 hold buffers (placement parasitics) | run 25 |
-| Top setup, routed, SS, end of life | met | -347.2 ps, 796 of 28,824 endpoints, worst the distributor's reset stage into slice 5's write stage clock gate; -39.6 ps at TT (sign-off; flat timing the same) | run 25 |
-| Top hold, routed | met | -232.2 ps at SS, -150.7 ps at FF, counters into the AXI4-Lite read data (sign-off); flat timing's block skew -311.9 ps at SS | run 25 |
-| Top global routing | no overflow | 0 (run 23: 1,065) | run 25 |
+| Top setup, routed, SS, end of life | met | -274.3 ps, 396 of 28,836 endpoints, TNS -26.3 ns, worst u_slice_0/rd_valid into a capture entry's clock gate (sign-off); run 25: -347.2 ps on 796 | run 26 |
+| Top hold, routed | met | -69.8 ps at SS, -51.1 ps at FF at dec1_ready, -176.7 ps at SS in shift mode at scan_in[27] (sign-off); flat timing's block skew -15.8 ps at SS (run 25: -311.9 ps) | run 26 |
+| Top global routing | no overflow | 0 after the tree with the kit's hold buffers (18,603 with BUFx2 alone) | run 26 |
 | Top detailed routing | no faults | 0 after six passes (34,178 after the first); sign-off's routing check and LVS pass | run 25 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
 | Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 28.9 ps at SS after the tree; port registers within sign-off's bar; counters' registers 311.9 ps before axil_clk on the crossing paths (flat timing, SS) | run 25 |
-| axil_clk to clk at the register block | within 50 ps | 39.4 ps at SS, 44.9 ps at FF after the tree | run 25 |
+| axil_clk to clk at the register block | within 50 ps | 14.3 ps at SS, 12.2 ps at FF after the repair of the routed top (241 and 144 ps before it) | run 26 |
 | Slice port registers against the top's | balanced | within 7.1 ps of the register mean at SS and 23.5 ps at FF after the tree; slices' mean arrivals spread 82.5 ps at SS (flat timing) | run 25 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 86.7% (open) | runs 20 and 25 |
-| Clock trunk on M6 and M7, top | at least 95% of length | 86.3% (open) | run 25 |
+| Clock trunk on M6 and M7, top | at least 95% of length | 85.4% (open) | run 26 |
 | Slice utilization | 52% | 54.5% cells and SRAMs over the core after routing (open) | run 20 |
 | Channels between slices | at most 10 um | 8.59 to 8.68 um | run 25 |
 | Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL; bands 30.5 um south and 20.5 um north | runs 19 and 25 |
-| SLVT share | at most 35% | slice 21.5%, top 14.1% | run 25 |
-| Top IR drop | 1.4% | VDD 15.4%, VSS 9.2% (open) | run 25 |
+| SLVT share | at most 35% | slice 21.5% (run 25), top 14.2% (run 26) | runs 25 and 26 |
+| Top IR drop | 1.4% | VDD 1.34%, VSS 1.28% with the bumps as an area array (sign-off; run 25: 15.4% fed along the middle) | run 26 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20, 24 and 25 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, routing, DRC, LVS, parasitics and constrained among them; seven checks failed only on stale pending rows (removed); electrical (slew), clocks (clock-pin slew), IR fail; slack and levels open | run 25 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
 slice's routed timing, LVS, DRC and IR, the top's global and detailed
-routing, its LVS, parasitics, port buffers, port-register skew and clock
-crossings (run 25). Open: the slice's transition, clock trunk layers and
-routed utilization; the top's setup (a reset into a clock gate 1 mm away)
-and hold (the counters' clock against axil_clk), its transition, clock-pin
-slew, IR drop and clock trunk layers, the clock insertion (DR-24), and the
-read rates of DR-26.
+routing, its LVS, parasitics, port buffers, port-register skew, clock
+crossings (run 25) and static IR drop (run 26). Open: the slice's
+transition, clock trunk layers and routed utilization; the top's setup
+(slice outputs into capture entries' clock gates, and paths that cross the
+clock tree's OCV on about 1.1 ns of insertion), hold at a decoder port's
+ready input and at the AXI4-Lite chain's scan input, its transition (no
+design repair after placement), clock-pin slew on 4 pins and clock trunk
+layers, the clock insertion (DR-24), and the read rates of DR-26.
 
 ## Documents
 
