@@ -94,7 +94,9 @@ trial of the late repairs at global routing, on its parasitics, stopped the
 step: the database edits left the parasitic estimate inconsistent (EST-0104),
 so they run on the routed top alone. The hold repair at global routing put in
 43 hold buffers. Detailed routing, six passes at 8 threads: 31,913 faults
-after the first pass, 5,418 after the second.
+after the first pass, 5,418 after the second, 1 after the last (an M3
+spacing to VDD at (619.1, 19.2) um), which the repair's incremental routing
+cleared.
 
 Repair of the routed top
 ========================
@@ -131,10 +133,12 @@ Sign-off
 ``signoff run signoff/deint.toml -j 14 --record`` on the routed top, with
 the pending file of run 25 at its start:
 
+- Verdict: SIGNOFF FAIL, 24 checks pass; failed: ir; open: slack, clocks,
+  electrical, levels (the slice's own run is open).
 - Pass: lock, size, design, structure, placement, crossings, bench, equiv,
-  grid, coverage, macros, gatesim, parasitics, power, corners, rtl, mutants
-  (2 of 2; the two survivors of DR-27), lvs, exceptions, constrained, sdc,
-  routing.
+  grid, coverage, macros, gatesim, parasitics, power (215.2 mW at TT), corners,
+  rtl, mutants (2 of 2; the two survivors of DR-27), lvs, exceptions,
+  constrained, sdc, routing, drc (536 windows, 45 minutes), goals.
 - IR: VDD 1.34% and VSS 1.28% (limit 1.4%); the check failed only because
   run 25's pending row for the drop matched nothing any more (row removed).
 - Open under their rows: electrical (slew, 3,381 pins at SS, 1,282 at TT,
@@ -161,3 +165,13 @@ flat timing              fail     setup -283.9 ps at SS, hold -23.7 ps at FF in
                                   (run 25: -311.9 ps); slices' spread 58.0 ps
 clock trunk layers       fail     85.4% on M6 and M7 (at least 95%)
 ======================== ======== ==============================================
+
+The IR check, run again alone with the updated pending file
+(``signoff run signoff/deint.toml --only ir -j 4``), passes: 2 of 2 items,
+VDD and VSS fed at the 170 points a rail of ``signoff/deint.power.toml``.
+CI (``.ci/run`` on a clean clone, empty HOME) passed at commit 08dcd1e in
+15 minutes.
+
+Not done in this run: the slice was not rebuilt (its open items stand as in
+run 25); no design repair ran after placement; the layout picture of the
+placed top is run 25's.

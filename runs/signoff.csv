@@ -8,19 +8,19 @@ deint,bench_window_cycles,6656
 deint,bench_window_end_ns,15769.8
 deint,bench_window_first_cycle,10067
 deint,bench_window_start_ns,9493.18
-deint,cell_area_um2,12452.4
+deint,cell_area_um2,12431.7
 deint,core_area_um2,249126
 deint,die_area_um2,255712
 deint,excepted_endpoints,88
 deint,exceptions,10
-deint,hold_slack_ns,-0.232236
+deint,hold_slack_ns,-0.176652
 deint,max_delays_ns,1.886
 deint,period_ns,0.943
-deint,power_mw,215.872
-deint,setup_slack_ns,-0.347209
-deint,synth_cells,45464
-deint,timed_endpoints,58376
-deint,wire_length_um,1.3246e+06
+deint,power_mw,215.183
+deint,setup_slack_ns,-0.274296
+deint,synth_cells,45533
+deint,timed_endpoints,58400
+deint,wire_length_um,1.30849e+06
 deint_slice,bench_cycles,21031
 deint_slice,bench_harsh_in_llr_per_kcycle,31609
 deint_slice,bench_harsh_out_llr_per_kcycle,29543

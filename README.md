@@ -80,7 +80,7 @@ or commit that gave it.
 | Top setup, routed, SS, end of life | met | -274.3 ps, 396 of 28,836 endpoints, TNS -26.3 ns, worst u_slice_0/rd_valid into a capture entry's clock gate (sign-off); run 25: -347.2 ps on 796 | run 26 |
 | Top hold, routed | met | -69.8 ps at SS, -51.1 ps at FF at dec1_ready, -176.7 ps at SS in shift mode at scan_in[27] (sign-off); flat timing's block skew -15.8 ps at SS (run 25: -311.9 ps) | run 26 |
 | Top global routing | no overflow | 0 after the tree with the kit's hold buffers (18,603 with BUFx2 alone) | run 26 |
-| Top detailed routing | no faults | 0 after six passes (34,178 after the first); sign-off's routing check and LVS pass | run 25 |
+| Top detailed routing | no faults | 0 after the repair's incremental routing (the flow's six passes left 1: 31,913 after the first); sign-off's routing, DRC and LVS checks pass | run 26 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
 | Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 28.9 ps at SS after the tree; port registers within sign-off's bar; counters' registers 311.9 ps before axil_clk on the crossing paths (flat timing, SS) | run 25 |
 | axil_clk to clk at the register block | within 50 ps | 14.3 ps at SS, 12.2 ps at FF after the repair of the routed top (241 and 144 ps before it) | run 26 |
@@ -93,7 +93,7 @@ or commit that gave it.
 | SLVT share | at most 35% | slice 21.5% (run 25), top 14.2% (run 26) | runs 25 and 26 |
 | Top IR drop | 1.4% | VDD 1.34%, VSS 1.28% with the bumps as an area array (sign-off; run 25: 15.4% fed along the middle) | run 26 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20, 24 and 25 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass, routing, DRC, LVS, parasitics and constrained among them; seven checks failed only on stale pending rows (removed); electrical (slew), clocks (clock-pin slew), IR fail; slack and levels open | run 25 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, routing, DRC, LVS, parasitics, power and mutants among them; IR failed only on run 25's pending row, which nothing fails under any more (removed; VDD 1.34%, VSS 1.28%; the IR check alone passes with the new file); slack, clocks, electrical and levels open | run 26 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
