@@ -513,9 +513,13 @@ buffers (HB1xp67 to HB4xp67). On the routed layout's extracted parasitics,
 ahead of the final report, ``axil_clk`` is balanced to ``clk`` at the
 register block again, a clock pin over the clock slew limit gets a repeater
 halfway from its leaf buffer, hold buffers come off paths that miss setup
-where hold has room without them, and hold is repaired
-(``flow/deint/late_repair.tcl``, ``flow/deint/eco.tcl``); the changed nets
-are then routed again.
+where hold has room without them, setup is repaired by cell sizing and
+threshold swaps alone (no buffers, no pin swaps), and hold is repaired, the
+scan inputs' first stages included, since the ``func`` SDC cuts the scan
+inputs (``flow/deint/late_repair.tcl``, ``flow/deint/eco.tcl``). There is no
+design repair of slew at that point: it adds buffers whose rerouted nets come
+out longer in the dense bands. A cell that changed threshold only keeps its
+place and wires; the new, moved and resized cells' nets are routed again.
 
 6.4 RTL freeze
 --------------

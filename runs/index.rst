@@ -44,6 +44,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 24    slice rebuilt, top ports  sign-off       +12.3     0           +1.2      0        0      28,082 (die)
 25    top, wider south band     sign-off       -347.2    -100.5      -150.7    0        0      255,712 (die)
 26    top, stage resets, ECO    sign-off       -274.3    -26.3       -51.1     0        0      255,712 (die)
+27    top ECO sizing, scan hold finish         -95.5     n/a         -56.2     0        0      255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -100,3 +101,8 @@ Run 26's WNS, TNS and hold are sign-off's, at SS and FF, on the top after
 the repair of the routed top, whose incremental routing ended with no fault
 (DRC column: the router's count); its overflow is that of global routing
 after the tree.
+
+Run 27's WNS and hold are those of the finishing stage's own report after
+its incremental routing, on the extracted parasitics (hold the worst of the
+loaded corners); no sign-off ran on it (its record). Its overflow is run
+26's global routing, which it did not redo.

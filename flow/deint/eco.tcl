@@ -15,9 +15,12 @@
 # - Clock pins over the clock slew limit get a repeater.
 # - Hold buffers come off paths that miss setup where hold has room without
 #   them (flow/deint/unhold.tcl).
-# - No design repair yet (below): 3,272 pins broke the slew limit at SS in
-#   run 25.
-# - Hold is repaired again.
+# - No design repair (below).
+# - Setup is repaired by cell sizing and threshold swaps alone, which add no
+#   cells. A threshold swap keeps the cell's layout, so its
+#   place and wires stand.
+# - Hold is repaired again, the scan inputs' first stages included
+#   (below).
 #
 # Then the new and changed cells are legalised with every other cell locked,
 # the touched nets lose their wires, and global and detailed routing run
@@ -105,11 +108,29 @@ set ::eco_touched_nets {}
 eco_axil_balance 25.0
 eco_clock_repeaters
 eco_unhold
-# The design repair is left out for now: on run 25's routed top it took the
-# pins over the slew limit from 3,259 to 146 with 3,488 buffers, and the
-# incremental detailed routing of that many cells ran 15 minutes for 70% of
-# its first pass before it stopped at a pin without access (DRT-1231).
+
+# No design repair here. On run 27's trial it took the pins over the slew
+# limit from 3,318 to 187 with 1,936 buffers, but the 7,061 nets routed again
+# in the dense bands came out longer: 3,976 pins over the limit and setup
+# -456.5 ps after routing, with 652 faults that the router did not clear.
 utl::info FLW 909 "eco: [eco_slew_count] pins over the slew limit, no design repair"
+
+# Setup by sizing and threshold swaps, which keep the placement's cell count.
+# Buffering would add cells and routing in the dense bands, and a pin swap
+# would leave the cell's old wires on swapped pins, since only new, moved and
+# resized cells are routed again below.
+repair_timing -setup -skip_buffering -skip_gate_cloning -skip_pin_swap -setup_margin 0
+eco_report "sized"
+
+# The scan inputs keep their hold check from here on. The func SDC cuts them,
+# since they carry nothing in operation, so no repair of the flow saw the
+# shift mode's hold at a chain's first stage: -176.7 ps at SS from
+# scan_in[27] into the register block's first scan flop in run 26. The
+# budgets of the scan inputs are the same in both SDCs, so the hold repair
+# below mends the shift mode's first stages too.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
+
 # Hold buffers as after the tree (flow/deint/post_cts.tcl)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # The margin of the flow's hold repairs (HOLD_SLACK_MARGIN, 10 ps), which the
@@ -121,12 +142,27 @@ eco_report "repaired"
 # Placement of new and changed cells
 # ============================================================================
 
+# The kit's threshold flavours of a cell differ only in the implant layer,
+# so a cell that changed threshold alone counts as unchanged.
+proc eco_footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
 set changed {}
 set locked 0
+set swapped 0
 foreach inst [$::eco_block getInsts] {
   set name [$inst getName]
+  set master [[$inst getMaster] getName]
   if {[dict exists $::eco_before $name]
-      && [lindex [dict get $::eco_before $name] 0] eq [[$inst getMaster] getName]} {
+      && [lindex [dict get $::eco_before $name] 0] ne $master
+      && [eco_footprint [lindex [dict get $::eco_before $name] 0]] eq [eco_footprint $master]} {
+    dict set ::eco_before $name [list $master [lindex [dict get $::eco_before $name] 1]]
+    incr swapped
+  }
+  if {[dict exists $::eco_before $name]
+      && [lindex [dict get $::eco_before $name] 0] eq $master} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       incr locked
@@ -135,7 +171,7 @@ foreach inst [$::eco_block getInsts] {
     lappend changed $inst
   }
 }
-utl::info FLW 911 "eco: [llength $changed] cells new or resized, $locked cells locked"
+utl::info FLW 911 "eco: [llength $changed] cells new or resized, $swapped threshold swaps in place, $locked cells locked"
 detailed_placement
 foreach inst [$::eco_block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -55,6 +55,15 @@ AXI4-Lite chain's scan input; slew at 3,381 pins (no design repair after
 placement yet); clock-pin slew 94.4 ps on 4 pins; the clock trunk's layers
 (85.4% on M6 and M7).
 
+Run 27 changed the repair of the routed top: setup by cell sizing and
+threshold swaps alone, and a hold repair that includes the scan inputs'
+first stages, which the ``func`` SDC cuts. On its own report after the
+incremental routing, the finishing stage read setup -95.5 ps and hold
+-56.2 ps (run 26's stage: -274.4 ps before its routing). Sign-off did not
+run on run 27: its build folder was lost with the machine. The table's
+top figures stay those of run 26 until the rebuild from the committed files
+(run 28) is signed off.
+
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
 
