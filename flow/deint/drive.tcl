@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# drive.tcl  Output buffers for flops that drive long nets
+# drive.tcl  Buffers behind flops with long nets; output port buffers at ports
 # ----------------------------------------------------------------------------
 
 # The placement repair paces the repeaters on a net by the strength of its
@@ -38,3 +38,36 @@ foreach inst [$block getInsts] {
   incr buffered
 }
 utl::info FLW 940 "$buffered flops with a net over 80 um get an output buffer"
+
+# ============================================================================
+# Output port buffers at their ports
+# ============================================================================
+
+# The placement repair leaves a net that drives an output port as it is, so
+# a port buffer that global placement put at the far end of its net drives
+# the whole wire alone: the scan outputs' buffers stood at the slices' pins,
+# up to 790 um from their ports on the west edge, with up to 4.2 ns of slew
+# at the ports on the placement's estimate (run 28). Set at its port, the
+# buffer's input net carries the wire, and the placement repair that follows
+# paces it.
+set core [$block getCoreArea]
+set near_limit [expr {20 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set pin_box [$bterm getBBox]
+  set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$inst getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) < $near_limit} continue
+  $inst setLocation $x $y
+  incr moved
+}
+utl::info FLW 941 "$moved output port buffers set at their ports"
