@@ -489,7 +489,10 @@ The top's scan chains are
 stitched in columns 20 um wide along the strip, once the stages are in place.
 Before the placement repair, every flop whose net spans more than 80 um gets
 a BUFx6f at its output (``flow/deint/drive.tcl``), because the repair spaces
-its repeaters by the strength of the net's driver.
+its repeaters by the strength of the net's driver. Each output port's buffer
+is set at its port there too, since the repair leaves a net that drives an
+output port as it is; the slices' scan outputs then reach the west edge
+through repeaters.
 
 The clock enters at the north-west corner. Its trunk runs along the north
 band to the middle of the strip, and from there a binary tree in each band,

@@ -45,6 +45,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 25    top, wider south band     sign-off       -347.2    -100.5      -150.7    0        0      255,712 (die)
 26    top, stage resets, ECO    sign-off       -274.3    -26.3       -51.1     0        0      255,712 (die)
 27    top ECO sizing, scan hold finish         -95.5     n/a         -56.2     0        0      255,712 (die)
+28    rebuild, port buffers     global route   -287.7    -50.6       -145.2    0        n/a    255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -106,3 +107,8 @@ Run 27's WNS and hold are those of the finishing stage's own report after
 its incremental routing, on the extracted parasitics (hold the worst of the
 loaded corners); no sign-off ran on it (its record). Its overflow is run
 26's global routing, which it did not redo.
+
+Run 28's figures are those of a top on the slice's global-placement views,
+with output port buffers at their ports, at global routing on its own
+estimate (hold at FF); its worst paths are the register block's, which the
+repair of the routed top balances. Its slice repeats run 18's layout.

@@ -64,6 +64,15 @@ run on run 27: its build folder was lost with the machine. The table's
 top figures stay those of run 26 until the rebuild from the committed files
 (run 28) is signed off.
 
+Run 28 rebuilds both levels from an empty build folder; the slice repeats
+run 18's layout. On a top placed on the slice's placement views, the flow's
+own estimate finds 305 pins over the slew limit after placement, 482 after
+the tree and 582 at global routing, against sign-off's 3,381 on run 26's
+routed top: the growth lies between global routing and the routed layout's
+extraction. The scan outputs' port buffers now stand at their ports, which
+took the 24 scan outputs off the list at placement (worst slew 4.2 ns to
+0.32 ns there).
+
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
 
