@@ -484,7 +484,8 @@ reset stage of each slice and port is set at the middle of the registers it
 resets, in the band that holds most of them, and the others at equal steps
 between the synchronizer and it. Each capture buffer, pair and port then
 resets its own registers from a local register. Each slice's capture
-registers are set at the slice's pins, from which the status chains start.
+registers are set at the slice's pins, with their output inverters, from
+which the status chains start.
 The top's scan chains are
 stitched in columns 20 um wide along the strip, once the stages are in place.
 Before the placement repair, every flop whose net spans more than 80 um gets

@@ -89,9 +89,27 @@ read data and their setup from the clear toggles, from ``axil_clk`` and
 ``clk`` arriving apart at the block on these views, which the repair of the
 routed top balances again (runs 26 and 27).
 
+Change: capture registers' output inverters
+===========================================
+
+Each slice's capture registers are set at the slice's pins after global
+placement (``flow/deint/stage_chains.tcl``), but their output inverters
+stayed where the placer had put them. On the second placement above, the
+capture register of slice 2's conflict flag stood at its pin at (551, 170)
+um, and its path into the status chain ran out through a BUFx24 and six
+wire buffers to the inverter and back through five (+14.4 ps at placement
+with ideal clocks; -217.6 ps in run 26's sign-off). The inverters on a
+capture register's output now move with it (FLW-0943: 30 registers and 30
+inverters). Placed again with the change (``THREADS=6``), the worst path
+from a capture register into a status or return chain is +428.3 ps at
+placement (was +14.4 ps), and slice 2's conflict flag no longer appears
+among the twelve worst.
+
 What was not run
 ================
 
-The top of this rebuild, with the change, had not reached detailed routing
-when this record was written; no sign-off ran in this run. The change is
-judged at placement and global routing only.
+The top of this rebuild started with the port buffer change and without
+the inverter change, which was committed later; the next build redoes its
+placement. Neither had reached detailed routing or sign-off when this
+record was written. The port buffers are judged at placement and global
+routing, the inverters at placement alone.

@@ -262,6 +262,7 @@ proc move_chains {label prefix {source {}} {target {}} {short 0}} {
 # output path and 17 wire buffers in one cycle (run 25, -219.0 ps). Each goes
 # to its pin, just outside the slice's edge.
 set captured 0
+set capture_inverters 0
 foreach inst [$block getInsts] {
   if {![regexp {^g_capture\\?\[(\d+)\\?\]\.u_capture/} [$inst getName]]} continue
   if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
@@ -291,11 +292,26 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr captured
+  # Its output inverters go with it. Left where the placer put them for the
+  # register's old place, the inverter of slice 2's conflict flag's capture
+  # register stood away from the pin, and the path ran out to it through six
+  # wire buffers and back through five (run 28; -217.6 ps in run 26).
+  set output [$inst findITerm QN]
+  if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![$iterm isInputSignal]} continue
+      if {![string match INV* [[$load getMaster] getName]]} continue
+      $load setLocation $x $y
+      $load setPlacementStatus PLACED
+      incr capture_inverters
+    }
+  }
 }
 if {$captured == 0} {
   utl::error FLW 944 "no capture register of a slice"
 }
-utl::info FLW 943 "$captured capture registers set at their slices' pins"
+utl::info FLW 943 "$captured capture registers and $capture_inverters of their output inverters set at their slices' pins"
 
 set ::stale_buffers {}
 
