@@ -388,7 +388,8 @@ slice. ``wr_abort`` and ``wr_last`` are never 1 on one beat.
 ``clk`` is the core clock. ``axil_clk`` enters on its own port at half the
 rate, with its rising edges on every second rising edge of ``clk``, and is timed
 against ``clk`` as a synchronous clock. Every path between the two is timed at
-one core period, without exceptions.
+one core period, without exceptions, and carries the skew between the two
+pins that section 7 allows.
 
 Each domain has an active-low asynchronous reset input and a two-stage
 synchronizer that passes both its fall and its rise. Flops behind the
@@ -593,7 +594,10 @@ neighbour meets the budgets only if its own registers on these ports are
 clocked at that latency, so the integration must deliver the clock to the
 block's ``clk`` and ``axil_clk`` pins early by the block's insertion at SS and
 at FF, within the port-register skew that sign-off reports (at most 5% of the
-period). The block's insertion at both corners is given with the sign-off
+period). The ``clk`` and ``axil_clk`` pins must also lie within 50 ps of each
+other at SS and at FF. The paths between the two clocks pass no synchronizer,
+so the constraints of both modes add those 50 ps to their uncertainty (78 ps
+for setup and 58 ps for hold). The block's insertion at both corners is given with the sign-off
 figures of the routed top (README and run records) and belongs to the
 integration data. The slice's own ports have 55% of the
 period on each side (519 ps), which leaves each side's register to pin path

@@ -26,7 +26,8 @@
 # the touched nets lose their wires, and global and detailed routing run
 # incrementally. Faults left by the router are logged for sign-off's routing
 # check, and the stage fails on a net left unrouted. The figures before and
-# after are logged (FLW-0901, FLW-0904).
+# after are logged (FLW-0901, FLW-0904), those of the clk and axil_clk
+# crossings too (FLW-0926).
 
 source $::env(LEVEL_DIR)/layer_rc.tcl
 source $::env(LEVEL_DIR)/late_repair.tcl
@@ -74,6 +75,7 @@ proc eco_report {label} {
 }
 
 eco_report "routed"
+eco_crossings "routed"
 
 # The incremental global routing follows the edits from here on. Fillers
 # leave room for new cells.
@@ -137,6 +139,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # final stage's environment no longer holds
 repair_timing -hold -hold_margin 10
 eco_report "repaired"
+eco_crossings "repaired"
 
 # ============================================================================
 # Placement of new and changed cells
@@ -292,3 +295,4 @@ eco_extract after
 utl::info FLW 913 "eco: [eco_slew_count] pins over the slew limit on the new wires"
 eco_gaps
 eco_report "rerouted"
+eco_crossings "rerouted"

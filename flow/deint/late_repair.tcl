@@ -19,6 +19,26 @@ proc eco_worst {delay} {
   return [expr {[sta::worst_slack_cmd $delay] * 1e12}]
 }
 
+# Worst slack of the crossings between clk and axil_clk, which carry the
+# clocks' pin skew in their uncertainty (func.sdc)
+proc eco_crossings {label} {
+  set figures {}
+  foreach {launch capture} {clk axil_clk axil_clk clk} {
+    foreach delay {max min} {
+      set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] \
+                  -path_delay $delay -group_path_count 1]
+      if {[llength $ends] == 0} {
+        utl::error FLW 927 "no path from $launch to $capture"
+      }
+      set end [lindex $ends 0]
+      lappend figures [format "%s to %s %s %.1f ps at %s" $launch $capture \
+                         [dict get {max setup min hold} $delay] [get_property $end slack] \
+                         [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  utl::info FLW 926 "crossings, $label: [join $figures {, }]"
+}
+
 # Hold buffers on paths that miss setup at the slow corner, where hold at
 # the fast corner has room without them: the flow repaired hold on the
 # placement's estimate, and the stream inputs carried nine hold buffers each,

@@ -11,6 +11,16 @@ create_clock -name clk      -period $period [get_ports clk]
 create_clock -name axil_clk -period $period [get_ports axil_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
+
+# Pin skew between the clocks
+# The integration delivers clk and axil_clk to their pins up to 50 ps apart at
+# SS and at FF (specification, section 7). The crossings between the two have
+# no synchronizer, so their paths carry that skew beside the clocks' own terms.
+set pin_skew 50
+foreach {launch capture} {clk axil_clk axil_clk clk} {
+  set_clock_uncertainty -from $launch -to $capture -setup [expr {28 + $pin_skew}]
+  set_clock_uncertainty -from $launch -to $capture -hold  [expr {8 + $pin_skew}]
+}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
