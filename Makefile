@@ -236,10 +236,11 @@ model:
 
 ci: ci-signoff ci-top
 
-# Mutants run from the first landing whose bench passes.
+# Mutants run from the first landing whose bench passes, coverage from the
+# RTL freeze.
 ci-signoff: grade
-	signoff run signoff/deint_slice.toml -j 6 --only lock,design,bench,mutants
-	signoff run signoff/deint.toml -j 6 --only lock,design,bench,mutants
+	signoff run signoff/deint_slice.toml -j 6 --only lock,design,bench,coverage,mutants
+	signoff run signoff/deint.toml -j 6 --only lock,design,bench,coverage,mutants
 
 ci-slice: slice-stamps
 	$(SLICE_FLOW) 3_3_place_gp

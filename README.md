@@ -145,7 +145,7 @@ from `signoff` counts as signed off.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench and mutants at both levels, the slice flow through global placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
+| `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutants at both levels, the slice flow through global placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (scan flush, four-state reset simulation, clock wiring per layer, SLVT share, utilization and channels, flat timing with end-of-life slack per clock) |
 | `make model` | the reference model, reports in build/model |
 | `make slice-final` | the slice to GDS, with the threshold swap on the routed layout ahead of the final report (flow/deint_slice/eco.tcl) and the layout picture |
