@@ -102,7 +102,10 @@ whole. A block whose number of beats differs from ``ceil(E / 32)`` is discarded
 whole as well. When ``s_axis_tlast`` comes before beat ``ceil(E / 32)``, the
 block ends at that beat. When beat ``ceil(E / 32)`` has ``s_axis_tlast`` = 0,
 the beats that follow are discarded up to and including the next beat with
-``s_axis_tlast`` = 1. Section 3.3 lists the register bits and counters that
+``s_axis_tlast`` = 1. A block whose descriptor is in error is framed by the
+same rules, with E from its count field as received, and a count of 0 ends the
+block at its first beat with ``s_axis_tlast`` = 1. Whether such a block also
+sets ``BEAT_COUNT`` is free. Section 3.3 lists the register bits and counters that
 record both errors.
 
 2.4 Decoder ports
@@ -170,9 +173,11 @@ s_axil_rready  in    1      read response ready
 
 Address bits 1:0 are ignored. The slave handles one transaction at a time. A
 write is performed once both its address and its data have been accepted, in
-either order. When a read and a write are both pending in the same cycle, the
-write is performed first and the read returns the value after the write.
-``s_axil_wstrb`` is applied per byte to read-write fields. Writes to read-only
+either order. Reads and writes are performed in the order in which they are
+accepted, a write once both its address and its data have been accepted. A
+read and a write accepted in the same cycle are performed write first, and the
+read returns the value after the write. ``s_axil_wstrb`` is applied per byte
+to every writable field (RW, RW1C and WO). Writes to read-only
 registers and to unmapped addresses have no effect. The response is OKAY (0)
 for every mapped address and SLVERR (2) for an unmapped one, which reads 0.
 
@@ -225,12 +230,12 @@ ERROR      1       RW1C       0                         BEAT_COUNT: a block had 
 CLEAR      0       WO         0                         1 clears every counter
 ========== ======= ========== ========================= =================================================
 
-Unlisted bits read 0. ``SLICE_MASK`` bits at or above ``NUM_SLICES`` read 0.
+Unlisted bits read 0. ``CLEAR`` reads 0. ``SLICE_MASK`` bits at or above ``NUM_SLICES`` read 0.
 When ``ENABLE`` is 0, or no slice is left in ``SLICE_MASK``, no new block is
 started. A block whose first beat has been accepted is always completed, and
 blocks held in slices are delivered. A change of ``ENABLE`` or ``SLICE_MASK``
-applies to blocks whose first beat arrives at least 8 ``clk`` cycles after the
-write response.
+applies to blocks whose first beat is accepted at least 8 ``clk`` cycles after
+the write response.
 
 3.3 Counters and sticky bits
 ----------------------------
@@ -245,7 +250,7 @@ Counter or bit    Event, one count per ``clk`` cycle or per block
 ================= =======================================================================
 BLOCKS_IN         the last beat of a block without error is accepted
 BLOCKS_OUT        the last beat of a block is taken on a decoder port
-STALL_CYCLES      ``s_axis_tvalid`` = 1 and ``s_axis_tready`` = 0, from cycle 1 after a core reset
+STALL_CYCLES      ``s_axis_tvalid`` = 1 and ``s_axis_tready`` = 0, from cycle 3 after a core reset
 BLOCKS_DROPPED    the last beat of a block in error is accepted
 CONFLICT_CYCLES_s slice ``s`` holds a read for a busy bank in that cycle
 ERROR.DESCRIPTOR  set with the first beat of a block whose descriptor is in error
@@ -254,7 +259,9 @@ ERROR.BEAT_COUNT  set when a beat count error is found
 
 A block with both errors counts once in ``BLOCKS_DROPPED`` and sets both bits.
 A write of 1 to ``CLEAR`` bit 0 reaches the ``clk`` domain as one event, which
-sets every counter to 0. A write of 1 to an ``ERROR`` bit clears it.
+sets every counter to 0. A write of 1 to an ``ERROR`` bit clears it. A
+``CLEAR`` or ``ERROR`` write acts in the ``clk`` domain before its write
+response.
 
 4 Meeting requests
 ==================
@@ -262,20 +269,20 @@ sets every counter to 0. A write of 1 to an ``ERROR`` bit clears it.
 Where two requests meet on one register, counter or port, the outcome is fixed
 as listed below.
 
-================================================ =========================================================
-Requests in one ``clk`` cycle                    Outcome
-================================================ =========================================================
-counter event and clear                          counter is 0, the event is not counted
-blocks ending on several ports                   ``BLOCKS_OUT`` counts each, up to four a cycle
-sticky bit set and a write of 1 to clear it      bit is 1
-read and write of one register                   write first, read returns the new value
-AXI4-Lite write address and data                 order free, either may come first
-``tvalid`` and ``tready`` with ``rst_n`` falling   taken at ``clk`` edges 1 and 2 after the fall, not later
-``deck_valid`` with ``rst_n`` falling            taken at ``clk`` edges 1 and 2 after the fall, not later
-AXI4-Lite handshake with ``axil_rst_n`` falling    done at ``axil_clk`` edges 1 and 2, not later
-two blocks ready for one free port               the older block whose slice can start is granted
-two free ports for one ready block               the lower-numbered port takes it
-================================================ =========================================================
+================================================================= ========================================================
+Requests in one ``clk`` cycle                                     Outcome
+================================================================= ========================================================
+counter event and clear                                           counter is 0, the event is not counted
+blocks ending on several ports                                    ``BLOCKS_OUT`` counts each, up to four a cycle
+sticky bit set and a write of 1 to clear it                       bit is 1
+read and write of one register accepted in one ``axil_clk`` cycle write first, read returns the new value
+AXI4-Lite write address and data                                  order free, either may come first
+``tvalid`` and ``tready`` with ``rst_n`` falling                  taken at ``clk`` edges 1 and 2 after the fall, not later
+``deck_valid`` with ``rst_n`` falling                             taken at ``clk`` edges 1 and 2 after the fall, not later
+AXI4-Lite handshake with ``axil_rst_n`` falling                   done at ``axil_clk`` edges 1 and 2, not later
+two blocks ready for one free port                                the older block whose slice can start is granted
+two free ports for one ready block                                the lower-numbered port takes it
+================================================================= ========================================================
 
 5 Resets
 ========
@@ -294,7 +301,8 @@ A core reset alone (``rst_n``) drops every block in flight and every block held
 in the slices. ``s_axis_tready`` and every ``deck_valid`` fall just after the
 second ``clk`` edge after the fall of ``rst_n`` and stay 0 until the core is
 ready again. A transfer can still complete at the first two edges, and its data
-is then dropped with the rest. No transfer completes from the third edge.
+is then dropped with the rest. Whether its counter events and sticky bits are
+recorded is free. No transfer completes from the third edge.
 The registers keep their
 values, counters and sticky bits included, and the AXI4-Lite port keeps
 working. ``STATUS`` bit 0 reads 1 while the core is in reset, five ``clk``

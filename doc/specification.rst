@@ -278,8 +278,9 @@ blocks a slice.
 The distributor registers the stream at the pins and sends it east and west
 along the north band to a write stage above each slice's write port. It checks the descriptor on the first beat
 and picks the slice for the block among those with a free side and a set
-``SLICE_MASK`` bit: the one whose queued reads end first. A slice with a block
-still in flight to it is left out, so a full slice is never chosen. A block in
+``SLICE_MASK`` bit: the one whose queued reads end first. A slice that a first
+beat in the distributor's input or decision stage is bound for is left out, so
+a full slice is never chosen. A block in
 error at its first beat never reaches a slice. A beat count error found later
 sends the block's final beat with ``wr_abort``. The input stage at the pins
 loads every cycle, without a load enable, so the stream's inputs drive only
@@ -290,7 +291,7 @@ counting the beat still in the input stage, and ``s_axis_tvalid`` and
 ``s_axis_tlast`` only select among them.
 
 The allocator gives a decoder port to a whole block. The top counts the beats
-left of each port's block. A port is free when that count, which lags by two
+of each port's block that the decoder has not yet taken. A port is free when that count, which lags by two
 cycles, is at most the free level of 19: the 14 cycles from grant to the first
 beat at the port, the lag, and 3 beats of margin that let the capture buffer
 fill ahead of the switch. A free port goes to the oldest ready block whose slice
@@ -602,8 +603,9 @@ figures of the routed top (README and run records) and belongs to the
 integration data. The slice's own ports have 55% of the
 period on each side (519 ps), which leaves each side's register to pin path
 inside its level. Timing is judged at SS with 5% OCV early and late, and an
-end-of-life late cell derate of 1.05 on top at SS. The SRAM view, which is
-typical only, takes 10% each way. The transition limit is 100 ps on data and
+end-of-life late cell derate of 1.05 on top at SS. The SRAM view is typical
+only, so its cell delays take 10% each way. Its setup and hold checks take no
+derate. The transition limit is 100 ps on data and
 60 ps on clocks. The static IR limit of 2% per rail is split as 0.6% in the
 slice and 1.4% at the top, since their drops add.
 

@@ -88,13 +88,13 @@ reason = "descriptor bits 79:78 are reserved and ignored (interface, section 2.3
 scheme = "reset"
 from   = ["axil_rst_n"]
 to     = ["u_axil_reset_sync.first_stage", "u_counter_reset_sync.first_stage"]
-reason = "the AXI4-Lite reset is asserted asynchronously and released through a two-stage synchronizer in each domain it resets"
+reason = "the AXI4-Lite reset passes a two-stage synchronizer on its fall and on its rise in each domain that it resets"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["g_port_reset[*].u_port_reset_sync.first_stage", "u_core_reset_sync.first_stage", "u_stream_reset_sync.first_stage"]
-reason = "the core reset is asserted asynchronously and released through two-stage synchronizers for the core, the stream port and each decoder port"
+reason = "the core reset passes a two-stage synchronizer on its fall and on its rise in each domain that it resets, for the core, the stream port and each decoder port"
 
 [[crossing]]
 scheme = "static"

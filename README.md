@@ -28,7 +28,10 @@ The slice is routed and its whole sign-off run ends with two open items
 (runs 20 and 25). Run 18's routed slice missed setup by 4.3 ps into an SRAM address;
 a scripted stage of the flow now swaps 48 logic cells on the failing paths
 one threshold down on the routed layout, which moves no pin, and sign-off
-reads +12.3 ps of setup and +1.2 ps of hold. LVS, DRC, routing, equivalence,
+reads +12.3 ps of setup and +1.2 ps of hold. The SRAM has a typical view
+only, derated 10% each way in its cell delays, so every routed timing figure
+of the slice, and of the top, which times the slice by its abstract, is an
+estimate on that view. LVS, DRC, routing, equivalence,
 gate-level simulation, bench, coverage, mutants, power and IR pass. Open:
 transition at 69 pins at SS (the leaf buffers under the write issue unit's
 gated clock, two of its registers' clock pins, and read arbiter data pins),
@@ -87,16 +90,16 @@ or commit that gave it.
 | Coverage, lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% (one branch of rtl/deint_side_control.sv missed) | sign-off's coverage check, commit bba730e |
 | Slice cells at synthesis | about 22,000 | 46,170 in sign-off's count (run 20); run 11's 46,548 were 42,760 without buffers (sign-off's size check passes) | runs 11 and 20 |
 | Top cells at synthesis | at most 42,000, buffers and ties aside (28,000 planned) | 45,470 with buffers and ties, sign-off's size check passes | run 23 |
-| Slice setup at SS, routed, end of life | met | +12.3 ps after the threshold swap of 48 cells (sign-off); run 18 before it: -4.3 ps on 2 endpoints | run 20 |
-| Slice hold, routed | met | +2.0 ps at FF, +1.2 ps at SS (sign-off) | run 20 |
+| Slice setup at SS, routed, end of life | met | estimate on the SRAM's typical view: +12.3 ps after the threshold swap of 48 cells (sign-off); run 18 before it: -4.3 ps on 2 endpoints | run 20 |
+| Slice hold, routed | met | estimate on the SRAM's typical view: +2.0 ps at FF, +1.2 ps at SS (sign-off) | run 20 |
 | Slice transition | 60 ps on clocks, 100 ps on data | clock pins 94.7 ps at SS, 84.3 ps at TT on 2 registers; data 144.7 ps at SS; 70 pins over at SS (open) | run 20 |
 | Slice IR drop | 0.6% | sign-off's IR check passes; 0.60% worst static drop in the flow's final stage | run 20 |
 | Slice power at TT | stated | 28.4 mW | run 20 |
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | +3.3 ps after the setup repair at the tree stage's start (27 s); -245.5 ps on 6 endpoints before it | run 23 |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
 | Top hold after the clock tree and its repair | met | -85.2 ps at a decoder port's skid register after 8,385 hold buffers (placement parasitics) | run 25 |
-| Top setup, routed, SS, end of life | met | -274.3 ps, 396 of 28,836 endpoints, TNS -26.3 ns, worst u_slice_0/rd_valid into a capture entry's clock gate (sign-off); run 25: -347.2 ps on 796 | run 26 |
-| Top hold, routed | met | -69.8 ps at SS, -51.1 ps at FF at dec1_ready, -176.7 ps at SS in shift mode at scan_in[27] (sign-off); flat timing's block skew -15.8 ps at SS (run 25: -311.9 ps) | run 26 |
+| Top setup, routed, SS, end of life | met | estimate on the SRAM's typical view: -274.3 ps, 396 of 28,836 endpoints, TNS -26.3 ns, worst u_slice_0/rd_valid into a capture entry's clock gate (sign-off); run 25: -347.2 ps on 796 | run 26 |
+| Top hold, routed | met | estimate on the SRAM's typical view: -69.8 ps at SS, -51.1 ps at FF at dec1_ready, -176.7 ps at SS in shift mode at scan_in[27] (sign-off); flat timing's block skew -15.8 ps at SS (run 25: -311.9 ps) | run 26 |
 | Top global routing | no overflow | 0 after the tree with the kit's hold buffers (18,603 with BUFx2 alone) | run 26 |
 | Top detailed routing | no faults | 0 after the repair's incremental routing (the flow's six passes left 1: 31,913 after the first); sign-off's routing, DRC and LVS checks pass | run 26 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
