@@ -182,7 +182,11 @@ yet.
        (specification 4.3).
      - ``+test=cases``, passed: 0 gap cycles in every case, where the bench
        counted 8 at N = 4,608, 1 at N = 8,192, 8 at N = 4,608 with E = 2N and
-       1 at N = 8,192 with E = 2N. ``+test=harsh`` now gives 31,609 in and
+       1 at N = 8,192 with E = 2N. From S = 0, 40 blocks of N = 4,608 lose no
+       cycle. From random starts without filler, 40 blocks lose 0.5 to 2
+       cycles from the 8th block's first beat to the 32nd block's last
+       (about 4,033 cycles, 31.98 to 32.00 LLRs a cycle, 8 seeds), the losses
+       of DR-26 (``+test=rates``, run 29). ``+test=harsh`` now gives 31,609 in and
        29,543 out, from 32,000 and 28,638.
    * - DR-20
      - Write-interlock holds in repetition (N = 8,192, E = 16,384) would stop
@@ -286,9 +290,20 @@ yet.
        saturated ports each such cycle is a gap (DR-19 covers only blocks
        that read at full rate).
      - medium
-     - Open. Whether the model leaves out the start offset or the read side
-       loses cycles it should not has not been settled.
-     - ``+test=slices`` measures the case; no bench check holds the rate.
+     - Closed, no fix. The read unit does what specification 4.3 describes.
+       A cycle is lost whenever the oldest group in the reorder buffer lacks
+       a read: its reads wait in bank queues behind older requests and at
+       the queue heads for the two return buses of their lane, while R0
+       stalls on a full reorder buffer or a full bank queue. R0 loses no
+       cycle of its own in single blocks. The model's bounded read has
+       neither the return-bus limit nor the limit of two new requests a
+       queue a cycle, so its 7.86 was an upper bound. Specification 3.3 now
+       gives the RTL's figure and section 8 what the model leaves out.
+     - ``+test=rates`` (``scripts/read_rates.py``, run 29), one block at a
+       time, E = N: every N from 4,104 to 8,192 with 64 starts, slowest 7.38
+       (N = 4,992 from S = 314), median 7.83. N = 5,024 from S = 4,158 takes
+       673 cycles for 628 beats. The repetition case N = 2,072, E = 2,592
+       was not measured again; no bench check holds the rate.
    * - DR-27
      - Three of the top's mutants survive the bench: the pair payload stage's
        ``in_reset`` stuck at 1 (``deint_distributor.sv``), ``lane_valid``
@@ -340,3 +355,12 @@ yet.
        repair (-245.5 ps); global routing at placement without a tree, 2
        east-west overflow and a demand of 2.19 million against run 21's
        3.10 million.
+   * - DR-30
+     - Blocks of N = 128, E = N, back to back with every port ready, leave
+       the ports at 23.33 LLRs a cycle over 192 blocks, where the model
+       gives 32.00. The ports stand idle between blocks while a block is
+       waiting (1,079 idle cycles).
+     - low
+     - Open. The cause has not been traced. The sustained workload and
+       every power of two from 256 run at 32.00.
+     - ``+test=rates``, part 3 (``scripts/read_rates.py``, run 29).

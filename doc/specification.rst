@@ -97,15 +97,24 @@ C          4            6,144   6,144   none
 The sums of E and of N over one round are equal (106,496), so the stream and
 the ports can both run at 32 LLRs a cycle. The rates below are the reference
 model's (section 8) and the testbench's (``+test=workload`` and
-``+test=harsh``, run by ``signoff run signoff/deint.toml --only bench``).
+``+test=harsh``, run by ``signoff run signoff/deint.toml --only bench``, and
+the measurement run ``+test=rates``, run by ``scripts/read_rates.py``).
 
-======================================== ============ ============== ================
-Traffic, 6 slices                        Model in/out Bench in       Bench out
-======================================== ============ ============== ================
-sustained workload                       32.00/32.00  32.00          32.00
-one N = 8,192 in eight, the rest 512     31.78/31.78  31.61          29.54
-one length, N = 128 and above, E = N     32.00/32.00  not run        not run
-======================================== ============ ============== ================
+============================================ ============ ============== ================
+Traffic, 6 slices                            Model in/out Bench in       Bench out
+============================================ ============ ============== ================
+sustained workload                           32.00/32.00  32.00          32.00
+one N = 8,192 in eight, the rest 512         31.78/31.78  31.61          29.54
+one length, N a power of two from 256, E = N 32.00/32.00  32.00          32.00
+one length, N = 128, E = N                   32.00/32.00  23.65          23.33
+one length, N = 520, E = N                   not run      30.59          30.59
+one length, N = 1,000, E = N                 not run      31.25          31.25
+============================================ ============ ============== ================
+
+Other lengths are bounded by the stream, which carries a block of E = N in
+ceil(N / 32) beats: N = 520 takes 17 beats, 30.59 LLRs a cycle. At N = 128
+the ports stand idle between blocks while a block is waiting, a loss that the
+model does not show and whose cause is open (design review DR-30).
 
 The write engine takes one cycle a beat whenever E is at most N. In repetition
 a hold costs one cycle, and the model gives the cycles a beat below for the
@@ -126,8 +135,14 @@ N, E             Cycles a beat    Cause
 
 A read unit issues eight LLRs a cycle. A bank that holds more than N/64 words
 still reads one a cycle, which leaves a tail of up to 7 reads when N is
-64k + 8. The slowest block is N = 72 at 4.5 LLRs a cycle, and from N = 4,104
-up the slowest is 7.86.
+64k + 8. The slowest block is N = 72 at 4.5 LLRs a cycle. From N = 4,104 up,
+one block at a time with E = N and every port ready, a sweep of the RTL over
+every length with 64 starts each gives 7.38 at the slowest (N = 4,992 from
+S = 314, 624 beats in 676 cycles) and 7.83 at the median. A cycle is lost
+whenever the oldest group in the reorder buffer still lacks a read. Its reads
+wait in bank queues behind older requests and at the queue heads for the two
+return buses of their lane, and R0 meanwhile stalls on a full reorder buffer
+or a full bank queue.
 
 4 Architecture
 ==============
@@ -640,7 +655,10 @@ writes its reports to ``build/model``. It checks the following before the RTL:
 The model's search over a family of bank maps gave the map of section 4.1. Its
 worst per-bank excess is 10 over every legal N, against 25 for h taken from the
 top three bits alone. The smallest sizes that lose nothing against unbounded
-queues are ``QUEUE_DEPTH`` = 4 and 9 groups in flight. The cycle model showed
+queues are ``QUEUE_DEPTH`` = 4 and 9 groups in flight. The model's bounded
+read places a group whole, and has neither the lane's limit of two return
+buses nor the limit of two new requests a queue a cycle, so its rates are
+upper bounds of the RTL's (section 3.3). The cycle model showed
 that 4 read credits cannot cover the credit round trip of 5 to 6 cycles, which
 set ``RD_CREDITS`` to 8. With strict age order the harsh mix reached only 13.5
 LLRs a cycle, because a free port waited for a block whose slice was still

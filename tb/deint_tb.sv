@@ -786,7 +786,6 @@ module deint_tb;
   // Out rate from the edge at which the last port in use took its first beat
   // to the edge at which the first one took its last
   function automatic longint steady_out_rate(output longint first, output longint last);
-    longint llrs = 0;
     first = -1;
     last = NEVER;
     for (int port = 0; port < PORTS; port++)
@@ -796,10 +795,16 @@ module deint_tb;
         if (port_last[port] < last)
           last = port_last[port];
       end
+    return per_kcycle(out_llrs_between(first, last), first, last);
+  endfunction
+
+  // LLRs taken by all ports from edge first to edge last
+  function automatic longint out_llrs_between(longint first, longint last);
+    longint llrs = 0;
     foreach (out_edges[i])
       if (out_edges[i] >= first && out_edges[i] <= last)
         llrs += PORT_LLRS;
-    return per_kcycle(llrs, first, last);
+    return llrs;
   endfunction
 
   function automatic longint per_kcycle(longint llrs, longint first, longint last);
@@ -2178,6 +2183,449 @@ module deint_tb;
   endtask
 
   // ==========================================================================
+  // Run: read rates
+  // ==========================================================================
+
+  // Measurement only, outside the list of runs. Part 1 sends single blocks
+  // over a range of N, part 2 saturates the ports from random starts and
+  // part 3 streams one length back to back.
+  int rates_part   = 1;
+  int rates_n_from = 4104;
+  int rates_n_to   = 8192;
+  int rates_starts = 8;
+  int rates_start  = -1;
+  int rates_length = 4608;
+  int rates_blocks = 40;
+
+  // Part 2 window, from the first beat of one block to the last of another
+  localparam int SATURATED_FIRST = 8;
+  localparam int SATURATED_LAST  = 32;
+
+  function automatic void read_rates_settings();
+    void'($value$plusargs("rates_part=%d", rates_part));
+    void'($value$plusargs("rates_n_from=%d", rates_n_from));
+    void'($value$plusargs("rates_n_to=%d", rates_n_to));
+    void'($value$plusargs("rates_starts=%d", rates_starts));
+    void'($value$plusargs("rates_start=%d", rates_start));
+    void'($value$plusargs("rates_length=%d", rates_length));
+    if (rates_part == 3)
+      rates_blocks = 24;
+    void'($value$plusargs("rates_blocks=%d", rates_blocks));
+  endfunction
+
+  // Bound for the watchdog, well above what the run needs
+  function automatic longint rates_cycle_limit();
+    longint blocks = rates_start >= 0 ? 1 : rates_starts;
+    if (rates_part == 1)
+      return blocks * ((rates_n_to - rates_n_from) / 8 + 1) * (rates_n_to / 4 + 400) + 20000;
+    return longint'(rates_blocks) * rates_length / 8 + 40000;
+  endfunction
+
+  // A start depends on the seed, N and its number alone, so that the sweep
+  // gives the same blocks however it is split over runs
+  function automatic int sweep_start(int length, int index);
+    int unsigned mix = seed * 32'h9E37_79B9 ^ length * 32'h85EB_CA6B ^ index * 32'hC2B2_AE35;
+    if (index == 0)
+      return 0;
+    mix ^= mix >> 16;
+    mix *= 32'h7FEB_352D;
+    mix ^= mix >> 15;
+    mix *= 32'h846C_A68B;
+    mix ^= mix >> 16;
+    return int'(mix % length);
+  endfunction
+
+`ifdef READ_PROBES
+
+  // A gate netlist has none of these names, so the probes are built only
+  // where READ_PROBES is defined
+  localparam int SLOT_BITS = $clog2(REORDER_GROUPS);
+
+  typedef struct packed {
+    logic                                     pointer_active;
+    logic                                     pointer_started;
+    logic                                     read_open;
+    logic                                     accept;
+    logic                                     slot_free;
+    logic                                     issue;
+    logic [SLOT_BITS-1:0]                     issue_slot;
+    logic                                     group_blocked;
+    logic                                     current_valid;
+    logic [SLOT_BITS-1:0]                     current_slot;
+    logic                                     next_valid;
+    logic [SLOT_BITS-1:0]                     next_slot;
+    logic [BANKS-1:0]                         bank_waiting;
+    logic [BANKS-1:0]                         head_go;
+    logic [BANKS-1:0]                         bank_read;
+    logic [BANKS-1:0][SLOT_BITS-1:0]                fetch_slot;
+    logic [BANKS-1:0]                         word_valid;
+    logic [BANKS-1:0][SLOT_BITS-1:0]                word_slot;
+    logic [BANKS-1:0]                         result_valid;
+    logic [BANKS-1:0][SLOT_BITS-1:0]                result_slot;
+    logic [SLOT_BITS-1:0]                     head_slot;
+    logic [REORDER_GROUPS-1:0]                occupied;
+    logic [REORDER_GROUPS-1:0]                held;
+    logic [REORDER_GROUPS-1:0][PORT_LLRS-1:0]       present;
+    logic                                     credit_available;
+    logic                                     out_valid;
+  } read_view_t;
+
+  read_view_t read_view [SLICES];
+
+  `define READ_VIEW(slice, unit) \
+    assign read_view[slice] = {unit.pointer_active, unit.pointer_started, unit.read_open, unit.accept, \
+                               unit.slot_free, unit.issue, unit.issue_slot, \
+                               unit.u_arbiter.current_valid && unit.u_arbiter.bank_blocked != '0, \
+                               unit.u_arbiter.current_valid, unit.u_arbiter.current.slot, \
+                               unit.u_arbiter.next_valid, unit.u_arbiter.next_group.slot, \
+                               unit.u_arbiter.bank_waiting, unit.u_arbiter.head_go, unit.bank_read, \
+                               unit.u_arbiter.fetch_slot, unit.u_lane_select.word_valid, \
+                               unit.u_lane_select.word_slot, unit.result_valid, unit.result_slot, unit.head_slot, \
+                               unit.u_reorder.occupied, unit.u_reorder.held, unit.u_reorder.present, \
+                               unit.credit_available, unit.out_valid};
+
+  `READ_VIEW(0, dut.u_slice_0.u_read)
+  `READ_VIEW(1, dut.u_slice_1.u_read)
+  `READ_VIEW(2, dut.u_slice_2.u_read)
+  `READ_VIEW(3, dut.u_slice_3.u_read)
+  `READ_VIEW(4, dut.u_slice_4.u_read)
+  `READ_VIEW(5, dut.u_slice_5.u_read)
+
+  `undef READ_VIEW
+
+  // Cycles of each read unit, by what held it
+  typedef enum int {
+    READ_ISSUED,
+    READ_RETIRED,
+    READ_NO_SLOT,
+    READ_QUEUE_FULL,
+    READ_GROUP_BLOCKED,
+    READ_CONFLICT,
+    READ_BUS_WAIT,
+    READ_BUS_WAIT_HEADS,
+    READ_HEAD_INCOMPLETE,
+    READ_NO_CREDIT,
+    READ_STARVED,
+    READ_LATE_GROUPS,
+    READ_LATE_WAIT,
+    READ_LATE_IN_R1,
+    READ_LATE_QUEUED,
+    READ_LATE_ON_BUS,
+    READ_WORST_WAIT,
+    READ_COUNTS
+  } read_count_e;
+
+  string  read_count_name [READ_COUNTS] = '{"issued", "retired", "no_slot", "queue_full", "group_blocked",
+                                            "conflict", "bus_wait", "bus_wait_heads", "head_incomplete",
+                                            "no_credit", "starved", "late_groups", "late_wait", "late_in_r1",
+                                            "late_queued", "late_on_bus", "worst_wait"};
+  int     read_count [SLICES][READ_COUNTS];
+  longint first_retire [SLICES];
+  longint last_retire [SLICES];
+
+  // Where the missing reads of a group are
+  typedef enum int {
+    GROUP_WHOLE,
+    GROUP_IN_R1,
+    GROUP_QUEUED,
+    GROUP_ON_BUS,
+    GROUP_IN_FLIGHT
+  } group_state_e;
+
+  // Life of the group in each reorder slot, from issue to its last read
+  longint group_issue [SLICES][REORDER_GROUPS];
+  bit     group_open [SLICES][REORDER_GROUPS];
+  int     group_in_r1 [SLICES][REORDER_GROUPS];
+  int     group_queued [SLICES][REORDER_GROUPS];
+  int     group_on_bus [SLICES][REORDER_GROUPS];
+
+  // A group that met no busy bank has all its reads 4 edges after its issue
+  localparam int CLEAN_LATENCY = 4;
+
+  // Port slack of a group while the port takes a beat a cycle
+  localparam int WAIT_SLACK = 3;
+
+  // Reads at an SRAM, in R2 or in R3 arrive without further wait. Any read
+  // missing beyond those and the queue heads that wait for a bus sits in a
+  // queue behind older requests of its bank.
+  function automatic group_state_e group_state(read_view_t view, int slot);
+    int missing = PORT_LLRS - $countones(view.present[slot]);
+    int in_flight = 0;
+    int waiting_bus = 0;
+    if (missing == 0)
+      return GROUP_WHOLE;
+    if ((view.next_valid && view.next_slot == slot) || (view.group_blocked && view.current_slot == slot))
+      return GROUP_IN_R1;
+    for (int b = 0; b < BANKS; b++) begin
+      in_flight += view.bank_read[b] && view.fetch_slot[b] == slot;
+      in_flight += view.word_valid[b] && view.word_slot[b] == slot;
+      in_flight += view.result_valid[b] && view.result_slot[b] == slot;
+      waiting_bus += view.bank_waiting[b] && !view.head_go[b] && view.fetch_slot[b] == slot;
+    end
+    if (missing > in_flight + waiting_bus)
+      return GROUP_QUEUED;
+    return waiting_bus > 0 ? GROUP_ON_BUS : GROUP_IN_FLIGHT;
+  endfunction
+
+  function automatic void follow_groups(int slice, read_view_t view, longint clock_edge);
+    for (int slot = 0; slot < REORDER_GROUPS; slot++) begin
+      if (!(view.occupied[slot] && group_open[slice][slot]))
+        continue;
+      case (group_state(view, slot))
+        GROUP_WHOLE: begin
+          int wait_cycles = int'(clock_edge - group_issue[slice][slot]) - CLEAN_LATENCY;
+          group_open[slice][slot] = 1'b0;
+          if (wait_cycles > read_count[slice][READ_WORST_WAIT])
+            read_count[slice][READ_WORST_WAIT] = wait_cycles;
+          if (wait_cycles > WAIT_SLACK) begin
+            read_count[slice][READ_LATE_GROUPS]++;
+            read_count[slice][READ_LATE_WAIT] += wait_cycles;
+            read_count[slice][READ_LATE_IN_R1] += group_in_r1[slice][slot];
+            read_count[slice][READ_LATE_QUEUED] += group_queued[slice][slot];
+            read_count[slice][READ_LATE_ON_BUS] += group_on_bus[slice][slot];
+          end
+        end
+        GROUP_IN_R1:  group_in_r1[slice][slot]++;
+        GROUP_QUEUED: group_queued[slice][slot]++;
+        GROUP_ON_BUS: group_on_bus[slice][slot]++;
+        default: ;
+      endcase
+    end
+    if (view.issue) begin
+      group_issue[slice][view.issue_slot] = clock_edge;
+      group_open[slice][view.issue_slot] = 1'b1;
+      group_in_r1[slice][view.issue_slot] = 0;
+      group_queued[slice][view.issue_slot] = 0;
+      group_on_bus[slice][view.issue_slot] = 0;
+    end
+  endfunction
+
+  // R0 counts as ready once the previous block's reads have returned. A held
+  // group fills its slot until the grant, so slots count only after it.
+  function automatic void count_read(int slice, read_view_t view, longint clock_edge);
+    bit ready = view.pointer_active && (view.pointer_started || !view.read_open);
+    bit granted = view.held == '0;
+    bit head_open = view.occupied[view.head_slot] && !view.held[view.head_slot];
+    logic [BANKS-1:0] on_bus = view.bank_waiting & ~view.head_go;
+
+    if (view.occupied == '0 && !view.issue)
+      return;
+    follow_groups(slice, view, clock_edge);
+    read_count[slice][READ_ISSUED] += view.issue;
+    if (view.out_valid) begin
+      read_count[slice][READ_RETIRED]++;
+      if (first_retire[slice] < 0)
+        first_retire[slice] = clock_edge;
+      last_retire[slice] = clock_edge;
+    end
+
+    // Issue
+    if (ready && granted && view.accept && !view.slot_free)
+      read_count[slice][READ_NO_SLOT]++;
+    if (ready && !view.accept)
+      read_count[slice][READ_QUEUE_FULL]++;
+
+    // Bank queues
+    read_count[slice][READ_GROUP_BLOCKED] += view.group_blocked;
+    if (view.bank_waiting != '0)
+      read_count[slice][READ_CONFLICT]++;
+    if (on_bus != '0)
+      read_count[slice][READ_BUS_WAIT]++;
+    read_count[slice][READ_BUS_WAIT_HEADS] += $countones(on_bus);
+
+    // Retire
+    if (head_open && view.present[view.head_slot] != '1)
+      read_count[slice][READ_HEAD_INCOMPLETE]++;
+    if (head_open && view.present[view.head_slot] == '1 && !view.credit_available)
+      read_count[slice][READ_NO_CREDIT]++;
+    if (first_retire[slice] >= 0 && !view.occupied[view.head_slot] && view.pointer_active)
+      read_count[slice][READ_STARVED]++;
+  endfunction
+
+  initial begin : read_probe
+    forever begin
+      @(sample_event);
+      for (int slice = 0; slice < SLICES; slice++)
+        count_read(slice, read_view[slice], cycle + 1);
+    end
+  end
+
+  function automatic void clear_read_tally();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_count[slice] = '{default: 0};
+      first_retire[slice] = -1;
+      last_retire[slice] = -1;
+    end
+  endfunction
+
+  // Sums over the slices, the worst wait excepted; retire gaps lie between a
+  // slice's first and last retire
+  function automatic string read_tally_text();
+    string text;
+    int slice = -1;
+    int gaps = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (slice < 0 && read_count[s][READ_ISSUED] > 0)
+        slice = s;
+      if (first_retire[s] >= 0)
+        gaps += int'(last_retire[s] - first_retire[s] + 1) - read_count[s][READ_RETIRED];
+    end
+    text = $sformatf(" slice=%0d retire_gaps=%0d", slice, gaps);
+    for (int count = 0; count < READ_COUNTS; count++) begin
+      int total = 0;
+      for (int s = 0; s < SLICES; s++)
+        if (count != READ_WORST_WAIT)
+          total += read_count[s][count];
+        else if (read_count[s][count] > total)
+          total = read_count[s][count];
+      text = {text, $sformatf(" %s=%0d", read_count_name[count], total)};
+    end
+    return text;
+  endfunction
+
+`else
+
+  function automatic void clear_read_tally();
+  endfunction
+
+  function automatic string read_tally_text();
+    return "";
+  endfunction
+
+`endif
+
+  // Largest excess of one bank over one read a group, in any run of
+  // consecutive groups, and the bank that has it
+  function automatic int bank_excess(code_block block, output int worst_bank);
+    int banks[];
+    int last_group;
+    int worst = 0;
+    lane_banks(block, banks, last_group);
+    worst_bank = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      int run = 0;
+      for (int group = 0; group < block.length / PORT_LLRS; group++) begin
+        int reads = 0;
+        for (int lane = 0; lane < PORT_LLRS; lane++)
+          reads += banks[group * PORT_LLRS + lane] == b;
+        run = (run > 0 ? run : 0) + reads - 1;
+        if (run > worst) begin
+          worst = run;
+          worst_bank = b;
+        end
+      end
+    end
+    return worst;
+  endfunction
+
+  // Part 1: one block at a time, from its first beat on the port to its last
+  task automatic rates_single_block(int length, int start);
+    code_block block = new_block(length, length, start, 0, 0);
+    longint cycles;
+    int excess;
+    int excess_bank;
+
+    clear_read_tally();
+    send(block);
+    wait_drained();
+    if (!block.finished) begin
+      fail($sformatf("rates: %s was not delivered", block.describe()));
+      return;
+    end
+    cycles = block.last_beat_edge - block.first_beat_edge + 1;
+    excess = bank_excess(block, excess_bank);
+    note($sformatf("rates single length=%0d start=%0d seed=%0d port=%0d first=%0d last=%0d cycles=%0d rate=%0.4f bank_excess=%0d excess_bank=%0d%s",
+                   length, start, seed, block.port, block.first_beat_edge, block.last_beat_edge, cycles,
+                   real'(length) / cycles, excess, excess_bank, read_tally_text()));
+  endtask
+
+  task automatic rates_single_blocks();
+    for (int length = rates_n_from; length <= rates_n_to; length += 8) begin
+      if (rates_start >= 0)
+        rates_single_block(length, rates_start);
+      else
+        for (int index = 0; index < rates_starts; index++)
+          rates_single_block(length, sweep_start(length, index));
+    end
+  endtask
+
+  // Part 2: blocks back to back, a random start each unless one is given
+  task automatic rates_saturated();
+    code_block sent[$];
+    longint first;
+    longint last;
+    longint cycles;
+    longint llrs;
+
+    if (rates_blocks < SATURATED_LAST) begin
+      fail($sformatf("rates: %0d blocks leave no window up to block %0d", rates_blocks, SATURATED_LAST));
+      return;
+    end
+    clear_case();
+    repeat (rates_blocks) begin
+      int start = rates_start >= 0 ? rates_start : $urandom_range(rates_length - 1);
+      sent.push_back(new_block(rates_length, rates_length, start, 0, 0));
+      send(sent[$]);
+    end
+    case_first_block = sent[0];
+    case_on = 1'b1;
+    wait_drained(int'(rates_cycle_limit()));
+    case_on = 1'b0;
+
+    first = sent[SATURATED_FIRST - 1].first_beat_edge;
+    last = sent[SATURATED_LAST - 1].last_beat_edge;
+    cycles = last - first + 1;
+    llrs = out_llrs_between(first, last);
+    note($sformatf("rates saturated length=%0d blocks=%0d start=%s seed=%0d first=%0d last=%0d cycles=%0d llrs=%0d rate=%0.4f lost=%0.2f",
+                   rates_length, rates_blocks, rates_start >= 0 ? $sformatf("%0d", rates_start) : "random", seed,
+                   first, last, cycles, llrs, real'(llrs) / cycles, cycles - real'(llrs) / (PORTS * PORT_LLRS)));
+  endtask
+
+  // Part 3: one length back to back, while every port in use carried blocks
+  task automatic rates_one_length();
+    int start = rates_start >= 0 ? rates_start : 0;
+    int gaps_in_blocks = 0;
+    int gaps_after_blocks = 0;
+    longint first;
+    longint last;
+    longint steady;
+    longint llrs;
+
+    clear_case();
+    repeat (rates_blocks) begin
+      code_block block = new_block(rates_length, rates_length, start, 0, 0);
+      if (case_first_block == null)
+        case_first_block = block;
+      send(block);
+    end
+    case_on = 1'b1;
+    wait_drained(int'(rates_cycle_limit()));
+    case_on = 1'b0;
+
+    steady = steady_out_rate(first, last);
+    llrs = out_llrs_between(first, last);
+    for (int port = 0; port < PORTS; port++) begin
+      gaps_in_blocks += gaps_inside[port];
+      gaps_after_blocks += gaps_between[port];
+    end
+    note($sformatf("rates steady length=%0d blocks=%0d start=%0d first=%0d last=%0d cycles=%0d llrs=%0d rate=%0.4f per_kcycle=%0d in_per_kcycle=%0d gaps_inside=%0d gaps_between=%0d",
+                   rates_length, rates_blocks, start, first, last, last - first + 1, llrs,
+                   real'(llrs) / (last - first + 1), steady, per_kcycle(case_in_llrs, case_in_first, case_in_last),
+                   gaps_in_blocks, gaps_after_blocks));
+  endtask
+
+  task automatic run_rates();
+    set_ready_percent(100, 100);
+    bubble_percent = 0;
+    case (rates_part)
+      1: rates_single_blocks();
+      2: rates_saturated();
+      3: rates_one_length();
+      default: fail($sformatf("rates: no part %0d", rates_part));
+    endcase
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2196,6 +2644,10 @@ module deint_tb;
     void'($urandom(seed));
     case (test_name)
       "workload", "harsh", "limits", "cases": cycle_limit = 40000;
+      "rates": begin
+        read_rates_settings();
+        cycle_limit = rates_cycle_limit();
+      end
       default: cycle_limit = 30000;
     endcase
     note($sformatf("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
@@ -2221,6 +2673,7 @@ module deint_tb;
       "registers":  run_registers();
       "errors":     run_errors();
       "cases":      run_cases();
+      "rates":      run_rates();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
     note($sformatf("%0d blocks delivered, %0d dropped by a reset", delivered, dropped_by_reset));

@@ -84,7 +84,7 @@ or commit that gave it.
 | Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed35cea |
 | Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed35cea |
 | Harsh mix (one 8,192 block in eight) | stated, no bar | 31,609 in, 29,543 out | `+test=harsh`, commit ed35cea |
-| Saturated ports, N = 4,608 back to back | no gap | 0 gap cycles | `+test=cases`, commit ed35cea |
+| Saturated ports, N = 4,608 back to back | no gap | met from S = 0: 0 gap cycles in `+test=cases` and over 40 blocks; from random starts without filler, 40 blocks lose 0.5 to 2 cycles from the 8th block's first beat to the 32nd block's last (about 4,033 cycles, 31.98 to 32.00 LLRs a cycle, 8 seeds; DR-19) | `+test=cases`, commit ed35cea; `+test=rates`, run 29 |
 | Testbench, 12 runs | all pass, under 40 s | all pass at both levels | commit ed35cea |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20 (commit 7cc2f92); top 29 and 19 (96.7% and 95.0%), the 2 survivors among the 3 argued equivalent (DR-27) | top: commit bff5072; CI from a clean clone, commit 9546f94 |
 | Coverage, lines and branches | 90% | slice 100% and 99.7%, top 100% and 99.8% (one branch of rtl/deint_side_control.sv missed) | sign-off's coverage check, commit bba730e |
@@ -126,7 +126,7 @@ transition, clock trunk layers and routed utilization; the top's setup
 clock tree's OCV on about 1.1 ns of insertion), hold at a decoder port's
 ready input and at the AXI4-Lite chain's scan input, its transition (no
 design repair after placement), clock-pin slew on 4 pins and clock trunk
-layers, the clock insertion (DR-24), and the read rates of DR-26.
+layers, the clock insertion (DR-24), and the port gaps at N = 128 (DR-30).
 
 ## Documents
 
@@ -151,6 +151,7 @@ from `signoff` counts as signed off.
 | `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutants at both levels, the slice flow through global placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (scan flush, four-state reset simulation, clock wiring per layer, SLVT share, utilization and channels, flat timing with end-of-life slack per clock) |
 | `make model` | the reference model, reports in build/model |
+| `python3 scripts/read_rates.py --out DIR` | the read rates of the RTL from the bench's measurement run `+test=rates`: single blocks over N = 4,104 to 8,192, saturated ports from random starts, one length back to back (about 40 minutes on 4 processes) |
 | `make slice-final` | the slice to GDS, with the threshold swap on the routed layout ahead of the final report (flow/deint_slice/eco.tcl) and the layout picture |
 | `make slice-abstract` | the slice's LEF and its Liberty view for each corner, each corner in a session of its own |
 | `make top-global-route` | the top through global routing, to judge a floorplan before detailed routing |
