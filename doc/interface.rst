@@ -260,8 +260,8 @@ ERROR.BEAT_COUNT  set when a beat count error is found
 A block with both errors counts once in ``BLOCKS_DROPPED`` and sets both bits.
 A write of 1 to ``CLEAR`` bit 0 reaches the ``clk`` domain as one event, which
 sets every counter to 0. A write of 1 to an ``ERROR`` bit clears it. A
-``CLEAR`` or ``ERROR`` write acts in the ``clk`` domain before its write
-response.
+``CLEAR`` or ``ERROR`` write acts in the ``clk`` domain by the first
+``axil_clk`` edge at which its write response can be taken.
 
 4 Meeting requests
 ==================
@@ -306,7 +306,7 @@ recorded is free. No transfer completes from the third edge.
 The registers keep their
 values, counters and sticky bits included, and the AXI4-Lite port keeps
 working. ``STATUS`` bit 0 reads 1 while the core is in reset, five ``clk``
-cycles late (the synchronizer and three stages).
+cycles late (the synchronizer, two stages and the read sample).
 
 An AXI4-Lite reset alone (``axil_rst_n``) returns every register, counter and
 sticky bit to its reset value. From just after the second ``axil_clk`` edge

@@ -405,7 +405,10 @@ slice. ``wr_abort`` and ``wr_last`` are never 1 on one beat.
 rate, with its rising edges on every second rising edge of ``clk``, and is timed
 against ``clk`` as a synchronous clock. Every path between the two is timed at
 one core period, without exceptions, and carries the skew between the two
-pins that section 7 allows.
+pins that section 7 allows. Each such path starts or ends at one flop. The
+counters take the ``CLEAR`` and ``ERROR`` toggles and the error mask through
+a ``clk`` register each, and the register block's read data passes a ``clk``
+register that samples the selected word in every cycle.
 
 Each domain has an active-low asynchronous reset input and a two-stage
 synchronizer that passes both its fall and its rise. Flops behind the
@@ -589,6 +592,17 @@ The top's RTL changed after the freeze for these reasons:
   5's valid through an inverter placed about 300 um from its stage, -243.0 ps). A
   write stage leaves reset one cycle after the distributor, while the decision
   stage holds no beat; the latencies of section 4.4 do not change.
+
+- The counters take the ``CLEAR`` and ``ERROR`` toggles and the error mask
+  through a ``clk`` register each, and the register block's read data passes
+  a ``clk`` register, so that every path between ``clk`` and ``axil_clk``
+  starts or ends at one flop (section 5). With the pins' skew of section 7,
+  a trial top at the tree stage missed setup by 189.3 ps from the clear
+  toggle into the counters, behind hold buffers that the repair had put
+  ahead of the clear's fanout, and hold and setup together on the read
+  multiplexer (run 29). A ``CLEAR`` or ``ERROR`` write acts one ``clk`` cycle
+  later. The register block's reset stages are one fewer, since its read
+  sample register is the last, so ``STATUS`` keeps its latency.
 
 The slice's RTL changed after the freeze for this reason:
 

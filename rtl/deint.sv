@@ -168,10 +168,10 @@ module deint
   );
 
   // The register block at the west end reads the core reset through stages
-  // of its own
+  // of its own. Its read sample register is the last of them.
   logic register_rst_n;
 
-  deint_stage #(.WIDTH(1), .DEPTH(RESET_STAGES)) u_register_reset_stage (
+  deint_stage #(.WIDTH(1), .DEPTH(RESET_STAGES - 1)) u_register_reset_stage (
     .clk      (clk),
     .data_in  (core_sync_n),
     .data_out (register_rst_n)
@@ -490,6 +490,7 @@ module deint
   deint_regs #(.NUM_SLICES(NUM_SLICES)) u_regs (
     .axil_clk           (axil_clk),
     .rst_n              (axil_sync_n),
+    .clk                (clk),
     .s_axil_awaddr      (s_axil_awaddr),
     .s_axil_awvalid     (s_axil_awvalid),
     .s_axil_awready     (s_axil_awready),

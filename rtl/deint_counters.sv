@@ -33,24 +33,36 @@ module deint_counters #(
   // ==========================================================================
 
   // Each write toggles a register on axil_clk. The edges are aligned, so a
-  // change of the toggle is seen here in exactly one clk cycle.
-  logic clear_seen;
-  logic error_clear_seen;
-  logic clear;
-  logic error_clear;
+  // change of the toggle is seen here in exactly one clk cycle. The toggles
+  // and the mask enter through a register each, so that every path from
+  // axil_clk ends at one flop, where the pins' skew is repaired without
+  // delaying the clear's fanout to the counters.
+  logic       clear_taken;
+  logic       error_clear_taken;
+  logic [1:0] error_clear_mask_taken;
+  logic       clear_seen;
+  logic       error_clear_seen;
+  logic       clear;
+  logic       error_clear;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clear_seen       <= 1'b0;
-      error_clear_seen <= 1'b0;
+      clear_taken            <= 1'b0;
+      error_clear_taken      <= 1'b0;
+      error_clear_mask_taken <= 2'b00;
+      clear_seen             <= 1'b0;
+      error_clear_seen       <= 1'b0;
     end else begin
-      clear_seen       <= clear_toggle;
-      error_clear_seen <= error_clear_toggle;
+      clear_taken            <= clear_toggle;
+      error_clear_taken      <= error_clear_toggle;
+      error_clear_mask_taken <= error_clear_mask;
+      clear_seen             <= clear_taken;
+      error_clear_seen       <= error_clear_taken;
     end
   end
 
-  assign clear       = clear_toggle ^ clear_seen;
-  assign error_clear = error_clear_toggle ^ error_clear_seen;
+  assign clear       = clear_taken ^ clear_seen;
+  assign error_clear = error_clear_taken ^ error_clear_seen;
 
   // ==========================================================================
   // Counters
@@ -95,7 +107,7 @@ module deint_counters #(
     if (!rst_n) begin
       error_bits <= 2'b00;
     end else begin
-      error_bits <= (error_bits & ~(error_clear ? error_clear_mask : 2'b00))
+      error_bits <= (error_bits & ~(error_clear ? error_clear_mask_taken : 2'b00))
                   | {event_beat_count, event_descriptor};
     end
   end

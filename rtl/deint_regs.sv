@@ -7,6 +7,7 @@ module deint_regs #(
 ) (
   input  logic                        axil_clk,
   input  logic                        rst_n,
+  input  logic                        clk,
 
   input  logic [11:0]                 s_axil_awaddr,
   input  logic                        s_axil_awvalid,
@@ -190,9 +191,13 @@ module deint_regs #(
   // Read data
   // ==========================================================================
 
-  // Counters and status are clk registers read across as values. The clocks
-  // have aligned edges and every path between them is timed at one clk period.
+  // Counters and status are clk registers read across as values, through a
+  // clk register that samples the selected word every cycle. Every path into
+  // axil_clk then starts at one flop, where the pins' skew is repaired. A read
+  // is performed at least one axil_clk cycle after its address is taken, so
+  // the sample is of a clk cycle after the address handshake.
   logic [31:0] read_value;
+  logic [31:0] read_sample;
 
   always_comb begin
     read_value = 32'd0;
@@ -217,12 +222,16 @@ module deint_regs #(
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    read_sample <= read_value;
+  end
+
   always_ff @(posedge axil_clk) begin
     if (!rst_n) begin
       s_axil_rdata <= 32'd0;
       s_axil_rresp <= RESP_OKAY;
     end else if (do_read) begin
-      s_axil_rdata <= read_value;
+      s_axil_rdata <= read_sample;
       s_axil_rresp <= (read_address < ADDR_END) ? RESP_OKAY : RESP_SLVERR;
     end
   end
