@@ -71,6 +71,7 @@ module deint_regs #(
   logic                  write_address_held;
   logic                  write_data_held;
   logic                  read_address_held;
+  logic                  read_address_aged;
   logic [9:0]            write_address;
   logic [NUM_SLICES-1:0] write_mask;
   logic [1:0]            write_low;
@@ -84,9 +85,11 @@ module deint_regs #(
 
   // One transaction at a time. A write whose address and data are both held
   // goes before a held read, so the read returns the value after the write.
+  // A read waits a cycle after its address is taken, for the clk side of the
+  // read data (below).
   assign idle     = !write_response_pending && !read_response_pending;
   assign do_write = idle && write_address_held && write_data_held;
-  assign do_read  = idle && read_address_held && !(write_address_held && write_data_held);
+  assign do_read  = idle && read_address_held && read_address_aged && !(write_address_held && write_data_held);
 
   assign s_axil_awready = rst_n && idle && !write_address_held;
   assign s_axil_wready  = rst_n && idle && !write_data_held;
@@ -99,6 +102,7 @@ module deint_regs #(
       write_address_held     <= 1'b0;
       write_data_held        <= 1'b0;
       read_address_held      <= 1'b0;
+      read_address_aged      <= 1'b0;
       write_response_pending <= 1'b0;
       read_response_pending  <= 1'b0;
     end else begin
@@ -117,6 +121,7 @@ module deint_regs #(
       end else if (do_read) begin
         read_address_held <= 1'b0;
       end
+      read_address_aged <= read_address_held && !(s_axil_arvalid && s_axil_arready);
       if (do_write) begin
         write_response_pending <= 1'b1;
       end else if (s_axil_bready) begin
@@ -191,21 +196,30 @@ module deint_regs #(
   // Read data
   // ==========================================================================
 
-  // Counters and status are clk registers read across as values, through a
-  // clk register that samples the selected word every cycle. Every path into
-  // axil_clk then starts at one flop, where the pins' skew is repaired. A read
-  // is performed at least one axil_clk cycle after its address is taken, so
-  // the sample is of a clk cycle after the address handshake.
-  logic [31:0] read_value;
-  logic [31:0] read_sample;
+  // The word is selected on clk, from the address and CTRL taken across
+  // through a register each, and sampled in every cycle. Every path between
+  // the clocks then runs from one flop to one flop, where the pins' skew is
+  // repaired. A read is performed two axil_clk cycles or more after its
+  // address is taken, when the sample holds the new word.
+  logic [9:0]            read_address_taken;
+  logic                  ctrl_enable_taken;
+  logic [NUM_SLICES-1:0] ctrl_mask_taken;
+  logic [31:0]           read_value;
+  logic [31:0]           read_sample;
+
+  always_ff @(posedge clk) begin
+    read_address_taken <= read_address;
+    ctrl_enable_taken  <= ctrl_enable;
+    ctrl_mask_taken    <= ctrl_mask;
+  end
 
   always_comb begin
     read_value = 32'd0;
-    case (read_address)
+    case (read_address_taken)
       ADDR_ID:      read_value = ID_VALUE;
       ADDR_VERSION: read_value = VERSION_VALUE;
       ADDR_CONFIG:  read_value = CONFIG_VALUE;
-      ADDR_CTRL:    read_value = {16'd0, 8'(ctrl_mask), 7'd0, ctrl_enable};
+      ADDR_CTRL:    read_value = {16'd0, 8'(ctrl_mask_taken), 7'd0, ctrl_enable_taken};
       ADDR_STATUS:  read_value = {16'd0, 8'(slice_busy), 7'd0, core_in_reset};
       ADDR_ERROR:   read_value = {30'd0, error_bits};
       ADDR_IN:      read_value = blocks_in;
@@ -214,7 +228,7 @@ module deint_regs #(
       ADDR_DROPPED: read_value = blocks_dropped;
       default: begin
         for (int s = 0; s < NUM_SLICES; s++) begin
-          if (read_address == ADDR_CONFLICT + 10'(s)) begin
+          if (read_address_taken == ADDR_CONFLICT + 10'(s)) begin
             read_value = conflict_cycles[s];
           end
         end
