@@ -81,7 +81,7 @@ module deint
   localparam int RESET_STAGES   = 3;
   localparam int RETURN_STAGES  = 1;
   localparam int EVENT_STAGES   = 4;
-  localparam int CONTROL_STAGES = 2;
+  localparam int CONTROL_STAGES = 3;
   localparam int GRANT_STAGES   = 1;
   localparam int VIEW_STAGES    = 2;
 

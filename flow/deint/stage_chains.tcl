@@ -172,8 +172,10 @@ proc buffers_below {net depth} {
 # the repair that follows buffers the nets again where they now run.
 # A chain that ends at its target puts stage k of n at (k + 1) / n of the
 # way; one that stops short of it, at (k + 1) / (n + 1), so that the last
-# stage's wire to its loads is as long as each hop before it.
-proc move_chain {label prefix chain {source {}} {target {}} {short 0}} {
+# stage's wire to its loads is as long as each hop before it. A chain that
+# starts at its source, at k / (n - 1), takes a crossing between the clocks
+# on its first stage beside the driver.
+proc move_chain {label prefix chain {source {}} {target {}} {short 0} {at_source 0}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set count [llength $chain]
@@ -210,8 +212,15 @@ proc move_chain {label prefix chain {source {}} {target {}} {short 0}} {
   set offset [expr {$target_x >= $source_x ? round(2.0 * $units) : -round(2.0 * $units)}]
 
   set parts [expr {$short ? $count + 1 : $count}]
+  if {$at_source && $count < 2} {
+    utl::error FLW 950 "chain $label: a chain that starts at its source needs two stages"
+  }
   for {set index 0} {$index < $count} {incr index} {
-    set x [expr {$source_x + ($index + 1) * ($target_x - $source_x) / $parts}]
+    if {$at_source} {
+      set x [expr {$source_x + $index * ($target_x - $source_x) / ($count - 1)}]
+    } else {
+      set x [expr {$source_x + ($index + 1) * ($target_x - $source_x) / $parts}]
+    }
     set stage [lindex $chain $index]
     $stage setLocation $x $y
     $stage setPlacementStatus PLACED
@@ -239,14 +248,14 @@ proc move_chain {label prefix chain {source {}} {target {}} {short 0}} {
 }
 
 # Every chain of the stage instance with the prefix
-proc move_chains {label prefix {source {}} {target {}} {short 0}} {
+proc move_chains {label prefix {source {}} {target {}} {short 0} {at_source 0}} {
   set chains [chains_of $prefix]
   if {[llength $chains] == 0} {
     utl::error FLW 948 "$label has no stages"
   }
   set index 0
   foreach chain $chains {
-    move_chain ${label}_$index $prefix $chain $source $target $short
+    move_chain ${label}_$index $prefix $chain $source $target $short $at_source
     incr index
   }
 }
@@ -341,11 +350,14 @@ foreach name [lsort [dict keys $slices]] {
 }
 move_chains events "u_events/"
 
-# Enable and slice mask, from the register block to the distributor in two
+# Enable and slice mask, from the register block to the distributor in three
 # stages. Left to the placer, the stages stayed near the register block, and
 # the broadcast's tready, which the mask enters, missed by 915.7 ps before the
-# repair (run 19, step m).
-move_chains control "u_control/"
+# repair (run 19, step m). The first stage stands at the register block: with
+# two stages, the first halfway along, the crossing from axil_clk ran through
+# 12 wire buffers and missed setup by 85.5 ps on a trial top at the tree stage
+# (run 29).
+move_chains control "u_control/" {} {} 0 1
 
 # The read progress of each slice runs from its capture buffer in the south
 # band to the distributor's queue counts in the north band, up to 600 um, in
