@@ -186,8 +186,9 @@ yet.
        cycle. From random starts without filler, 40 blocks lose 0.5 to 2
        cycles from the 8th block's first beat to the 32nd block's last
        (about 4,033 cycles, 31.98 to 32.00 LLRs a cycle, 8 seeds), the losses
-       of DR-26 (``+test=rates``, run 29). ``+test=harsh`` now gives 31,609 in and
-       29,543 out, from 32,000 and 28,638.
+       of DR-26 (``+test=rates``, run 29). ``+test=harsh`` then gave 31,609 in
+       and 29,543 out, from 32,000 and 28,638; since the register block's
+       read takes a cycle more (run 29) it gives 32,000 and 28,960.
    * - DR-20
      - Write-interlock holds in repetition (N = 8,192, E = 16,384) would stop
        the stream for a cycle each.

@@ -104,7 +104,7 @@ the measurement run ``+test=rates``, run by ``scripts/read_rates.py``).
 Traffic, 6 slices                            Model in/out Bench in       Bench out
 ============================================ ============ ============== ================
 sustained workload                           32.00/32.00  32.00          32.00
-one N = 8,192 in eight, the rest 512         31.78/31.78  31.61          29.54
+one N = 8,192 in eight, the rest 512         31.78/31.78  32.00          28.96
 one length, N a power of two from 256, E = N 32.00/32.00  32.00          32.00
 one length, N = 128, E = N                   32.00/32.00  23.65          23.33
 one length, N = 520, E = N                   not run      30.59          30.59
@@ -405,10 +405,12 @@ slice. ``wr_abort`` and ``wr_last`` are never 1 on one beat.
 rate, with its rising edges on every second rising edge of ``clk``, and is timed
 against ``clk`` as a synchronous clock. Every path between the two is timed at
 one core period, without exceptions, and carries the skew between the two
-pins that section 7 allows. Each such path starts or ends at one flop. The
-counters take the ``CLEAR`` and ``ERROR`` toggles and the error mask through
-a ``clk`` register each, and the register block's read data passes a ``clk``
-register that samples the selected word in every cycle.
+pins that section 7 allows. Each such path runs from one flop to one flop.
+The counters take the ``CLEAR`` and ``ERROR`` toggles and the error mask
+through a ``clk`` register each. The register block takes the read address
+and ``CTRL`` across the same way, selects the read word on ``clk``, samples
+it in every cycle and performs a read two ``axil_clk`` cycles or more after
+its address is taken.
 
 Each domain has an active-low asynchronous reset input and a two-stage
 synchronizer that passes both its fall and its rise. Flops behind the
@@ -594,15 +596,19 @@ The top's RTL changed after the freeze for these reasons:
   stage holds no beat; the latencies of section 4.4 do not change.
 
 - The counters take the ``CLEAR`` and ``ERROR`` toggles and the error mask
-  through a ``clk`` register each, and the register block's read data passes
-  a ``clk`` register, so that every path between ``clk`` and ``axil_clk``
-  starts or ends at one flop (section 5). With the pins' skew of section 7,
-  a trial top at the tree stage missed setup by 189.3 ps from the clear
-  toggle into the counters, behind hold buffers that the repair had put
-  ahead of the clear's fanout, and hold and setup together on the read
-  multiplexer (run 29). A ``CLEAR`` or ``ERROR`` write acts one ``clk`` cycle
-  later. The register block's reset stages are one fewer, since its read
-  sample register is the last, so ``STATUS`` keeps its latency.
+  through a ``clk`` register each, and the register block takes the read
+  address and ``CTRL`` across the same way and samples the read word on
+  ``clk``, so that every path between ``clk`` and ``axil_clk`` runs from one
+  flop to one flop (section 5). With the pins' skew of section 7, a trial
+  top at the tree stage missed setup by 189.3 ps from the clear toggle into
+  the counters, behind hold buffers that the repair had put ahead of the
+  clear's fanout, and hold and setup together on the read multiplexer, on
+  the read data and then on its address (run 29). ``CTRL`` reaches the core
+  through three stages, the first beside the register block. A ``CLEAR`` or
+  ``ERROR`` write acts one ``clk`` cycle later, ``CTRL`` one ``clk`` cycle
+  later, and a read is performed one ``axil_clk`` cycle later. The register block's reset stages are one
+  fewer, since its read sample register is the last, so ``STATUS`` keeps
+  its latency.
 
 The slice's RTL changed after the freeze for this reason:
 
@@ -678,6 +684,6 @@ set ``RD_CREDITS`` to 8. With strict age order the harsh mix reached only 13.5
 LLRs a cycle, because a free port waited for a block whose slice was still
 reading. The allocator rule of section 4.4, with reads that start before the
 grant (section 4.3), gives 31.78 in and out. The bench's harsh run, with its
-own block sequence, takes 31.61 in and delivers 29.54 out (section 3.3). The
+own block sequence, takes 32.00 in and delivers 28.96 out (section 3.3). The
 difference from the model is not yet explained.
 

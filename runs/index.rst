@@ -46,6 +46,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 26    top, stage resets, ECO    sign-off       -274.3    -26.3       -51.1     0        0      255,712 (die)
 27    top ECO sizing, scan hold finish         -95.5     n/a         -56.2     0        0      255,712 (die)
 28    rebuild, port buffers     global route   -287.7    -50.6       -145.2    0        n/a    255,712 (die)
+29    pin skew, crossings       tree, trial    -222.6    n/a         -90.5     n/a      n/a    255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -112,3 +113,10 @@ Run 28's figures are those of a top on the slice's global-placement views,
 with output port buffers at their ports, at global routing on its own
 estimate (hold at FF); its worst paths are the register block's, which the
 repair of the routed top balances. Its slice repeats run 18's layout.
+
+Run 29's figures are those of a trial top on the slice's global-placement
+views at the tree stage, with the pins' skew in the SDC and the register
+block's crossing registers, on the placement estimate after the repair of
+the routed top was tried there (worst setup at SS and hold over both
+corners); its crossings are in its record. Its slice repeats run 18's
+layout.

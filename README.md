@@ -20,9 +20,10 @@ which carries the decoder ports, under the M8 straps of the grid.
 ## Status
 
 The design is not signed off. The RTL is frozen (section 6.4 of the
-specification, with the slice and die outlines); its last change gives each
-slice a write stage of its own in the distributor, for the north band's
-east-west tracks (design review DR-29, run 23).
+specification, with the slice and die outlines); its last change puts a
+``clk`` register at the ``axil_clk`` end of each path between the two clocks
+in the register block, so that the pins' skew can be repaired on one flop
+(run 29).
 
 The slice is routed and its whole sign-off run ends with two open items
 (runs 20 and 25). Run 18's routed slice missed setup by 4.3 ps into an SRAM address;
@@ -76,6 +77,21 @@ extraction. The scan outputs' port buffers now stand at their ports, which
 took the 24 scan outputs off the list at placement (worst slew 4.2 ns to
 0.32 ns there).
 
+Run 29 bounds the skew between the ``clk`` and ``axil_clk`` pins at 50 ps
+at SS and FF (specification, section 7), which both mode SDCs add to the
+uncertainty of every path between the clocks. Run 26's figures below were
+timed for aligned pins and an earlier register block. On a trial top at the
+tree stage, with the new constraint, the counters' clear path missed setup
+by 189.3 ps behind hold buffers ahead of its fanout, and the read
+multiplexer missed setup and hold together, so the register block now takes
+each crossing through a ``clk`` register of its own, and CTRL's first stage
+to the core stands at the register block. With the registers, a third trial
+still left hold -38.1 ps at the read address, which the hold repair could
+not mend inside the crossing's window (derates on two separate 1.3 ns
+insertions, DR-24). No top with these changes has been routed yet, so the
+crossings' closure on the routed top is open. The slice was rebuilt and
+repeats run 18's layout.
+
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
 
@@ -83,7 +99,7 @@ or commit that gave it.
 |---|---|---|---|
 | Sustained workload, stream | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed35cea |
 | Sustained workload, decoder ports | 32,000 LLRs per 1,000 cycles | 32,000 | `+test=workload`, commit ed35cea |
-| Harsh mix (one 8,192 block in eight) | stated, no bar | 31,609 in, 29,543 out | `+test=harsh`, commit ed35cea |
+| Harsh mix (one 8,192 block in eight) | stated, no bar | 32,000 in, 28,960 out (31,609 and 29,543 before the register block's read took a cycle more, which shifts the run's stimulus) | `+test=harsh`, commit 7b3d1de |
 | Saturated ports, N = 4,608 back to back | no gap | met from S = 0: 0 gap cycles in `+test=cases` and over 40 blocks; from random starts without filler, 40 blocks lose 0.5 to 2 cycles from the 8th block's first beat to the 32nd block's last (about 4,033 cycles, 31.98 to 32.00 LLRs a cycle, 8 seeds; DR-19) | `+test=cases`, commit ed35cea; `+test=rates`, run 29 |
 | Testbench, 12 runs | all pass, under 40 s | all pass at both levels | commit ed35cea |
 | Mutants, all and control | 26 of 30, 14 of 20 | slice 30 and 20 (commit 7cc2f92); top 29 and 19 (96.7% and 95.0%), the 2 survivors among the 3 argued equivalent (DR-27) | top: commit bff5072; CI from a clean clone, commit 9546f94 |
@@ -105,6 +121,7 @@ or commit that gave it.
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
 | Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 28.9 ps at SS after the tree; port registers within sign-off's bar; counters' registers 311.9 ps before axil_clk on the crossing paths (flat timing, SS) | run 25 |
 | axil_clk to clk at the register block | within 50 ps | 14.3 ps at SS, 12.2 ps at FF after the repair of the routed top (241 and 144 ps before it) | run 26 |
+| Crossings between clk and axil_clk with the pins 50 ps apart | met | open: no routed top yet; trial top at the tree stage before the crossing registers, after the hold repair: setup -189.3 ps into the counters, -25.1 ps and hold -28.3 ps into the read data, hold -40.7 ps into the error bits; with them, setup +163.7 ps and hold +14.1 ps into the read data, setup -85.5 ps into the control chain's first stage (now moved to the register block) and hold -38.1 ps at the read address, which the hold repair left | run 29 |
 | Slice port registers against the top's | balanced | within 7.1 ps of the register mean at SS and 23.5 ps at FF after the tree; slices' mean arrivals spread 82.5 ps at SS (flat timing) | run 25 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 86.7% (open) | runs 20 and 25 |
 | Clock trunk on M6 and M7, top | at least 95% of length | 85.4% (open) | run 26 |
@@ -119,8 +136,9 @@ or commit that gave it.
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
 slice's routed timing, LVS, DRC and IR, the top's global and detailed
-routing, its LVS, parasitics, port buffers, port-register skew, clock
-crossings (run 25) and static IR drop (run 26). Open: the slice's
+routing, its LVS, parasitics, port buffers, port-register skew and static
+IR drop (run 26). Open: the crossings between ``clk`` and ``axil_clk`` with
+the pins' 50 ps on a routed top (run 29); the slice's
 transition, clock trunk layers and routed utilization; the top's setup
 (slice outputs into capture entries' clock gates, and paths that cross the
 clock tree's OCV on about 1.1 ns of insertion), hold at a decoder port's
@@ -151,7 +169,7 @@ from `signoff` counts as signed off.
 | `make ci` | the test command that `.ci/run` calls: sign-off's lock, design, bench, coverage and mutants at both levels, the slice flow through global placement with its early sign-off and floorplan check, and the top's synthesis with its early sign-off |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (scan flush, four-state reset simulation, clock wiring per layer, SLVT share, utilization and channels, flat timing with end-of-life slack per clock) |
 | `make model` | the reference model, reports in build/model |
-| `python3 scripts/read_rates.py --out DIR` | the read rates of the RTL from the bench's measurement run `+test=rates`: single blocks over N = 4,104 to 8,192, saturated ports from random starts, one length back to back (about 40 minutes on 4 processes) |
+| `python3 scripts/read_rates.py --out DIR --starts 64 --chunks 32` | the read rates of the RTL from the bench's measurement run `+test=rates`: single blocks over N = 4,104 to 8,192 with 64 starts each, saturated ports from random starts, one length back to back (run 29: 37.5 minutes on 4 processes) |
 | `make slice-final` | the slice to GDS, with the threshold swap on the routed layout ahead of the final report (flow/deint_slice/eco.tcl) and the layout picture |
 | `make slice-abstract` | the slice's LEF and its Liberty view for each corner, each corner in a session of its own |
 | `make top-global-route` | the top through global routing, to judge a floorplan before detailed routing |
