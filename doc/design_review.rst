@@ -255,7 +255,14 @@ yet.
        -16.4 ps, so the input ports' hold cannot close at this insertion.
        Run 23: the leaves drive their clock gates without a tree (1,234.6 ps
        at SS before the padding), but each padding round moved the latest
-       unit later, and the mean ended at 1.34 ns.
+       unit later, and the mean ended at 1.34 ns. Run 30: with the pins'
+       50 ps between ``clk`` and ``axil_clk``, the derates on the two
+       clocks' separate insertions leave the register block's crossings a
+       narrow window. The repair of the routed top brings the two clocks
+       within 28.1 ps there at SS, but the worst setups of the two
+       directions sum to -7.0 ps at SS (+3.5 ps into the read data, -10.5 ps
+       from ``CTRL`` into the control chain's first stage), which no balance
+       of the clocks can close.
    * - DR-25
      - Input ports drive load enables across a band: ``s_axis_tvalid`` the
        enable of the 256-bit stream input register, 200 um wide, and each

@@ -13,7 +13,7 @@ once and placed six times by the top (`deint`).
 
 The routed slice above (run 18): the 16 SRAMs stand in two facing pairs of columns,
 with the per-bank registers in the channels and the read logic in the centre.
-The routed top (run 26) is doc/pictures/top_routed.png: six slices in a row
+The routed top (run 30) is doc/pictures/top_routed.png: six slices in a row
 between the north band, which carries the stream, and the wider south band,
 which carries the decoder ports, under the M8 straps of the grid.
 
@@ -22,8 +22,8 @@ which carries the decoder ports, under the M8 straps of the grid.
 The design is not signed off. The RTL is frozen (section 6.4 of the
 specification, with the slice and die outlines); its last change puts a
 ``clk`` register at the ``axil_clk`` end of each path between the two clocks
-in the register block, so that the pins' skew can be repaired on one flop
-(run 29).
+in the register block, and the first of ``CTRL``'s three stages to the core
+beside it, so that the pins' skew can be repaired on one flop (run 29).
 
 The slice is routed and its whole sign-off run ends with two open items
 (runs 20 and 25). Run 18's routed slice missed setup by 4.3 ps into an SRAM address;
@@ -40,57 +40,35 @@ and the project's own checks of clock trunk layers (86.7% on M5 and M6) and
 utilization (54.5% routed against 52%).
 
 The top was built by the committed flow on the routed slice's views and
-signed off whole in run 26. Its RTL gives each slice's write stage a local
-reset register and flags stored inverted, for run 25's worst paths; its
-grid has M8 at 6.4 um and core straps up to 0.54 um from the slices, and the
-bumps are modelled as an area array (one a rail every 40 um both ways),
-which the integration must provide. The hold repairs may use the kit's hold
-buffers (5,097 after the tree in place of 11,041 with BUFx2 alone), and
-global routing ends with no overflow. A scripted repair of the routed top,
-on its extracted parasitics, balances ``axil_clk`` to ``clk`` at the register
-block again (289 ps apart in run 25; 14 ps at SS after it), puts repeaters
-on clock pins over the limit, takes 795 hold buffers off paths that miss
-setup, repairs hold and routes the changed nets again with no fault. Static
-IR now passes (VDD 1.34%, VSS 1.28%, limit 1.4%). Open at the top: setup
--274.3 ps at SS on 396 endpoints (run 25: -347.2 ps on 796), worst a slice's
-read valid into a capture entry's clock gate; hold -69.8 ps at SS, -51.1 ps
-at FF at a decoder port's ready input, and -176.7 ps in shift mode at the
-AXI4-Lite chain's scan input; slew at 3,381 pins (no design repair after
-placement yet); clock-pin slew 94.4 ps on 4 pins; the clock trunk's layers
-(85.4% on M6 and M7).
-
-Run 27 changed the repair of the routed top: setup by cell sizing and
-threshold swaps alone, and a hold repair that includes the scan inputs'
-first stages, which the ``func`` SDC cuts. On its own report after the
-incremental routing, the finishing stage read setup -95.5 ps and hold
--56.2 ps (run 26's stage: -274.4 ps before its routing). Sign-off did not
-run on run 27: its build folder was lost with the machine. The table's
-top figures stay those of run 26 until the rebuild from the committed files
-(run 28) is signed off.
-
-Run 28 rebuilds both levels from an empty build folder; the slice repeats
-run 18's layout. On a top placed on the slice's placement views, the flow's
-own estimate finds 305 pins over the slew limit after placement, 482 after
-the tree and 582 at global routing, against sign-off's 3,381 on run 26's
-routed top: the growth lies between global routing and the routed layout's
-extraction. The scan outputs' port buffers now stand at their ports, which
-took the 24 scan outputs off the list at placement (worst slew 4.2 ns to
-0.32 ns there).
-
-Run 29 bounds the skew between the ``clk`` and ``axil_clk`` pins at 50 ps
-at SS and FF (specification, section 7), which both mode SDCs add to the
-uncertainty of every path between the clocks. Run 26's figures below were
-timed for aligned pins and an earlier register block. On a trial top at the
-tree stage, with the new constraint, the counters' clear path missed setup
-by 189.3 ps behind hold buffers ahead of its fanout, and the read
-multiplexer missed setup and hold together, so the register block now takes
-each crossing through a ``clk`` register of its own, and CTRL's first stage
-to the core stands at the register block. With the registers, a third trial
-still left hold -38.1 ps at the read address, which the hold repair could
-not mend inside the crossing's window (derates on two separate 1.3 ns
-insertions, DR-24). No top with these changes has been routed yet, so the
-crossings' closure on the routed top is open. The slice was rebuilt and
-repeats run 18's layout.
+taken through sign-off in run 30, whose DRC and levels checks had not ended
+at this commit (table below). Its RTL gives each slice's write stage a local
+reset register and flags stored inverted, and takes every path between
+``clk`` and ``axil_clk`` from one flop to one flop, through a ``clk``
+register at the register block. Both mode SDCs add the pins' skew of 50 ps
+(specification, section 7) to the uncertainty of every path between the
+two clocks. The grid has M8 at 6.4 um and core straps up to 0.54 um from
+the slices, and the bumps are modelled as an area array (one a rail every
+40 um both ways), which the integration must provide. The hold repairs may
+use the kit's hold buffers, and global routing ends with no overflow. A
+scripted repair of the routed top, on its extracted parasitics, balances
+``axil_clk`` to ``clk`` at the register block (271 ps apart at SS on the
+routed layout, 28 ps after it), puts repeaters on clock pins over the
+limit, takes hold buffers off paths that miss setup, sizes cells and swaps
+thresholds for setup, repairs hold with the scan inputs' first stages, and
+routes the changed nets again with no fault. Of the crossings, sign-off
+reads setup into the read data (+3.5 ps) and hold both ways (+37.5 and
++60.1 ps at FF) met; setup from ``CTRL`` into the control chain's first
+stage misses by 10.5 ps.
+Open at the top: setup -127.7 ps at SS on 104 endpoints (TNS -2.2 ns),
+worst in the distributor's stage payload; hold -59.2 ps at SS and -38.4 ps
+at FF at the decoder ports' ready inputs, in both modes; slew at 3,544 pins
+(no design repair after placement: the flow's own estimate counted 582 pins
+at global routing in run 28, so the growth lies between global routing and the
+routed layout's extraction); clock-pin slew 76.9 ps at TT on one pin; the
+clock trunk's layers (86.8% on M6 and M7); and the repair's removal of
+hold buffers, whose room of 35 ps lies below a hold buffer's delay at FF
+(hold -62.5 ps before it, -152.0 ps after it and -55.0 ps after the hold
+repair, in the finishing stage's report).
 
 The table gives the targets against the measured results, each with the run
 or commit that gave it.
@@ -114,37 +92,38 @@ or commit that gave it.
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | +3.3 ps after the setup repair at the tree stage's start (27 s); -245.5 ps on 6 endpoints before it | run 23 |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
 | Top hold after the clock tree and its repair | met | -85.2 ps at a decoder port's skid register after 8,385 hold buffers (placement parasitics) | run 25 |
-| Top setup, routed, SS, end of life | met | estimate on the SRAM's typical view: -274.3 ps, 396 of 28,836 endpoints, TNS -26.3 ns, worst u_slice_0/rd_valid into a capture entry's clock gate (sign-off); run 25: -347.2 ps on 796 | run 26 |
-| Top hold, routed | met | estimate on the SRAM's typical view: -69.8 ps at SS, -51.1 ps at FF at dec1_ready, -176.7 ps at SS in shift mode at scan_in[27] (sign-off); flat timing's block skew -15.8 ps at SS (run 25: -311.9 ps) | run 26 |
-| Top global routing | no overflow | 0 after the tree with the kit's hold buffers (18,603 with BUFx2 alone) | run 26 |
-| Top detailed routing | no faults | 0 after the repair's incremental routing (the flow's six passes left 1: 31,913 after the first); sign-off's routing, DRC and LVS checks pass | run 26 |
+| Top setup, routed, SS, end of life | met | estimate on the SRAM's typical view: -127.7 ps, 104 of 28,956 endpoints, TNS -2.2 ns, worst u_distributor/u_s1_data into stage 5's payload (sign-off); run 26: -274.3 ps on 396 | run 30 |
+| Top hold, routed | met | estimate on the SRAM's typical view: -59.2 ps at SS (38 endpoints), -26.8 ps at TT, -38.4 ps at FF at dec0_ready and dec1_ready into the crossbar's skid registers, the same in shift mode (sign-off) | run 30 |
+| Top global routing | no overflow | 0 after the tree with the kit's hold buffers | run 30 |
+| Top detailed routing | no faults | 0 after the repair's incremental routing (the flow's six passes left 4: 34,208 after the first); sign-off's routing and LVS checks pass, its DRC check had not ended at this commit (run 26's layout passed it) | run 30 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
 | Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 28.9 ps at SS after the tree; port registers within sign-off's bar; counters' registers 311.9 ps before axil_clk on the crossing paths (flat timing, SS) | run 25 |
-| axil_clk to clk at the register block | within 50 ps | 14.3 ps at SS, 12.2 ps at FF after the repair of the routed top (241 and 144 ps before it) | run 26 |
-| Crossings between clk and axil_clk with the pins 50 ps apart | met | open: no routed top yet; trial top at the tree stage before the crossing registers, after the hold repair: setup -189.3 ps into the counters, -25.1 ps and hold -28.3 ps into the read data, hold -40.7 ps into the error bits; with them, setup +163.7 ps and hold +14.1 ps into the read data, setup -85.5 ps into the control chain's first stage (now moved to the register block) and hold -38.1 ps at the read address, which the hold repair left | run 29 |
+| axil_clk to clk at the register block | within 50 ps | 28.1 ps at SS, 24.2 ps at FF after the repair of the routed top (270.8 and 163.7 ps before it), axil_clk the later | run 30 |
+| Crossings between clk and axil_clk with the pins 50 ps apart | met | sign-off at SS: setup +3.5 ps into the read data, -10.5 ps from CTRL into the control chain's first stage (open); at FF, the worst corner for hold: +37.5 ps into the read data, +60.1 ps into CTRL's clk register | run 30 |
 | Slice port registers against the top's | balanced | within 7.1 ps of the register mean at SS and 23.5 ps at FF after the tree; slices' mean arrivals spread 82.5 ps at SS (flat timing) | run 25 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 86.7% (open) | runs 20 and 25 |
-| Clock trunk on M6 and M7, top | at least 95% of length | 85.4% (open) | run 26 |
+| Clock trunk on M6 and M7, top | at least 95% of length | 86.8% (open) | run 30 |
 | Slice utilization | 52% | 54.5% cells and SRAMs over the core after routing (open) | run 20 |
 | Channels between slices | at most 10 um | 8.59 to 8.68 um | run 25 |
 | Die aspect ratio | 7:1 | 1,337.69 x 191.16 um (7.0), 255,712 um2, on the slice of the current RTL; bands 30.5 um south and 20.5 um north | runs 19 and 25 |
-| SLVT share | at most 35% | slice 21.5% (run 25), top 14.2% (run 26) | runs 25 and 26 |
-| Top IR drop | 1.4% | VDD 1.34%, VSS 1.28% with the bumps as an area array (sign-off; run 25: 15.4% fed along the middle) | run 26 |
+| SLVT share | at most 35% | slice 21.5% (run 25), top 13.9% (run 30) | runs 25 and 30 |
+| Top IR drop | 1.4% | VDD 1.04%, VSS 1.10% with the bumps as an area array (sign-off) | run 30 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20, 24 and 25 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass, routing, DRC, LVS, parasitics, power and mutants among them; IR failed only on run 25's pending row, which nothing fails under any more (removed; VDD 1.34%, VSS 1.28%; the IR check alone passes with the new file); slack, clocks, electrical and levels open | run 26 |
+| Top sign-off | SIGNOFF PASS | no verdict at this commit: 23 checks pass, routing, LVS, parasitics, IR, power, bench, coverage, mutants and crossings among them; slack, clocks and electrical open; DRC and levels had not ended | run 30 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
 slice's routed timing, LVS, DRC and IR, the top's global and detailed
 routing, its LVS, parasitics, port buffers, port-register skew and static
-IR drop (run 26). Open: the crossings between ``clk`` and ``axil_clk`` with
-the pins' 50 ps on a routed top (run 29); the slice's
-transition, clock trunk layers and routed utilization; the top's setup
-(slice outputs into capture entries' clock gates, and paths that cross the
-clock tree's OCV on about 1.1 ns of insertion), hold at a decoder port's
-ready input and at the AXI4-Lite chain's scan input, its transition (no
-design repair after placement), clock-pin slew on 4 pins and clock trunk
-layers, the clock insertion (DR-24), and the port gaps at N = 128 (DR-30).
+IR drop, and three of the four crossing figures with the pins' skew (run
+30). Open: setup from ``CTRL`` into the control chain's first stage with
+the pins' skew (-10.5 ps); the slice's transition, clock trunk layers and
+routed utilization; the top's setup (the distributor's stage payloads, and
+paths that cross the clock tree's OCV on about 1.1 ns of insertion), hold
+at the decoder ports' ready inputs, its transition (no design repair after
+placement), clock-pin slew on one pin and clock trunk layers, the repair's
+removal of hold buffers, the clock insertion (DR-24), and the port gaps at
+N = 128 (DR-30).
 
 ## Documents
 
