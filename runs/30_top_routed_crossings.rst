@@ -99,10 +99,13 @@ Sign-off
 ========
 
 ``signoff run signoff/deint.toml -j 10 --record`` on the finished top,
-with the project's own checks beside it at four threads. 23 checks pass:
-lock, size, design, structure, crossings, placement, bench, equiv, grid,
-coverage, macros, parasitics, corners, gatesim, rtl, power, lvs, mutants,
-ir, exceptions, constrained, sdc and routing.
+with the project's own checks beside it at four threads. Verdict: SIGNOFF
+OPEN, 25 checks pass (lock, size, design, structure, crossings, placement,
+bench, equiv, grid, coverage, macros, parasitics, corners, gatesim, rtl,
+power at 45.8 mW, lvs, mutants, ir, exceptions, constrained, sdc, routing,
+drc, goals); open under their pending rows: slack, clocks, electrical,
+levels. Its figures are in ``runs/signoff.csv``. Power reads 45.8 mW
+against run 26's 215.2 mW; the cause was not read in this run.
 
 =================== ============================================================
 Check               Result
@@ -123,12 +126,10 @@ clocks              OPEN: clock-pin slew 76.9 ps at TT on 1 of 13,405 pins,
 routing             PASS
 lvs                 PASS
 ir                  PASS: VDD 1.04%, VSS 1.10% (limit 1.4%)
-bench, coverage,    PASS: 16 of 16 bench items; coverage, 30 and 20 mutants,
-mutants             equivalence and gate-level runs pass
-drc, levels         not ended when this record was written: 236 of 536
-                    DRC windows had been written after 35 minutes; no
-                    verdict of the run, and ``runs/signoff.csv`` still holds
-                    run 26's figures
+bench, coverage,    PASS: 16 of 16 bench items; coverage, mutants (2 of 2
+mutants             items), equivalence and gate-level runs pass
+drc                 PASS: 536 windows, the run's last check at 6,359 s
+levels              OPEN: the slice's own whole run is SIGNOFF OPEN
 =================== ============================================================
 
 The crossings in sign-off's timing tables (``timing/func/CORNER/sta.tsv``,

@@ -40,8 +40,8 @@ and the project's own checks of clock trunk layers (86.7% on M5 and M6) and
 utilization (54.5% routed against 52%).
 
 The top was built by the committed flow on the routed slice's views and
-taken through sign-off in run 30, whose DRC and levels checks had not ended
-at this commit (table below). Its RTL gives each slice's write stage a local
+taken through sign-off in run 30: SIGNOFF OPEN, every open item under its
+pending row. Its RTL gives each slice's write stage a local
 reset register and flags stored inverted, and takes every path between
 ``clk`` and ``axil_clk`` from one flop to one flop, through a ``clk``
 register at the register block. Both mode SDCs add the pins' skew of 50 ps
@@ -95,7 +95,7 @@ or commit that gave it.
 | Top setup, routed, SS, end of life | met | estimate on the SRAM's typical view: -127.7 ps, 104 of 28,956 endpoints, TNS -2.2 ns, worst u_distributor/u_s1_data into stage 5's payload (sign-off); run 26: -274.3 ps on 396 | run 30 |
 | Top hold, routed | met | estimate on the SRAM's typical view: -59.2 ps at SS (38 endpoints), -26.8 ps at TT, -38.4 ps at FF at dec0_ready and dec1_ready into the crossbar's skid registers, the same in shift mode (sign-off) | run 30 |
 | Top global routing | no overflow | 0 after the tree with the kit's hold buffers | run 30 |
-| Top detailed routing | no faults | 0 after the repair's incremental routing (the flow's six passes left 4: 34,208 after the first); sign-off's routing and LVS checks pass, its DRC check had not ended at this commit (run 26's layout passed it) | run 30 |
+| Top detailed routing | no faults | 0 after the repair's incremental routing (the flow's six passes left 4: 34,208 after the first); sign-off's routing, DRC and LVS checks pass | run 30 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
 | Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 28.9 ps at SS after the tree; port registers within sign-off's bar; counters' registers 311.9 ps before axil_clk on the crossing paths (flat timing, SS) | run 25 |
 | axil_clk to clk at the register block | within 50 ps | 28.1 ps at SS, 24.2 ps at FF after the repair of the routed top (270.8 and 163.7 ps before it), axil_clk the later | run 30 |
@@ -109,7 +109,7 @@ or commit that gave it.
 | SLVT share | at most 35% | slice 21.5% (run 25), top 13.9% (run 30) | runs 25 and 30 |
 | Top IR drop | 1.4% | VDD 1.04%, VSS 1.10% with the bumps as an area array (sign-off) | run 30 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20, 24 and 25 |
-| Top sign-off | SIGNOFF PASS | no verdict at this commit: 23 checks pass, routing, LVS, parasitics, IR, power, bench, coverage, mutants and crossings among them; slack, clocks and electrical open; DRC and levels had not ended | run 30 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, routing, DRC, LVS, parasitics, IR, power, bench, coverage, mutants and crossings among them; slack, clocks, electrical and levels open under their pending rows | run 30 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
