@@ -364,11 +364,16 @@ yet.
        east-west overflow and a demand of 2.19 million against run 21's
        3.10 million.
    * - DR-30
-     - Blocks of N = 128, E = N, back to back with every port ready, leave
-       the ports at 23.33 LLRs a cycle over 192 blocks, where the model
-       gives 32.00. The ports stand idle between blocks while a block is
-       waiting (1,079 idle cycles).
+     - Blocks of E = N shorter than N = 176, back to back with every port
+       ready, leave the ports below the stream's bound: from S = 0 over 192
+       blocks, 23.33 LLRs a cycle at N = 128, where the model gives 32.00,
+       and 16.52 to 16.95 at N = 136 to 152, where the stream carries 27.20
+       to 30.40; from random starts, 26.50 to 28.18 at N = 160. The ports
+       stand idle between blocks while a block is waiting (1,079 idle cycles
+       at N = 128, 2,961 to 3,142 at N = 136 to 152).
      - low
-     - Open. The cause has not been traced. The sustained workload and
-       every power of two from 256 run at 32.00.
-     - ``+test=rates``, part 3 (``scripts/read_rates.py``, run 29).
+     - Open. The cause has not been traced; the measurement run records no
+       state of the allocator. The sustained workload, every power of two
+       from 256 and N = 176 run at the stream's bound from S = 0.
+     - ``+test=rates``, parts 2 and 3 (``scripts/read_rates.py``, runs 29
+       and 31).

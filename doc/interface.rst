@@ -173,10 +173,9 @@ s_axil_rready  in    1      read response ready
 
 Address bits 1:0 are ignored. The slave handles one transaction at a time. A
 write is performed once both its address and its data have been accepted, in
-either order. Reads and writes are performed in the order in which they are
-accepted, a write once both its address and its data have been accepted. A
-read and a write accepted in the same cycle are performed write first, and the
-read returns the value after the write. ``s_axil_wstrb`` is applied per byte
+either order. A read is performed after every write whose address and data
+have both been accepted no later than the ``axil_clk`` cycle after its own
+address, and before every other write. ``s_axil_wstrb`` is applied per byte
 to every writable field (RW, RW1C and WO). Writes to read-only
 registers and to unmapped addresses have no effect. The response is OKAY (0)
 for every mapped address and SLVERR (2) for an unmapped one, which reads 0.
@@ -269,20 +268,20 @@ sets every counter to 0. A write of 1 to an ``ERROR`` bit clears it. A
 Where two requests meet on one register, counter or port, the outcome is fixed
 as listed below.
 
-================================================================= ========================================================
-Requests in one ``clk`` cycle                                     Outcome
-================================================================= ========================================================
-counter event and clear                                           counter is 0, the event is not counted
-blocks ending on several ports                                    ``BLOCKS_OUT`` counts each, up to four a cycle
-sticky bit set and a write of 1 to clear it                       bit is 1
-read and write of one register accepted in one ``axil_clk`` cycle write first, read returns the new value
-AXI4-Lite write address and data                                  order free, either may come first
-``tvalid`` and ``tready`` with ``rst_n`` falling                  taken at ``clk`` edges 1 and 2 after the fall, not later
-``deck_valid`` with ``rst_n`` falling                             taken at ``clk`` edges 1 and 2 after the fall, not later
-AXI4-Lite handshake with ``axil_rst_n`` falling                   done at ``axil_clk`` edges 1 and 2, not later
-two blocks ready for one free port                                the older block whose slice can start is granted
-two free ports for one ready block                                the lower-numbered port takes it
-================================================================= ========================================================
+======================================================================================= ========================================================
+Requests in one ``clk`` cycle                                                           Outcome
+======================================================================================= ========================================================
+counter event and clear                                                                 counter is 0, the event is not counted
+blocks ending on several ports                                                          ``BLOCKS_OUT`` counts each, up to four a cycle
+sticky bit set and a write of 1 to clear it                                             bit is 1
+read of a register and a write of it accepted no later than the next ``axil_clk`` cycle write first, read returns the new value
+AXI4-Lite write address and data                                                        order free, either may come first
+``tvalid`` and ``tready`` with ``rst_n`` falling                                        taken at ``clk`` edges 1 and 2 after the fall, not later
+``deck_valid`` with ``rst_n`` falling                                                   taken at ``clk`` edges 1 and 2 after the fall, not later
+AXI4-Lite handshake with ``axil_rst_n`` falling                                         done at ``axil_clk`` edges 1 and 2, not later
+two blocks ready for one free port                                                      the older block whose slice can start is granted
+two free ports for one ready block                                                      the lower-numbered port takes it
+======================================================================================= ========================================================
 
 5 Resets
 ========

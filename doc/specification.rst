@@ -111,10 +111,24 @@ one length, N = 520, E = N                   not run      30.59          30.59
 one length, N = 1,000, E = N                 not run      31.25          31.25
 ============================================ ============ ============== ================
 
-Other lengths are bounded by the stream, which carries a block of E = N in
-ceil(N / 32) beats: N = 520 takes 17 beats, 30.59 LLRs a cycle. At N = 128
-the ports stand idle between blocks while a block is waiting, a loss that the
-model does not show and whose cause is open (design review DR-30).
+The stream carries a block of E = N in ceil(N / 32) beats: N = 520 takes 17
+beats, 30.59 LLRs a cycle. Every length measured from N = 176 up runs at that
+bound from S = 0. Shorter blocks run below it, as listed below in LLRs a
+cycle, from ``+test=rates`` one length back to back with E = N: from S = 0
+over 192 blocks, and from random starts over blocks 8 to 32 of 40 under eight
+seeds. The ports stand idle between blocks while a block is waiting, a loss
+that the model does not show and whose cause is open (design review DR-30).
+
+===== ====== ============ ==================
+N     Stream S = 0 in/out Random starts, out
+===== ====== ============ ==================
+128   32.00  23.65/23.33  23.72
+136   27.20  17.07/16.52  16.47 to 23.12
+144   28.80  17.31/16.73  16.70 to 24.00
+152   30.40  17.57/16.95  16.89 to 25.77
+160   32.00  32.00/32.00  26.50 to 28.18
+176   29.33  29.33/29.44  28.82 to 29.77
+===== ====== ============ ==================
 
 The write engine takes one cycle a beat whenever E is at most N. In repetition
 a hold costs one cycle, and the model gives the cycles a beat below for the
@@ -353,7 +367,7 @@ stream pins to slice input register       3 cycles
 slice output register to port register    4 cycles
 grant to first beat at the port           9 cycles, 14 at most (section 4.3)
 status and events to registers            5 cycles
-``CTRL`` to the distributor               2 cycles
+``CTRL`` to the distributor               3 cycles
 core reset release to slices              5 cycles, and 2 more inside the slice
 ========================================= ==========================================
 

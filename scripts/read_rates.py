@@ -136,23 +136,25 @@ def length_chunks(low, high, pieces):
 
 def plan_runs(args):
     runs = []
-    for lengths in length_chunks(args.n_from, args.n_to, args.chunks):
-        runs.append({"name": f"single_{lengths[0]}_{lengths[-1]}", "expect": ("single", len(lengths) * args.starts),
-                     "plusargs": ["+rates_part=1", f"+rates_n_from={lengths[0]}", f"+rates_n_to={lengths[-1]}",
-                                  f"+rates_starts={args.starts}", f"+seed={args.seed}"]})
-    for length, start in NAMED_CASES:
-        runs.append({"name": f"named_{length}_{start}", "expect": ("single", 1),
-                     "plusargs": ["+rates_part=1", f"+rates_n_from={length}", f"+rates_n_to={length}",
-                                  f"+rates_start={start}", f"+seed={args.seed}"]})
-    for seed in args.saturated_seeds:
-        runs.append({"name": f"saturated_seed{seed}", "expect": ("saturated", 1),
-                     "plusargs": ["+rates_part=2", f"+rates_length={SATURATED_LENGTH}",
-                                  f"+rates_blocks={SATURATED_BLOCKS}", f"+seed={seed}"]})
-    runs.append({"name": "saturated_start0", "expect": ("saturated", 1),
-                 "plusargs": ["+rates_part=2", f"+rates_length={SATURATED_LENGTH}", f"+rates_blocks={SATURATED_BLOCKS}",
-                              "+rates_start=0", f"+seed={args.seed}"]})
-    for blocks in STEADY_BLOCKS:
-        for length in STEADY_LENGTHS:
+    if 1 in args.parts:
+        for lengths in length_chunks(args.n_from, args.n_to, args.chunks):
+            runs.append({"name": f"single_{lengths[0]}_{lengths[-1]}", "expect": ("single", len(lengths) * args.starts),
+                         "plusargs": ["+rates_part=1", f"+rates_n_from={lengths[0]}", f"+rates_n_to={lengths[-1]}",
+                                      f"+rates_starts={args.starts}", f"+seed={args.seed}"]})
+        for length, start in NAMED_CASES:
+            runs.append({"name": f"named_{length}_{start}", "expect": ("single", 1),
+                         "plusargs": ["+rates_part=1", f"+rates_n_from={length}", f"+rates_n_to={length}",
+                                      f"+rates_start={start}", f"+seed={args.seed}"]})
+    for length in (args.saturated_lengths if 2 in args.parts else []):
+        for seed in args.saturated_seeds:
+            runs.append({"name": f"saturated_{length}_seed{seed}", "expect": ("saturated", 1),
+                         "plusargs": ["+rates_part=2", f"+rates_length={length}",
+                                      f"+rates_blocks={SATURATED_BLOCKS}", f"+seed={seed}"]})
+        runs.append({"name": f"saturated_{length}_start0", "expect": ("saturated", 1),
+                     "plusargs": ["+rates_part=2", f"+rates_length={length}", f"+rates_blocks={SATURATED_BLOCKS}",
+                                  "+rates_start=0", f"+seed={args.seed}"]})
+    for blocks in (STEADY_BLOCKS if 3 in args.parts else []):
+        for length in args.steady_lengths:
             runs.append({"name": f"steady_{length}_{blocks}", "expect": ("steady", 1),
                          "plusargs": ["+rates_part=3", f"+rates_length={length}", f"+rates_blocks={blocks}",
                                       f"+seed={args.seed}"]})
@@ -252,49 +254,51 @@ def summary(args, runs, build_argv, build_seconds, sources, commit, wall):
     steady = [r for r in records if r["part"] == "steady"]
     lines = ["Read rates of the RTL (bench run +test=rates)", ""]
 
-    lines.append(f"Part 1: single blocks, E = N, no filler, N {args.n_from} to {args.n_to} in steps of 8, "
-                 f"S = 0 and {args.starts - 1} hashed starts a length (seed {args.seed}), {len(sweep)} blocks")
-    if sweep:
-        rates = [int(r["length"]) / int(r["cycles"]) for r in sweep]
-        slowest = sorted(sweep, key=lambda r: (int(r["length"]) / int(r["cycles"]), int(r["length"])))
-        lines.append(f"  slowest: {single_line(slowest[0])}")
-        lines.append("  percentiles of the rate, LLRs a cycle:")
-        lines.append("    " + "  ".join(f"{label} {percentile(rates, fraction):.4f}" for label, fraction in
-                                        [("min", 0), ("0.1%", 0.001), ("1%", 0.01), ("5%", 0.05), ("25%", 0.25),
-                                         ("50%", 0.5), ("max", 1)]))
-        lines.append("  histogram of the rate:")
-        bins = {}
-        for rate in rates:
-            low = min(int(rate * 50) / 50, 7.98)
-            bins[low] = bins.get(low, 0) + 1
-        for low in sorted(bins):
-            lines.append(f"    {low:.2f} to {low + 0.02:.2f}{' (8.00 included)' if low >= 7.98 else ''}: "
-                         f"{bins[low]:>6}")
-        lossless = sum(int(r["cycles"]) == int(r["length"]) // 8 for r in sweep)
-        lines.append(f"  blocks at N/8 cycles: {lossless} of {len(sweep)}")
-        lines.append("  cycles lost against N/8, by the block's bank excess:")
-        lines.append(f"    {'excess':>6} {'blocks':>7} {'mean':>7} {'max':>5}")
-        by_excess = {}
-        for r in sweep:
-            by_excess.setdefault(int(r["bank_excess"]), []).append(int(r["cycles"]) - int(r["length"]) // 8)
-        for excess in sorted(by_excess):
-            losses = by_excess[excess]
-            lines.append(f"    {excess:>6} {len(losses):>7} {sum(losses) / len(losses):>7.2f} {max(losses):>5}")
-        lines.append(f"  slowest {args.slowest} blocks, with the read unit's counts over the block:")
-        lines += ["    " + single_line(r).replace("\n", "\n    ") for r in slowest[:args.slowest]]
-    lines.append("")
-    lines.append("Named cases:")
-    lines += ["  " + single_line(r).replace("\n", "\n  ") for r in named]
-    lines.append("")
-
-    lines.append(f"Part 2: N = {SATURATED_LENGTH}, E = N, {SATURATED_BLOCKS} blocks back to back, window from the "
-                 "first beat of block 8 to")
-    lines.append("the last beat of block 32 (blocks in stream order); rate over 4 ports, ideal 32.00; lost cycles")
-    lines.append("against that ideal")
-    lines.append(f"  {'start':<8} {'seed':>5} {'cycles':>7} {'LLRs':>8} {'rate':>8} {'lost':>7}")
+    if 1 not in args.parts:
+        lines += ["Part 1 and the named cases: not run (--parts)", ""]
+    else:
+        lines.append(f"Part 1: single blocks, E = N, no filler, N {args.n_from} to {args.n_to} in steps of 8, "
+                     f"S = 0 and {args.starts - 1} hashed starts a length (seed {args.seed}), {len(sweep)} blocks")
+        if sweep:
+            rates = [int(r["length"]) / int(r["cycles"]) for r in sweep]
+            slowest = sorted(sweep, key=lambda r: (int(r["length"]) / int(r["cycles"]), int(r["length"])))
+            lines.append(f"  slowest: {single_line(slowest[0])}")
+            lines.append("  percentiles of the rate, LLRs a cycle:")
+            lines.append("    " + "  ".join(f"{label} {percentile(rates, fraction):.4f}" for label, fraction in
+                                            [("min", 0), ("0.1%", 0.001), ("1%", 0.01), ("5%", 0.05), ("25%", 0.25),
+                                             ("50%", 0.5), ("max", 1)]))
+            lines.append("  histogram of the rate:")
+            bins = {}
+            for rate in rates:
+                low = min(int(rate * 50) / 50, 7.98)
+                bins[low] = bins.get(low, 0) + 1
+            for low in sorted(bins):
+                lines.append(f"    {low:.2f} to {low + 0.02:.2f}{' (8.00 included)' if low >= 7.98 else ''}: "
+                             f"{bins[low]:>6}")
+            lossless = sum(int(r["cycles"]) == int(r["length"]) // 8 for r in sweep)
+            lines.append(f"  blocks at N/8 cycles: {lossless} of {len(sweep)}")
+            lines.append("  cycles lost against N/8, by the block's bank excess:")
+            lines.append(f"    {'excess':>6} {'blocks':>7} {'mean':>7} {'max':>5}")
+            by_excess = {}
+            for r in sweep:
+                by_excess.setdefault(int(r["bank_excess"]), []).append(int(r["cycles"]) - int(r["length"]) // 8)
+            for excess in sorted(by_excess):
+                losses = by_excess[excess]
+                lines.append(f"    {excess:>6} {len(losses):>7} {sum(losses) / len(losses):>7.2f} {max(losses):>5}")
+            lines.append(f"  slowest {args.slowest} blocks, with the read unit's counts over the block:")
+            lines += ["    " + single_line(r).replace("\n", "\n    ") for r in slowest[:args.slowest]]
+        lines.append("")
+        lines.append("Named cases:")
+        lines += ["  " + single_line(r).replace("\n", "\n  ") for r in named]
+        lines.append("")
+    lines.append(f"Part 2: E = N, {SATURATED_BLOCKS} blocks back to back, window from the first beat of block 8 "
+                 "to the last")
+    lines.append("beat of block 32 (blocks in stream order); rate over 4 ports, ideal 32.00; lost cycles against")
+    lines.append("that ideal")
+    lines.append(f"  {'N':>5} {'start':<8} {'seed':>5} {'cycles':>7} {'LLRs':>8} {'rate':>8} {'lost':>7}")
     for r in saturated:
-        lines.append(f"  {r['start']:<8} {r['seed']:>5} {r['cycles']:>7} {r['llrs']:>8} {float(r['rate']):>8.4f} "
-                     f"{float(r['lost']):>7.2f}")
+        lines.append(f"  {int(r['length']):>5} {r['start']:<8} {r['seed']:>5} {r['cycles']:>7} {r['llrs']:>8} "
+                     f"{float(r['rate']):>8.4f} {float(r['lost']):>7.2f}")
     lines.append("")
 
     lines.append("Part 3: one length back to back, E = N, S = 0, steady window from the edge at which the last port")
@@ -357,6 +361,11 @@ def main():
     parser.add_argument("--chunks", type=int, default=16, help="runs that part 1 is split into")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--saturated-seeds", type=int, nargs="+", default=list(range(1, 9)))
+    parser.add_argument("--parts", type=int, nargs="+", choices=[1, 2, 3], default=[1, 2, 3],
+                        help="parts of the run: 1 single blocks, 2 saturated ports, 3 one length back to back")
+    parser.add_argument("--saturated-lengths", type=int, nargs="+", default=[SATURATED_LENGTH],
+                        help="lengths of part 2, each from random starts under every seed and from S = 0")
+    parser.add_argument("--steady-lengths", type=int, nargs="+", default=STEADY_LENGTHS, help="lengths of part 3")
     parser.add_argument("--slowest", type=int, default=10, help="slowest blocks listed in the summary")
     parser.add_argument("--period-ns", default="0.943")
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for one run")
