@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
        NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all grade ci
-all: top-final
+all: top-eco
 
 # ============================================================================
 # Grade
@@ -155,7 +155,7 @@ TOP_STAGE_INPUTS = \
   --route     flow/deint/pre_grt.tcl flow/deint/route.mk flow/deint/guides.tcl \
   --finish    flow/deint/eco.tcl flow/deint/layer_rc.tcl flow/deint/late_repair.tcl
 
-.PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-global-route top-final clean-top
+.PHONY: top-stamps top-synth top-floorplan top-place top-placed-report top-global-route top-final top-eco clean-top
 
 top-stamps: slice-abstract
 	$(STAMPS) --work build/deint --stamp build/stamps/deint.json $(TOP_STAGE_INPUTS)
@@ -186,8 +186,33 @@ top-final: top-stamps
 	  PICTURE_PNG=build/deint/reports/asap7/deint/base/final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+# The top's last stage: setup of the clk and axil_clk crossings by threshold
+# swaps on the finished layout, which keep every place and wire
+# (flow/deint/eco_crossings.tcl). It works in a folder of its own and writes
+# the top's final files there; it is redone when the finishing stage's files
+# or its scripts change.
+TOP_ECO        = $(ORFS) DESIGN_CONFIG=flow/deint/config.mk WORK_HOME=build/deint_eco
+TOP_FINAL      = build/deint_eco/results/asap7/deint/base
+TOP_ECO_INPUTS = $(foreach kind,odb sdc spef,$(TOP_RESULTS)/6_final.$(kind)) \
+                 flow/deint/eco_crossings.tcl flow/deint/late_repair.tcl
+
+top-eco: top-final
+	$(STAMPS) --work build/deint_eco --stamp build/stamps/deint_eco.json --synth $(TOP_ECO_INPUTS)
+	$(MAKE) --no-print-directory $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_final.gds:
+	mkdir -p $(TOP_FINAL)
+	for kind in odb sdc spef; do \
+	  ln -sf $(CURDIR)/$(TOP_RESULTS)/6_final.$$kind $(TOP_FINAL)/routed.$$kind || exit 1; \
+	done
+	$(TOP_ECO) RUN_SCRIPT=$(CURDIR)/flow/deint/eco_crossings.tcl RUN_LOG_NAME_STEM=eco_crossings run
+	$(TOP_ECO) do-gds
+	PICTURE_ODB=$(TOP_FINAL)/6_final.odb PICTURE_WIDTH=6000 \
+	  PICTURE_PNG=build/deint_eco/reports/asap7/deint/base/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
 clean-top:
-	rm -rf build/deint build/stamps/deint.json
+	rm -rf build/deint build/deint_eco build/stamps/deint.json build/stamps/deint_eco.json
 
 # ============================================================================
 # Sign-off
@@ -203,7 +228,7 @@ SIGNOFF_STEPS = signoff-slice signoff-top \
 
 .PHONY: signoff signoff-slice signoff-top
 
-signoff: top-final
+signoff: top-eco
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -213,7 +238,7 @@ signoff: top-final
 signoff-slice: slice-final
 	signoff run signoff/deint_slice.toml -j $(THREADS)
 
-signoff-top: top-final
+signoff-top: top-eco
 	signoff run signoff/deint.toml -j $(THREADS)
 
 # ============================================================================

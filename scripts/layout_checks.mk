@@ -7,7 +7,7 @@ OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 1
 
 # Databases and netlists checked, by default the final ones
 SLICE_ODB ?= $(SLICE_RESULTS)/6_final.odb
-TOP_ODB   ?= $(TOP_RESULTS)/6_final.odb
+TOP_ODB   ?= $(TOP_FINAL)/6_final.odb
 
 .PHONY: clock-layers-slice clock-layers-top slvt-share-slice slvt-share-top
 .PHONY: floorplan-figures-slice floorplan-figures-top flat-timing
@@ -67,7 +67,7 @@ floorplan-figures-top:
 flat-timing: grade
 	mkdir -p $(CHECKS)/deint/flat_timing
 	set -o pipefail; TIMING_CONFIG=signoff/deint.toml \
-	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_SPEF=$(TOP_FINAL)/6_final.spef \
 	  SLICE_NETLIST=$(SLICE_RESULTS)/6_final.v SLICE_SPEF=$(SLICE_RESULTS)/6_final.spef \
 	  SLICE_MODULE=deint_slice SLICE_COUNT=6 CORE_CLOCK=clk REGISTER_CLOCK=axil_clk \
 	  FLAT_CORNERS="SS FF" REPORT_DIR=$(CHECKS)/deint/flat_timing \

@@ -21,7 +21,7 @@ scan-flush-slice:
 	  --shift-sdc flow/deint_slice/shift.sdc --out $(CHECKS)/scan_flush_slice --timeout 3600
 
 scan-flush-top:
-	$(FLUSH) --level deint --netlist $(TOP_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v \
+	$(FLUSH) --level deint --netlist $(TOP_FINAL)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v \
 	  --shift-sdc flow/deint/shift.sdc --out $(CHECKS)/scan_flush_top --timeout 7200
 
 # ============================================================================
@@ -47,9 +47,9 @@ reset-xcheck-top:
 	$(XCHECK) --level deint --rtl rtl/deint.sv --design designs/deint.json \
 	  --netlist $(TOP_RESULTS)/1_2_yosys.v --netlist $(SLICE_RESULTS)/1_2_yosys.v \
 	  --out $(CHECKS)/reset_xcheck_top/synthesis
-	if [ -f $(TOP_RESULTS)/6_final.v ] && [ -f $(SLICE_RESULTS)/6_final.v ]; then \
+	if [ -f $(TOP_FINAL)/6_final.v ] && [ -f $(SLICE_RESULTS)/6_final.v ]; then \
 	  $(XCHECK) --level deint --rtl rtl/deint.sv --design designs/deint.json \
-	    --netlist $(TOP_RESULTS)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v \
+	    --netlist $(TOP_FINAL)/6_final.v --netlist $(SLICE_RESULTS)/6_final.v \
 	    --out $(CHECKS)/reset_xcheck_top/final; \
 	else \
 	  echo "reset_xcheck: final netlists of deint missing"; exit 1; \

@@ -106,10 +106,12 @@ reason = "the scan inputs pass to the slices' chains, whose first flops take the
 # Layout
 # ----------------------------------------------------------------------------
 
+# The top's last stage, the crossings' threshold swaps on the finished layout
+# (Makefile, top-eco), writes the final files in a folder of its own.
 [files]
 synth = "build/deint/results/asap7/deint/base/1_2_yosys.v"
-odb   = "build/deint/results/asap7/deint/base/6_final.odb"
-gds   = "build/deint/results/asap7/deint/base/6_final.gds"
+odb   = "build/deint_eco/results/asap7/deint/base/6_final.odb"
+gds   = "build/deint_eco/results/asap7/deint/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -149,10 +149,12 @@ from `signoff` counts as signed off.
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own checks (scan flush, four-state reset simulation, clock wiring per layer, SLVT share, utilization and channels, flat timing with end-of-life slack per clock) |
 | `make model` | the reference model, reports in build/model |
 | `python3 scripts/read_rates.py --out DIR --starts 64 --chunks 32` | the read rates of the RTL from the bench's measurement run `+test=rates`: single blocks over N = 4,104 to 8,192 with 64 starts each, saturated ports from random starts, one length back to back (run 29: 37.5 minutes on 4 processes) |
+| `python3 scripts/read_rates.py --out DIR --parts 2 3 --saturated-lengths 128 136 144 152 160 176 --steady-lengths 128 136 144 152 160 176` | the rates of short blocks, one length back to back from S = 0 and from random starts (run 31: 4.8 minutes on 4 processes after the bench's build) |
 | `make slice-final` | the slice to GDS, with the threshold swap on the routed layout ahead of the final report (flow/deint_slice/eco.tcl) and the layout picture |
 | `make slice-abstract` | the slice's LEF and its Liberty view for each corner, each corner in a session of its own |
 | `make top-global-route` | the top through global routing, to judge a floorplan before detailed routing |
-| `make top-final` | the top to GDS on the slice's views |
+| `make top-final` | the top to GDS on the slice's views, with the repair of the routed top ahead of the final report (flow/deint/eco.tcl) |
+| `make top-eco` | the top's last stage: setup of the crossings between `clk` and `axil_clk` by threshold swaps on the finished layout, which keep every place and wire (flow/deint/eco_crossings.tcl); the top's final files, which sign-off reads, and its picture in build/deint_eco |
 | `make power-sources` | writes the top's bump feed points for sign-off's IR analysis (signoff/deint.power.toml) |
 | `make slice-placed-report`, `make top-placed-report` | placed timing, congestion and picture |
 
