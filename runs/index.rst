@@ -48,6 +48,7 @@ Run   Level and purpose         Stage reached  WNS (ps)  TNS (ns)    Hold (ps) O
 28    rebuild, port buffers     global route   -287.7    -50.6       -145.2    0        n/a    255,712 (die)
 29    pin skew, crossings       tree, trial    -222.6    n/a         -90.5     n/a      n/a    255,712 (die)
 30    top routed, crossings     sign-off       -127.7    -2.2        -38.4     0        0      255,712 (die)
+31    crossing swap, rates      sign-off       -127.7    -2.2        -38.4     0        0      255,712 (die)
 ===== ========================= ============== ========= =========== ========= ======== ====== ================
 
 Runs 07, 09 and 11 give the slice's slack after routing as sign-off's (07:
@@ -126,4 +127,6 @@ Run 30's WNS, TNS and hold are sign-off's, at SS and FF, on the top after
 the repair of the routed top, whose incremental routing ended with no fault
 (DRC column: the router's count), with the pins' skew in the SDC; its
 overflow is that of global routing after the tree. Its slice repeats run
-18's layout.
+18's layout. Run 31 is run 30's layout after the last stage's
+threshold swap of one cell, which moves no wire; its figures are
+sign-off's.

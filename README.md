@@ -13,7 +13,7 @@ once and placed six times by the top (`deint`).
 
 The routed slice above (run 18): the 16 SRAMs stand in two facing pairs of columns,
 with the per-bank registers in the channels and the read logic in the centre.
-The routed top (run 30) is doc/pictures/top_routed.png: six slices in a row
+The routed top (run 31) is doc/pictures/top_routed.png: six slices in a row
 between the north band, which carries the stream, and the wider south band,
 which carries the decoder ports, under the M8 straps of the grid.
 
@@ -40,7 +40,7 @@ and the project's own checks of clock trunk layers (86.7% on M5 and M6) and
 utilization (54.5% routed against 52%).
 
 The top was built by the committed flow on the routed slice's views and
-taken through sign-off in run 30: SIGNOFF OPEN, every open item under its
+taken through sign-off in run 31: SIGNOFF OPEN, every open item under its
 pending row. Its RTL gives each slice's write stage a local
 reset register and flags stored inverted, and takes every path between
 ``clk`` and ``axil_clk`` from one flop to one flop, through a ``clk``
@@ -55,11 +55,13 @@ scripted repair of the routed top, on its extracted parasitics, balances
 routed layout, 28 ps after it), puts repeaters on clock pins over the
 limit, takes hold buffers off paths that miss setup, sizes cells and swaps
 thresholds for setup, repairs hold with the scan inputs' first stages, and
-routes the changed nets again with no fault. Of the crossings, sign-off
-reads setup into the read data (+3.5 ps) and hold both ways (+37.5 and
-+60.1 ps at FF) met; setup from ``CTRL`` into the control chain's first
-stage misses by 10.5 ps.
-Open at the top: setup -127.7 ps at SS on 104 endpoints (TNS -2.2 ns),
+routes the changed nets again with no fault. A last stage, on the finished
+layout, takes each cell on a crossing path that misses setup one threshold
+faster where hold through it keeps 10 ps (one hold buffer in run 31). Every
+crossing is met with the pins' skew: sign-off reads setup +3.5 ps into the
+read data and +13.6 ps from ``CTRL`` into the control chain at SS, and hold
++37.5 ps and +60.1 ps at FF.
+Open at the top: setup -127.7 ps at SS on 103 endpoints (TNS -2.2 ns),
 worst in the distributor's stage payload; hold -59.2 ps at SS and -38.4 ps
 at FF at the decoder ports' ready inputs, in both modes; slew at 3,544 pins
 (no design repair after placement: the flow's own estimate counted 582 pins
@@ -92,14 +94,14 @@ or commit that gave it.
 | Top setup WNS at SS, placed, ideal clock | -47 ps or better | +3.3 ps after the setup repair at the tree stage's start (27 s); -245.5 ps on 6 endpoints before it | run 23 |
 | Top setup after the clock tree, SS | met | -256.3 ps on 156 endpoints, TNS -10.3 ns; input ports -38.3 and -59.1 ps (DR-25) | run 16 |
 | Top hold after the clock tree and its repair | met | -85.2 ps at a decoder port's skid register after 8,385 hold buffers (placement parasitics) | run 25 |
-| Top setup, routed, SS, end of life | met | estimate on the SRAM's typical view: -127.7 ps, 104 of 28,956 endpoints, TNS -2.2 ns, worst u_distributor/u_s1_data into stage 5's payload (sign-off); run 26: -274.3 ps on 396 | run 30 |
-| Top hold, routed | met | estimate on the SRAM's typical view: -59.2 ps at SS (38 endpoints), -26.8 ps at TT, -38.4 ps at FF at dec0_ready and dec1_ready into the crossbar's skid registers, the same in shift mode (sign-off) | run 30 |
+| Top setup, routed, SS, end of life | met | estimate on the SRAM's typical view: -127.7 ps, 103 of 28,956 endpoints, TNS -2.2 ns, worst u_distributor/u_s1_data into stage 5's payload (sign-off); run 26: -274.3 ps on 396 | run 31 |
+| Top hold, routed | met | estimate on the SRAM's typical view: -59.2 ps at SS (38 endpoints), -26.8 ps at TT, -38.4 ps at FF at dec0_ready and dec1_ready into the crossbar's skid registers, the same in shift mode (sign-off) | run 31 |
 | Top global routing | no overflow | 0 after the tree with the kit's hold buffers | run 30 |
 | Top detailed routing | no faults | 0 after the repair's incremental routing (the flow's six passes left 4: 34,208 after the first); sign-off's routing, DRC and LVS checks pass | run 30 |
 | Clock insertion, top, at SS | 0.8 ns (plan) | 1.30 ns mean at the registers (open, DR-24) | run 25 |
 | Top clock skew between registers | balanced | mean arrivals of the 135 clock gates and ungated groups within 28.9 ps at SS after the tree; port registers within sign-off's bar; counters' registers 311.9 ps before axil_clk on the crossing paths (flat timing, SS) | run 25 |
 | axil_clk to clk at the register block | within 50 ps | 28.1 ps at SS, 24.2 ps at FF after the repair of the routed top (270.8 and 163.7 ps before it), axil_clk the later | run 30 |
-| Crossings between clk and axil_clk with the pins 50 ps apart | met | sign-off at SS: setup +3.5 ps into the read data, -10.5 ps from CTRL into the control chain's first stage (open); at FF, the worst corner for hold: +37.5 ps into the read data, +60.1 ps into CTRL's clk register | run 30 |
+| Crossings between clk and axil_clk with the pins 50 ps apart | met | sign-off at SS: setup +3.5 ps into the read data, +13.6 ps from CTRL into the control chain's first stage (-10.5 ps in run 30, before the last stage's threshold swap); at FF, the worst corner for hold: +37.5 ps into the read data, +60.1 ps into CTRL's clk register | run 31 |
 | Slice port registers against the top's | balanced | within 7.1 ps of the register mean at SS and 23.5 ps at FF after the tree; slices' mean arrivals spread 82.5 ps at SS (flat timing) | run 25 |
 | Clock trunk on M5 and M6, slice | at least 95% of length | 86.7% (open) | runs 20 and 25 |
 | Clock trunk on M6 and M7, top | at least 95% of length | 86.8% (open) | run 30 |
@@ -109,21 +111,20 @@ or commit that gave it.
 | SLVT share | at most 35% | slice 21.5% (run 25), top 13.9% (run 30) | runs 25 and 30 |
 | Top IR drop | 1.4% | VDD 1.04%, VSS 1.10% with the bumps as an area array (sign-off) | run 30 |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (LVS, DRC, routing, slack, equivalence, gate-level runs, bench, coverage, mutants, power, IR among them); open: clocks and electrical, the transition of signoff/pending | runs 20, 24 and 25 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, routing, DRC, LVS, parasitics, IR, power, bench, coverage, mutants and crossings among them; slack, clocks, electrical and levels open under their pending rows | run 30 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, routing, DRC, LVS, parasitics, IR, power, bench, coverage, mutants and crossings among them; slack, clocks, electrical and levels open under their pending rows | run 31 |
 
 Closed: the function of both levels in RTL (bench, mutants, coverage), the
 sustained rate in both directions, the cell count of both levels, the
 slice's routed timing, LVS, DRC and IR, the top's global and detailed
 routing, its LVS, parasitics, port buffers, port-register skew and static
-IR drop, and three of the four crossing figures with the pins' skew (run
-30). Open: setup from ``CTRL`` into the control chain's first stage with
-the pins' skew (-10.5 ps); the slice's transition, clock trunk layers and
+IR drop, and the four crossing figures with the pins' skew (run 31).
+Open: the slice's transition, clock trunk layers and
 routed utilization; the top's setup (the distributor's stage payloads, and
 paths that cross the clock tree's OCV on about 1.1 ns of insertion), hold
 at the decoder ports' ready inputs, its transition (no design repair after
 placement), clock-pin slew on one pin and clock trunk layers, the repair's
-removal of hold buffers, the clock insertion (DR-24), and the port gaps at
-N = 128 (DR-30).
+removal of hold buffers, the clock insertion (DR-24), and the port rates
+of blocks shorter than N = 176 (DR-30).
 
 ## Documents
 
